@@ -1,0 +1,49 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+PYTHON ?= python3
+THREADS ?= 6
+
+.PHONY: all ci lint bench bench-top bench-slice mutants early model pytest fourstate signoff clean
+
+all: ci
+
+include flow/slice.mk
+-include flow/top.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+MACRO_MODELS := macros/fakeregfile_32x46.sv macros/fakeram7_128x64.sv
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  --top-module stlf $(MACRO_MODELS) $(RTL) \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | tee build/lint.log
+
+# function checks of both levels
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/stlf_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench
+
+bench-top:
+	signoff run signoff/stlf.toml --only lock,design,bench --out build/signoff/ci_top_bench
+
+mutants:
+	signoff run signoff/stlf.toml --only mutants --out build/signoff/ci_top_mutants
+
+early: slice-gpl top-synth
+	signoff run signoff/stlf_slice.toml --early build/slice/placed_gpl.odb
+	signoff run signoff/stlf.toml --early build/top/synth.v
+
+model:
+	bash model/murphi/run.sh
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+fourstate:
+	bash tb/icarus/run.sh
+
+ci: pytest fourstate bench early check-floorplan-slice
+
+clean:
+	rm -rf build/*
