@@ -1,0 +1,807 @@
+=====================================================
+Vector store-to-load forwarding buffer: specification
+=====================================================
+
+Design
+======
+
+The block ``stlf`` holds vector store data that has not yet been written to L2
+and merges it into load sectors that return from memory. One instance sits in
+each vector core. Store beats arrive on one 256-bit valid/ready link and are cut
+into 32-byte sector fragments with byte masks. The fragments are routed to four
+identical slices (``stlf_slice``) by address bits [6:5]. Each slice matches
+the returning load sectors of its interleave against all of its entries, takes
+each byte from the youngest store group that is older than the load, and sends
+the merged sector out. Committed groups drain to L2 on a 256-bit valid/ready
+port. A register ring on its own clock carries configuration and counters.
+
+The block is built in ASAP7 for 1.1 GHz as a top level with four copies of one
+hardened slice. It contains 34 SRAM macros and is planned at about 120,000
+placed cells (26,000 for each slice and 16,000 at the top, the plan's estimate
+until the first synthesis).
+
+The ports and registers, and what is seen at them, are specified in the
+interface specification.
+
+Units
+=====
+
+.. list-table:: Top-level units (``stlf``)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - intake
+     - Skid register with a registered ``st_ready``. Computes the element
+       addresses, splits elements that cross a sector boundary, rotates the
+       bytes into sector position and merges pieces that fall in one sector.
+       Sends at most one fragment a cycle to each slice through a two-entry
+       queue per slice. The fragments of S0 and S1 are built here.
+   * - spine fragment builder
+     - A second copy of the split, rotation and merge stages, placed in the
+       spine. It builds the fragments of S2 and S3 from the beat, which the
+       intake sends east once together with its element addresses.
+   * - group table
+     - 128 groups in age order with intake, commit and drain pointers. A group
+       is complete when all four slices have reported it written, each with
+       its entry count. Handles squash and the protocol checks.
+   * - descriptor memory
+     - ``stlf_desc_ram``, a 128 x 128 single-port memory built from two
+       fakeram7_128x64. One descriptor per group number, written once when the
+       group is complete and read once by the drain into a two-group prefetch
+       buffer, and by the ring.
+   * - drain
+     - Takes the oldest committed and complete group, reads its entries from
+       the slices, sends one sector a cycle on ``dr_``, routes each
+       ``dr_ack`` to the slice of its write and pulses ``st_done``.
+   * - load and forward registers
+     - One register stage on each ``ldk_`` input near the south pins and on
+       each ``fwk_`` output near the west pins, so all four ports have the
+       same latency.
+   * - ring node, reset synchronizers
+     - The hub node of the ring with its counters, and one synchronizer with
+       its reset pipeline for each reset.
+
+.. list-table:: Slice units (``stlf_slice``)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - entry array
+     - ``ENTRIES`` entries in flops (parameter, 24 in this design, 16 to 32
+       allowed). Each holds valid, state, sector address [47:7], group age and
+       a 32-bit byte mask. The array is a circular queue in age order,
+       allocated at the tail and freed at the head.
+   * - fragment writer
+     - In one cycle compares a fragment with the entries of the open group,
+       then coalesces (mask OR, bank write of the new bytes) or allocates the
+       tail. The next fragment sees the entry just written.
+   * - bank array
+     - Eight ``stlf_bank`` (fakeregfile_32x46). Bank j holds bytes 4j to 4j+3
+       of every entry at the word addressed by the entry number.
+   * - load pipeline
+     - Stages E1 to E6, described below.
+   * - drain reader
+     - Reads whole entries of the draining group for the top in drain order,
+       one a cycle, on the bank read port.
+   * - ring node
+     - Slice configuration and counters.
+
+Load pipeline
+=============
+
+A load sector accepted on ``ldk_`` in cycle 0 moves through the block as
+follows when it needs one pass and meets no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Stage
+     - Action
+   * - 0
+     - ``ldk_`` pins
+     - Sector valid and accepted.
+   * - 1
+     - top load register
+     - Sector on the slice's ``ld_`` inputs, written into the E1 queue (four
+       sectors) at the end of the cycle.
+   * - 2
+     - E2
+     - Sector address and age matched against all entries, giving the match
+       vector.
+   * - 3
+     - E3
+     - For each byte the youngest matching entry whose mask has the byte, and
+       the pass count.
+   * - 4
+     - E4
+     - Bank read addresses. The macro samples the address at the end of the
+       cycle.
+   * - 5
+     - E5
+     - Bank data and parity check, registered.
+   * - 6
+     - E6
+     - Merge with the load bytes into the slice output register.
+   * - 7
+     - slice ``fw_``
+     - Slice ``fw_valid``, captured by the top forward register.
+   * - 8
+     - ``fwk_`` pins
+     - Merged sector valid.
+
+The single-pass latency is 8 cycles (figure ``load_latency_cycles``) against
+the limit of 9. Each port takes one sector a cycle, so with the drain idle the
+block takes and returns four sectors a cycle (figure
+``load_sectors_per_cycle`` = 4.00). Sectors leave each port in the order in
+which they were accepted.
+
+A group g is older than a load of age a when (a - g) mod 256 lies in 1 to 128.
+A bank whose four bytes are taken from k > 1 different entries costs k - 1
+extra passes. The pass count of a load is 1 plus the largest k - 1 over its
+eight banks, so at most 4. During extra passes the load stays in E4, E2 and E3
+hold, and the E1 queue keeps taking arrivals. ``ld_ready`` is a register and
+drops early enough that the sectors already on their way find a place in E1.
+
+A drain read takes the bank read port for one cycle in which E4 holds no load.
+If a drain read has waited four cycles, the slice lowers ``ld_ready`` until the
+read is done.
+
+An entry is pinned while any load in E2, E3 or E4, held stages included, has it
+in its match vector. The tail does not allocate a pinned entry, and a coalesce
+into a pinned entry waits. After eight cycles of waiting for a pin, by a
+coalesce or by the tail, the slice lowers ``ld_ready`` until the pin clears, so
+a stream of loads cannot stop the store link.
+
+Stores
+======
+
+Intake and fragments
+--------------------
+
+A beat carries up to four elements. Element i (0 to ``st_count``) is at
+address ``st_addr`` + i x sign_extend(``st_stride``) modulo 2^48. Its bytes
+are ``st_data`` bytes 8i to 8i + ``st_size``, the low bytes of the element's
+eight-byte slot, so an element is 1 to 8 bytes long. An element that crosses a
+32-byte sector boundary is split in two. Pieces that fall in one sector within
+one beat are merged into one fragment, and a later element wins on a byte that
+two elements write.
+
+A fragment consists of the sector address [47:5], the group age, a 32-bit byte
+mask and 256 bits of data in sector position. It goes to slice k = address
+bits [6:5]. The fragment writer coalesces a fragment into the open group's
+entry for the same sector if there is one, with mask OR and a bank write of the
+fragment's bytes, so a later beat wins within a group. Otherwise it allocates
+the tail entry. A group therefore holds at most one entry per sector in each
+slice. Across groups, the youngest group older than the load wins, byte by
+byte, at load time.
+
+The last beat of a group sends an end mark to every slice, behind the group's
+fragments. On the end mark the slice reports the group written with the number
+of entries that it holds (0 if none) and its capacity error flag. The group is
+complete when all four reports are in. ``st_written`` then pulses for it, in
+age order.
+
+Intake rate
+-----------
+
+Each slice takes one fragment or mark a cycle. A group of n beats that give at
+most one fragment to each slice therefore takes n + 1 cycles, and a beat that
+gives m fragments to one slice holds that slice for m cycles. The descriptor
+memory has one port, and a group costs one write (on completion) and one read
+(by the drain). When both are wanted in one cycle they alternate. A long
+stream of one-beat groups with the drain running is therefore taken at one
+group every two cycles on average, the rate that both the fragment streams and
+the descriptor port allow, and test=onebeat checks it.
+
+Capacity rule
+-------------
+
+A group may need at most ``ENTRIES`` entries in any one slice. When the tail
+entry is still held by an older group, or is pinned, the fragment waits until
+the drain or the pin frees it, and ``st_ready`` falls once the queues fill.
+
+If the slice must allocate while all valid entries belong to the group being
+written, the group has broken the capacity rule. The slice then counts the
+fragment in status5[31:16] and drops it, and later fragments of the group that
+find no entry are counted and dropped the same way. The group is reported
+written with its error flag set, and all drain writes of the group carry
+``dr_err`` = 1. A violation does not stop the block.
+
+Drain
+=====
+
+The drain takes the oldest committed group whose four written reports are in.
+It reads the group's entries from slice 0, 1, 2 and 3 in turn, by the counts in
+the descriptor, with at most four reads outstanding to a slice. Each entry
+leaves as one ``dr_`` write. Within a slice the entries leave in allocation
+order. L2 answers each accepted write with one ``dr_ack`` pulse, in order. The
+top keeps a list of the slice of each outstanding write and passes each
+acknowledge to that slice through the load port's register stage, behind the
+loads accepted up to the acknowledge's cycle. The acknowledge frees the head
+entry after those loads have passed E2. ``st_done`` pulses for the group once
+all of its writes are acknowledged.
+
+Hazards
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Hazard
+     - Rule that closes it
+   * - An entry freed and allocated again between a load's match in E2 and
+       its last bank read, up to 11 cycles later with three extra passes and
+       held stages.
+     - Pins. The tail does not allocate a pinned entry.
+   * - A coalescing write into an entry that a load in E2 to E4 has matched.
+     - The coalesce waits while the entry is pinned. After eight cycles the
+       slice lowers ``ld_ready`` until the pin clears.
+   * - A drain that starts before a slice has written the group's last
+       fragment.
+     - The drain waits for all four written reports. The entry counts come
+       from the slices and include coalescing.
+   * - An entry freed at its acknowledge before a load accepted just before
+       the acknowledge has matched.
+     - The acknowledge travels behind those loads and frees the entry after
+       they pass E2.
+   * - A younger load that returns before an older group's fragments reach
+       the slice.
+     - Rule R1 of the interface specification. The core sends a load to
+       memory only after ``st_written`` of every older group.
+   * - A younger group that reaches L2 before an older load has read memory,
+       so L2 returns the younger bytes to the older load.
+     - Rule R2. The core commits a group only after every sector of every
+       older load has left on ``fwk_``.
+   * - A write already in L2 that overwrites newer data of another core in a
+       load that L2 read later.
+     - Rule R3. L2 acknowledges the write before it offers any load sector
+       that it read after the write. The block keeps this order from the pins
+       to E2.
+   * - Written reports of squashed groups that cannot be told from those of
+       the replacement groups.
+     - ``st_written_age``, ``st_squash_done`` and the squash mark in each
+       fragment stream. Every report of a squashed group is dropped before
+       ``st_squash_done``.
+   * - ``rst_n`` alone with drain writes outstanding.
+     - The L2 side of the drain link is reset with ``rst_n``. A stray
+       ``dr_ack`` is counted and ignored.
+   * - A read and a write of one bank word in one cycle.
+     - Excluded by the pin rule and by the drain, which reads only complete
+       groups. Complete groups are never written again.
+   * - A fragment written in the cycle of a load's match.
+     - The match uses the entry state from before that edge. By rule R1 this
+       concerns only groups younger than the load, which it ignores.
+   * - A squash while loads are in flight.
+     - Only uncommitted groups are squashed. Pinned entries stay unavailable
+       until unpinned. A load that selected a squashed group is younger than
+       the squash age, and the core discards it.
+   * - A group that needs more entries in one slice than the slice holds.
+     - The capacity rule. A violation is counted and flagged, never a hang.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 14 38
+
+   * - Memory
+     - Count
+     - Macro
+     - Wrapper
+     - Use
+   * - data bank
+     - 8 per slice, 32 in all
+     - fakeregfile_32x46, one read and one write port
+     - ``stlf_bank``
+     - Word = entry number. Bits [31:0] hold four bytes (byte 0 in [7:0]),
+       bits [35:32] their parity, bits [45:36] are written 0 and not read.
+   * - descriptor
+     - 2 at the top
+     - fakeram7_128x64, single port
+     - ``stlf_desc_ram``
+     - Side by side as 128 x 128. One descriptor per group number.
+
+The parity bit of a byte is the XOR of its eight bits, so each byte and its
+parity bit hold an even number of ones. The parity is written with the byte and
+checked on every bank read. A load sector carries ``fwk_err`` = 1 when a byte
+with ``fwk_hit`` set has a parity error. A drain write carries ``dr_err`` = 1
+when a byte in its mask has a parity error or the group broke the capacity
+rule. While bit 0 of a slice's config0 is set, every parity bit written into
+that slice's banks is inverted, so a later read of the byte reports an error.
+
+Both macros have only a typical Liberty view (0.7 V, 25 C), and the kit has no
+layout for them. Their own simulation models are written from the LEF pins. A
+read and a write of one word in one cycle return the old word in the model, and
+the design never does it. The macro clock pins are moved from the macro tree to
+the register tree after clock tree synthesis.
+
+Clocks, resets and scan
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.909 ns (func), 10 ns (shift)
+     - All registers outside the ring domain, and the macros.
+   * - ``ring_clk``
+     - 10 ns
+     - Ring registers, configuration registers and status copies.
+       Asynchronous to ``clk``.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+with ``scan_en`` high. Configuration crosses to ``clk`` and status to
+``ring_clk`` by continuous toggle request and acknowledge handshakes through
+two-flop synchronizers. The source captures into a hold register when it
+answers a request. The destination copies the hold register when the
+acknowledge toggle arrives and then requests again. A configuration write
+reaches the ``clk`` side, and a status value reaches the ring side, within 20
+``ring_clk`` cycles.
+
+Clock gates are ICGx1_ASAP7_75t_R behind ``stlf_icg`` with the test enable on
+``scan_en``. Every register bank of 16 or more bits that has a load enable is
+gated, one gate per enable.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low at the pins. The
+top synchronizes each in its own domain with two flops and pipelines the
+result. Top registers use the synchronized reset one register later. Each
+slice receives it through two more register stages, one at the top near the
+slice and one inside the slice. Every register that needs a reset has a
+synchronous reset, because scan flops have no asynchronous reset. Data-only
+registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Every ``clk``-domain register is cleared: entries, groups, queues,
+       pointers, counters, the drain and the ``clk`` copy of the
+       configuration, which reads as all zero until it is reloaded from the
+       ring side within 20 ``ring_clk`` cycles after ``rst_n`` rises. The ring
+       keeps working. A status read may show values from before or during the
+       reset until the next status copy.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - The ring registers, configuration registers and status copies are
+       cleared, and ``ring_out`` carries all-zero words. The ``clk`` domain
+       keeps running, and its configuration copy takes the all-zero
+       configuration within 20 ``ring_clk`` cycles after ``ring_rst_n``
+       rises.
+
+Both minimum lengths apply while the clocks run. A change at the pin clears
+or releases the top registers at the fourth edge of their clock and the slice
+registers at the sixth, since the synchronizer takes two edges and the reset
+pipeline one at the top and two more for the slices. A ``rst_n`` of 16 cycles
+covers that with margin and is longer than one ``ring_clk`` period (11
+``clk`` cycles), so the ring side of each handshake always samples the ``clk``
+side in its reset state. In silicon the synchronizer can take one more edge. Resets may be
+asserted in any cycle, alone or together, in any order. What the ports do
+during and after a reset is given in the interface specification, Reset.
+
+Scan
+----
+
+Every register is a scan flop. Chains hold at most 500 flops and are stitched
+by the flow after placement. The ``ring_clk`` domain has chains of its own, and
+no chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Level
+     - Chains
+     - Assignment
+   * - slice
+     - 16
+     - Chains 0 to 14 ``clk``, chain 15 ``ring_clk``.
+   * - top
+     - 88
+     - Chains 0 to 22 ``clk`` and 23 ``ring_clk`` are the top's own. Bit
+       24 + 16k + j of ``scan_in`` and ``scan_out`` connects to chain j of
+       slice k.
+
+In the RTL the ``scan_out`` bits of a level's own chains are tied to 0 and
+``scan_in`` is not read.
+
+Ring
+====
+
+The ring carries one 40-bit word per ``ring_clk`` cycle through the nodes S0
+(number 0), S1 (1), hub (2), S2 (3) and S3 (4), in that order. The top
+registers ``ring_in`` once, and each node registers the word once, so a word
+leaves on ``ring_out`` exactly 6 ``ring_clk`` cycles after it entered, with a
+read answered by its node. A node whose number equals the word's node field
+handles a valid word. A write to address 0 or 1 sets that configuration
+register, a write to addresses 2 to 7 is ignored, and a read replaces the
+data field with the register's value. The other nodes pass the word
+unchanged. The word format and the registers are given in the interface
+specification, Ring.
+
+Protocol errors
+===============
+
+The block counts each of the following and carries on. None of them causes a
+hang.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Error
+     - Action
+     - Counter
+   * - First beat of a group whose ``st_age`` is not the expected next age
+       (previous group + 1, the squash age after a squash, any age for the
+       first group after reset).
+     - The beat is taken with the expected age.
+     - hub status2[15:0]
+   * - ``st_attr`` that differs from the group's first beat.
+     - The group keeps the first beat's attributes.
+     - hub status2[15:0]
+   * - ``st_commit`` with no uncommitted group that has a beat accepted.
+     - Ignored.
+     - hub status2[15:0]
+   * - ``st_squash`` whose age is not an uncommitted group with a beat
+       accepted.
+     - Ignored. ``st_squash_done`` still pulses.
+     - hub status2[15:0]
+   * - ``dr_ack`` with no write outstanding.
+     - Ignored.
+     - hub status2[31:16]
+   * - A fragment that finds no entry because its group broke the capacity
+       rule.
+     - Dropped. The group's drain writes carry ``dr_err``.
+     - slice status5[31:16]
+
+``st_commit`` and ``st_squash`` in one cycle are not an error. The commit is
+applied first.
+
+Floorplan
+=========
+
+The outline is an L inside a 3:2 box whose north-east third, the notch, belongs
+to the core's scalar unit. The west column and the south arm have equal width
+u. All sizes below are the plan's estimate from the planned cell counts and
+will be replaced after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - Region
+     - Planned extent (um)
+     - Content
+   * - box
+     - 360 x 240, u = 120
+     - L of 57,600 um2, notch x 120 to 360, y 120 to 240.
+   * - hub
+     - x 0 to 120, y 0 to 80
+     - Intake, group table, both descriptor macros, drain, hub ring node.
+       ``st_``, ``fw2_`` and ``fw3_`` pins on the west edge, ``ld0_``,
+       ``ld1_`` and ``dr_`` pins on the south edge.
+   * - S1, S0
+     - 110.1 x 80.0 each, y 80 to 160 and 160 to 240
+     - ``fw1_`` and ``fw0_`` pins beside them on the west edge.
+   * - strip beside S1 and S0
+     - 9.9 wide, notch side of the column
+     - Top logic that carries S0's buses past S1, with M7 over S1.
+   * - S2, S3
+     - 110.1 x 80.0 each, y 40 to 120
+     - ``ld2_`` and ``ld3_`` pins on the south edge below them. ``fw2_``
+       leaves S2's west edge into the hub.
+   * - spine
+     - x 120 to 360, y 0 to 40
+     - Beat east, ``fw3_`` and the drain data of S2 and S3 west, the spine
+       fragment builder and the drain multiplexer stage of S2 and S3.
+   * - notch inner edges
+     - y = 120 from x 120 to 360, x = 120 from y 120 to 240
+     - ``ring_in`` near S0, ``ring_out`` near S3, ``clk``, ``rst_n``,
+       ``ring_clk``, ``ring_rst_n`` and scan near the inner corner.
+
+Slice size
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - scan flops SDFHx1_ASAP7_75t_R, 0.365 um2 plus two padding sites
+     - 4,200
+     - 1,650
+   * - other cells, about 0.1 um2 each
+     - 22,000
+     - 2,200
+   * - standard cells at 52% utilization
+     - 
+     - 7,400
+   * - banks, 6.08 x 16.8 um each
+     - 8
+     - 820
+   * - core with bank halos
+     - 
+     - about 8,400
+
+The slice outline is planned at 110.112 x 80.032 um with a core of
+108.064 x 77.760 um. Slice origins are placed on the top's 0.256 um grid (four
+M6 or M7 tracks), so the reserved tracks of every slice fall on the top's. The
+banks stand in two columns of four,
+the west column placed MY and the east column R0, so that the pin edges (the
+16.8 um sides, pins on M4) face the logic between them. A column is 6.08 um
+wide and 67.2 um high, which leaves 10.6 um of the core height for the bank
+halos. Banks are never rotated. The entry array and the per-byte select sit
+between the columns, towards the south pins. Lane order follows the ``fw`` pin
+order, and the ``fw`` wires cross the west column on M5 and M6, which the banks
+do not block.
+
+Gaps between slices, or between a slice and the hub, that hold no logic are at
+most 12 um wide. S0 and S1 are stacked without a channel. In the arm the 19.8 um that S2 and S3 leave
+of the 240 um are split into three gaps of 6.6 um, west of S2, between the
+slices and east of S3.
+
+Buses and tracks
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Cut
+     - Signals
+     - Tracks
+   * - hub to S2, in the spine
+     - about 1,000 (beat 360, ``fw3_`` 300, drain 330)
+     - 1,770: M4 833 and M6 625 across the 40 um spine, S2's reserved M6 312
+   * - past S1
+     - about 1,000 (S0's load 316, fragment 341, drain 332)
+     - 1,290 M7 over S1 (three in four of 1,720), plus the strip
+
+The spine height and the strip width are set from the top-level global-route
+congestion map once the netlists exist.
+
+Pins per edge
+-------------
+
+Pins on a north or south edge use M5 and M7, pins on a west or east edge M4
+and M6. The slice uses M5 and M4 only. Capacity is counted at one pin every
+second track, with three in four M7 tracks at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Edge
+     - Pins
+     - Places
+     - Layers
+   * - top west, hub part (80 um)
+     - 973
+     - 1,458
+     - M4 833, M6 625
+   * - top west, beside S1 and beside S0 (80 um each)
+     - 298 each
+     - 833 each
+     - M4
+   * - top south, hub part (120 um)
+     - 973
+     - 1,953
+     - M5 1,250, M7 703
+   * - top south, below S2 and below S3 (110 um each)
+     - 317 each
+     - 1,147 each
+     - M5
+   * - top notch inner edges (360 um)
+     - 261
+     - more than 3,000
+     - M4 to M7
+   * - slice west (80 um)
+     - 298
+     - 833
+     - M4
+   * - slice south (110 um)
+     - 1,126
+     - 1,147
+     - M5
+
+The slice south edge carries the fragment, report, load, drain, ring, scan,
+clock and reset pins. It is the tightest edge of the design at 98% of the
+places, so its pins must use adjacent M5 tracks where needed (2,294 tracks, 49%
+full).
+
+Power grid
+==========
+
+The slice grid has M1 and M2 rails, M5 straps and M8 straps, which are its
+power pins. The top adds M8 straps outside the slices and M9 straps over the
+whole block, which are the block's power pins. Power vias on M6 and M7 keep off
+the reserved tracks.
+
+The static IR-drop limit of 2% per rail is shared between the levels, since
+their drops add: 1.2% inside the slice, measured from its M8 pins, and 0.8% at
+the top, from the M9 pins to the slice M8 pins. The analysis assumes 1.2 mW for
+each fakeregfile_32x46 and 2.5 mW for each fakeram7_128x64. The top's analysis
+loads each slice's M8 pins with that slice's measured power, banks included,
+and the slice analysis feeds its M8 only where the top's M9 straps cross it.
+
+Product layout rules
+====================
+
+The rules come from the product's yield review and are fixed. The set-up
+script applies them to the installed kit at build time as restrictions only,
+so the kit's decks still hold.
+
+* Clock trunks, from the root to the last buffer level ahead of the leaf
+  clusters, route on M6 and M7 at the top and on M5 and M6 in the slices.
+* Every cell with five or more signal pins, scan flops included, has one site
+  of padding on each side.
+* One M7 track in four over the block and one M6 track in four over each slice
+  stay free for chip and top routing.
+* Signals route on M1 to M6 in the slices and M1 to M7 at the top. M8 and M9
+  carry power.
+
+Each level must report zero trunk segments below the trunk layers, zero
+unpadded listed cells and zero shapes of its own on the tracks reserved for the
+level above.
+
+Timing
+======
+
+Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold is also checked
+at FF. Paths through the macros rest on their typical-only Liberty view, so
+their figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - ``clk`` in ``func``
+     - 1.1 GHz (0.909 ns)
+   * - ``ring_clk``, and both clocks in ``shift``
+     - 100 MHz (10 ns)
+   * - setup and hold uncertainty
+     - 27 ps and 8 ps
+   * - clock insertion, top pin to every register
+     - at most 595 ps, of which at most 300 ps inside the slice
+   * - clock skew, through the hierarchy
+     - at most 100 ps
+   * - SLVT cells
+     - at most 28% of the cells at each level, LVT unrestricted
+   * - starting utilization in the slices
+     - 52%
+   * - plain channel width
+     - at most 12 um
+   * - load latency, single pass, no contention
+     - at most 9 cycles (8 by design)
+
+The top's part of the clock tree balances the hub's registers to the slices'
+leaves. Every input is driven by BUFx4_ASAP7_75t_R and every output drives
+4 fF.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Interface
+     - Edge
+     - Budget
+   * - store intake and group control (``st_``)
+     - west
+     - inputs 365 ps, outputs 365 ps
+   * - forwarded sectors (``fw0_`` to ``fw3_``)
+     - west
+     - outputs 410 ps
+   * - load return (``ld0_`` to ``ld3_``)
+     - south
+     - inputs 500 ps, ``ldk_ready`` 500 ps
+   * - drain (``dr_``)
+     - south
+     - outputs 455 ps, ``dr_ready`` and ``dr_ack`` 455 ps
+   * - ring (``ring_in``, ``ring_out``)
+     - notch
+     - 4 ns in and out
+
+A ready or acknowledge that runs against an interface's main direction gets the
+same share of the cycle as the interface's data. Every output of the block is
+driven from a register.
+
+Verification
+============
+
+A Python reference model (``model/stlf_model.py``) and this specification come
+before the RTL. The self-checking top-level testbench is written from the
+specification with its own scoreboard and a core and L2 model that keep rules
+R1 to R5. The slice is tested where it stands, inside the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Run
+     - Content
+     - Result
+   * - test=workload
+     - Sustained loads on all four ports with stores and drain, and a phase
+       with the drain idle. Writes the switching activity for power.
+     - ``load_sectors_per_cycle`` (at least 4.00), ``load_latency_cycles``
+       (at most 9)
+   * - test=random
+     - Random stores, loads, commits, squashes and acknowledges against the
+       reference model.
+     - mismatches (0)
+   * - test=multipass
+     - Back-to-back four-pass loads on every port, a full slice, loads on the
+       oldest entry while it is acknowledged and a fragment waits.
+     - every tag returned once, data checked
+   * - test=reset_clk
+     - ``rst_n`` alone in mid-traffic and in mid-drain, at the minimum length,
+       from a random state, and an access in the first cycle after reset.
+     - port checks during and after reset
+   * - test=reset_ring
+     - ``ring_rst_n`` alone and together with ``rst_n``, at the minimum
+       length, in each cycle of a transfer between the clocks.
+     - configuration and status checks
+   * - test=protocol
+     - Each protocol error in the table above, and a stray ``dr_ack``.
+     - counter values
+   * - test=parity
+     - Parity inject, ``fwk_err`` on forwarded bytes, ``dr_err`` on drain
+       writes.
+     - flags and counters
+   * - test=capacity
+     - A group at exactly ``ENTRIES`` entries in one slice, and one above.
+     - ``dr_err``, counter, no hang
+   * - test=squash
+     - Squashes with fragments, reports and loads in flight.
+     - ``st_written_age`` and ``st_squash_done`` order
+   * - test=onebeat
+     - A stream of one-beat groups with the drain running.
+     - groups per cycle (at least 0.5), drain progress
+   * - test=order
+     - A younger load in the cycle after ``st_written``, an acknowledge
+       behind a multi-pass load, and L2 reads around an acknowledge.
+     - every byte checked
+   * - test=ring
+     - Each ring register read and written, and the ring latency.
+     - latency (6 ``ring_clk`` cycles), values
+
+The group protocol and the slice pipeline are also model-checked in Murphi by
+``make model``, outside CI. The message model ``model/murphi/group_protocol.m``
+covers intake, written reports, commit, squash, drain, acknowledge and loads,
+and checks data, order and deadlock. The pipeline model
+``model/murphi/slice_pipeline.m`` follows the entry array, the fragment writer,
+the load stages, the drain reader and the free rule cycle by cycle, and checks
+that no load reads an entry that has been reused. Both are built at the
+smallest size at which requests collide. The message model has two slices of
+two entries, sectors of two bytes, four ages with two groups in flight and
+two loads, so it leaves out the sector address and the pass count, which the
+pipeline model covers.
+
+Signoff runs the testbench on RTL and netlists, coverage, mutants, equivalence,
+clock-domain crossings, timing, physical checks and IR drop. The project's own
+scripts add a scan shift simulation through every chain, a short four-state
+simulation in Icarus (no control output unknown after reset), flat timing
+across the hierarchy and the floorplan checks (``make check-floorplan``).
