@@ -1,0 +1,230 @@
+module stlf_group_table (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         init_valid,
+  input  logic [7:0]   init_age,
+  input  logic         info_push,
+  input  logic [88:0]  info_data,
+  output logic         info_room,
+  input  logic         squash_start,
+  input  logic         squash_skip,
+  input  logic [7:0]   squash_age,
+  output logic         squash_done,
+  input  logic [3:0]   rep_valid,
+  input  logic [3:0]   rep_squash,
+  input  logic [31:0]  rep_age,
+  input  logic [23:0]  rep_count,
+  input  logic [3:0]   rep_err,
+  output logic         desc_write_request,
+  input  logic         desc_write_grant,
+  output logic [6:0]   desc_write_group,
+  output logic [127:0] desc_write_data,
+  input  logic         done_pulse,
+  output logic [7:0]   written_age,
+  output logic [7:0]   done_age,
+  output logic         st_written,
+  output logic [7:0]   st_written_age,
+  output logic         st_squash_done
+);
+
+  // first-beat fields of each group from intake until all four reports are in
+  logic [88:0] info [8];
+  logic [2:0]  info_write_pointer;
+  logic [2:0]  info_read_pointer;
+  logic [3:0]  info_count;
+  logic        consume;
+
+  assign info_room = info_count != 4'd8;
+
+  for (genvar k = 0; k < 8; k++) begin : g_info
+    logic        entry_clk;
+    logic [88:0] value;
+
+    stlf_icg u_icg_entry (
+      .clk     (clk),
+      .enable  (info_push && (info_write_pointer == 3'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= info_data;
+    end
+
+    assign info[k] = value;
+  end
+
+  // written reports, one FIFO per slice, written straight from the slice outputs
+  logic [15:0] report_head [4];
+  logic [3:0]  report_nonempty;
+  logic [3:0]  report_pop;
+
+  for (genvar s = 0; s < 4; s++) begin : g_report
+    logic [15:0] entry [8];
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic [3:0]  count;
+
+    for (genvar k = 0; k < 8; k++) begin : g_entry
+      logic        entry_clk;
+      logic [15:0] value;
+
+      stlf_icg u_icg_entry (
+        .clk     (clk),
+        .enable  (rep_valid[s] && (write_pointer == 3'(k))),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= {rep_squash[s], rep_age[8*s +: 8], rep_count[6*s +: 6], rep_err[s]};
+      end
+
+      assign entry[k] = value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+      end else begin
+        if (rep_valid[s]) begin
+          write_pointer <= write_pointer + 3'd1;
+        end
+        if (report_pop[s]) begin
+          read_pointer <= read_pointer + 3'd1;
+        end
+        count <= count + {3'd0, rep_valid[s]} - {3'd0, report_pop[s]};
+      end
+    end
+
+    assign report_head[s] = entry[read_pointer];
+    assign report_nonempty[s] = count != 4'd0;
+  end
+
+  // squash state
+  logic       squash_active;
+  logic [7:0] squash_point;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      squash_active <= 1'b0;
+      squash_point <= '0;
+    end else begin
+      if (squash_start) begin
+        squash_active <= 1'b1;
+        squash_point <= squash_age;
+      end else if (squash_done) begin
+        squash_active <= 1'b0;
+      end
+    end
+  end
+
+  // head classification
+  logic [3:0] head_squash;
+  logic [3:0] head_older;
+  logic [3:0] head_discard;
+  logic       all_normal;
+  logic       all_squash;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [7:0] distance;
+      distance = squash_point - report_head[s][14:7];
+      head_squash[s] = report_head[s][15];
+      head_older[s] = !squash_active || (distance != 8'd0 && distance <= 8'd128);
+      head_discard[s] = squash_active && report_nonempty[s] && !head_squash[s] && !head_older[s];
+    end
+  end
+
+  assign all_normal = (report_nonempty == 4'hf) && (head_squash == 4'h0) && (head_older == 4'hf)
+                      && (info_count != 4'd0);
+  assign all_squash = squash_active && (report_nonempty == 4'hf) && (head_squash == 4'hf);
+  assign desc_write_request = all_normal;
+  assign consume = all_normal && desc_write_grant;
+  assign squash_done = all_squash;
+  assign report_pop = head_discard | {4{consume || all_squash}};
+
+  // descriptor of the group being completed
+  logic [88:0] info_head;
+  logic [3:0]  error_flags;
+  logic [23:0] entry_counts;
+
+  assign info_head = info[info_read_pointer];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      entry_counts[6*s +: 6] = report_head[s][6:1];
+      error_flags[s] = report_head[s][0];
+    end
+  end
+
+  assign desc_write_group = written_age[6:0];
+  assign desc_write_data = {11'd0, error_flags, entry_counts, info_head};
+
+  // pointers
+  logic [7:0] keep;
+  logic       squash_behind;
+
+  assign keep = squash_point - written_age;
+  assign squash_behind = keep > 8'd128;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_write_pointer <= '0;
+      info_read_pointer <= '0;
+      info_count <= '0;
+      written_age <= '0;
+      done_age <= '0;
+    end else begin
+      if (init_valid) begin
+        written_age <= init_age;
+        done_age <= init_age;
+      end else begin
+        if (all_squash && squash_behind) begin
+          written_age <= squash_point;
+        end else if (consume) begin
+          written_age <= written_age + 8'd1;
+        end
+        if (done_pulse) begin
+          done_age <= done_age + 8'd1;
+        end
+      end
+      // squashed groups leave the tail of the list
+      if (all_squash) begin
+        if (squash_behind) begin
+          info_write_pointer <= info_read_pointer;
+          info_count <= '0;
+        end else begin
+          info_write_pointer <= info_read_pointer + keep[2:0];
+          info_count <= keep[3:0];
+        end
+      end else begin
+        if (info_push) begin
+          info_write_pointer <= info_write_pointer + 3'd1;
+        end
+        info_count <= info_count + {3'd0, info_push} - {3'd0, consume};
+      end
+      if (consume) begin
+        info_read_pointer <= info_read_pointer + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_written <= 1'b0;
+      st_squash_done <= 1'b0;
+      st_written_age <= '0;
+    end else begin
+      st_written <= consume;
+      st_squash_done <= all_squash || squash_skip;
+      if (consume) begin
+        st_written_age <= written_age;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,337 @@
+module stlf_intake (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         st_valid,
+  output logic         st_ready,
+  input  logic [7:0]   st_age,
+  input  logic [47:0]  st_addr,
+  input  logic [31:0]  st_stride,
+  input  logic [2:0]   st_size,
+  input  logic [1:0]   st_count,
+  input  logic         st_last,
+  input  logic [3:0]   st_attr,
+  input  logic [255:0] st_data,
+  input  logic         st_commit,
+  input  logic         st_squash,
+  input  logic [7:0]   st_squash_age,
+  input  logic [7:0]   done_age,
+  input  logic         squash_done,
+  output logic         init_valid,
+  output logic [7:0]   init_age,
+  output logic [7:0]   commit_age,
+  output logic [7:0]   opened_end,
+  output logic         info_push,
+  output logic [88:0]  info_data,
+  input  logic         info_room,
+  output logic         squash_start,
+  output logic         squash_skip,
+  output logic [7:0]   squash_age,
+  output logic [2:0]   error_events,
+  output logic         cmd_west_valid,
+  input  logic         cmd_west_ready,
+  output logic         cmd_spine_strobe,
+  input  logic         spine_credit_return,
+  output logic         cmd_squash,
+  output logic         cmd_last,
+  output logic [7:0]   cmd_age,
+  output logic [2:0]   cmd_size,
+  output logic [1:0]   cmd_count,
+  output logic [191:0] cmd_elem_addr,
+  output logic [255:0] cmd_data
+);
+
+  // skid entries, written straight from the pins
+  localparam int BEAT_WIDTH = 48 + 32 + 3 + 2 + 1 + 256;
+
+  logic [BEAT_WIDTH-1:0] skid [2];
+  logic                  skid_write_pointer;
+  logic                  skid_read_pointer;
+  logic [1:0]            skid_count;
+  logic                  accept;
+  logic                  skid_pop;
+
+  assign accept = st_valid && st_ready;
+
+  for (genvar k = 0; k < 2; k++) begin : g_skid
+    logic                  entry_clk;
+    logic [BEAT_WIDTH-1:0] value;
+
+    stlf_icg u_icg_entry (
+      .clk     (clk),
+      .enable  (accept && (skid_write_pointer == 1'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {st_addr, st_stride, st_size, st_count, st_last, st_data};
+    end
+
+    assign skid[k] = value;
+  end
+
+  // pin copies for the group tracker
+  logic       track_beat;
+  logic       track_last;
+  logic [7:0] track_age;
+  logic [3:0] track_attr;
+  logic       track_commit;
+  logic       track_squash;
+  logic [7:0] track_squash_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_beat <= 1'b0;
+      track_commit <= 1'b0;
+      track_squash <= 1'b0;
+    end else begin
+      track_beat <= accept;
+      track_commit <= st_commit;
+      track_squash <= st_squash;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_last <= st_last;
+    track_age <= st_age;
+    track_attr <= st_attr;
+    track_squash_age <= st_squash_age;
+  end
+
+  // group tracker, in pin order: beat, then commit, then squash
+  logic       any_group;
+  logic       open;
+  logic [7:0] open_age;
+  logic [3:0] open_attr;
+  logic [7:0] next_age;
+  logic       beat_first;
+  logic [7:0] beat_age;
+  logic [3:0] beat_attr;
+  logic       age_error;
+  logic       attr_error;
+  logic       any_after_beat;
+  logic       open_after_beat;
+  logic [7:0] open_age_after_beat;
+  logic [7:0] next_age_after_beat;
+  logic [7:0] end_after_beat;
+  logic       commit_ok;
+  logic [7:0] commit_after;
+  logic       squash_ok;
+
+  assign beat_first = !open;
+  assign beat_age = !beat_first ? open_age : (any_group ? next_age : track_age);
+  assign beat_attr = beat_first ? track_attr : open_attr;
+  assign age_error = track_beat && beat_first && any_group && (track_age != next_age);
+  assign attr_error = track_beat && !beat_first && (track_attr != open_attr);
+
+  assign any_after_beat = any_group || track_beat;
+  assign open_after_beat = track_beat ? !track_last : open;
+  assign open_age_after_beat = track_beat ? beat_age : open_age;
+  assign next_age_after_beat = (track_beat && track_last) ? beat_age + 8'd1 : next_age;
+  assign end_after_beat = open_after_beat ? open_age_after_beat + 8'd1 : next_age_after_beat;
+
+  logic [7:0] base_after_beat;
+
+  assign base_after_beat = any_group ? commit_age : beat_age;
+  assign commit_ok = track_commit && any_after_beat && (base_after_beat != end_after_beat);
+  assign commit_after = commit_ok ? base_after_beat + 8'd1 : base_after_beat;
+  assign squash_ok = track_squash && any_after_beat
+                     && ((track_squash_age - commit_after) < (end_after_beat - commit_after));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_group <= 1'b0;
+      open <= 1'b0;
+      open_age <= '0;
+      open_attr <= '0;
+      next_age <= '0;
+      commit_age <= '0;
+    end else begin
+      any_group <= any_after_beat;
+      commit_age <= commit_after;
+      if (track_beat && beat_first) begin
+        open_attr <= track_attr;
+      end
+      if (squash_ok) begin
+        open <= 1'b0;
+        next_age <= track_squash_age;
+      end else begin
+        open <= open_after_beat;
+        next_age <= next_age_after_beat;
+      end
+      open_age <= open_age_after_beat;
+    end
+  end
+
+  assign init_valid = !any_group && track_beat;
+  assign init_age = track_age;
+
+  always_comb begin
+    if (open) begin
+      opened_end = open_age + 8'd1;
+    end else begin
+      opened_end = next_age;
+    end
+  end
+
+  assign error_events = {2'd0, age_error} + {2'd0, attr_error}
+                        + {2'd0, track_commit && !commit_ok} + {2'd0, track_squash && !squash_ok};
+
+  // squash waits behind the beats already taken
+  logic       squash_pending;
+  logic       squash_valid;
+  logic       squash_busy;
+  logic [7:0] squash_held_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      squash_pending <= 1'b0;
+      squash_valid <= 1'b0;
+      squash_busy <= 1'b0;
+      squash_held_age <= '0;
+    end else begin
+      if (track_squash) begin
+        squash_pending <= 1'b1;
+        squash_valid <= squash_ok;
+        squash_held_age <= track_squash_age;
+      end else if (squash_start || squash_skip) begin
+        squash_pending <= 1'b0;
+      end
+      if (st_squash) begin
+        squash_busy <= 1'b1;
+      end else if (squash_done || squash_skip) begin
+        squash_busy <= 1'b0;
+      end
+    end
+  end
+
+  // group ages of the beats in the skid entries
+  logic [12:0] side [2];
+  logic        side_write_pointer;
+  logic [1:0]  side_count;
+
+  always_ff @(posedge clk) begin
+    if (track_beat) begin
+      side[side_write_pointer] <= {beat_first, beat_age, beat_attr};
+    end
+  end
+
+  // element addresses
+  logic [47:0] head_addr;
+  logic [31:0] head_stride;
+  logic [2:0]  head_size;
+  logic [1:0]  head_count;
+  logic        head_last;
+  logic [255:0] head_data;
+  logic        head_first;
+  logic [7:0]  head_age;
+  logic [3:0]  head_attr;
+  logic [47:0] stride_wide;
+  logic [47:0] triple_sum;
+  logic [47:0] triple_carry;
+  logic [191:0] elem_addr;
+
+  assign {head_addr, head_stride, head_size, head_count, head_last, head_data} = skid[skid_read_pointer];
+  assign {head_first, head_age, head_attr} = side[skid_read_pointer];
+  assign stride_wide = {{16{head_stride[31]}}, head_stride};
+
+  // base + 3 * stride through one carry-save level
+  assign triple_sum = head_addr ^ stride_wide ^ {stride_wide[46:0], 1'b0};
+  assign triple_carry = {((head_addr[46:0] & stride_wide[46:0])
+                          | (head_addr[46:0] & {stride_wide[45:0], 1'b0})
+                          | (stride_wide[46:0] & {stride_wide[45:0], 1'b0})), 1'b0};
+
+  assign elem_addr[47:0] = head_addr;
+  assign elem_addr[95:48] = head_addr + stride_wide;
+  assign elem_addr[143:96] = head_addr + {stride_wide[46:0], 1'b0};
+  assign elem_addr[191:144] = triple_sum + triple_carry;
+
+  // command register, shared by the west builder and the spine link
+  logic [2:0] spine_credit;
+  logic       cmd_free;
+  logic       beat_go;
+  logic       squash_go;
+  logic       cmd_load;
+  logic       cmd_clk;
+
+  assign cmd_free = (!cmd_west_valid || cmd_west_ready) && (spine_credit != 3'd0);
+  assign beat_go = (side_count != 2'd0) && cmd_free && (!head_first || info_room);
+  assign squash_go = squash_pending && !track_squash && (skid_count == 2'd0) && !track_beat
+                     && cmd_free && info_room;
+  assign squash_start = squash_go && squash_valid;
+  assign squash_skip = squash_go && !squash_valid;
+  assign squash_age = squash_held_age;
+  assign cmd_load = beat_go || squash_start;
+  assign skid_pop = beat_go;
+
+  assign info_push = beat_go && head_first;
+  assign info_data = {head_attr, head_count, head_size, head_stride, head_addr};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_west_valid <= 1'b0;
+      cmd_spine_strobe <= 1'b0;
+      spine_credit <= 3'd4;
+    end else begin
+      if (cmd_load) begin
+        cmd_west_valid <= 1'b1;
+      end else if (cmd_west_ready) begin
+        cmd_west_valid <= 1'b0;
+      end
+      cmd_spine_strobe <= cmd_load;
+      spine_credit <= spine_credit - {2'd0, cmd_load} + {2'd0, spine_credit_return};
+    end
+  end
+
+  stlf_icg u_icg_cmd (
+    .clk     (clk),
+    .enable  (cmd_load),
+    .scan_en (scan_en),
+    .gclk    (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    cmd_squash <= !beat_go;
+    cmd_last <= head_last;
+    cmd_age <= beat_go ? head_age : squash_held_age;
+    cmd_size <= head_size;
+    cmd_count <= head_count;
+    cmd_elem_addr <= elem_addr;
+    cmd_data <= head_data;
+  end
+
+  // skid pointers and registered ready
+  logic [1:0] skid_count_next;
+  logic [7:0] in_flight;
+
+  assign skid_count_next = skid_count + {1'b0, accept} - {1'b0, skid_pop};
+  assign in_flight = opened_end - done_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer <= 1'b0;
+      side_write_pointer <= 1'b0;
+      skid_count <= '0;
+      side_count <= '0;
+      st_ready <= 1'b0;
+    end else begin
+      if (accept) begin
+        skid_write_pointer <= !skid_write_pointer;
+      end
+      if (track_beat) begin
+        side_write_pointer <= !side_write_pointer;
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= !skid_read_pointer;
+      end
+      skid_count <= skid_count_next;
+      side_count <= side_count + {1'b0, track_beat} - {1'b0, skid_pop};
+      // the tracker sees a beat one cycle late, so one group of margin is kept below 128
+      st_ready <= (skid_count_next != 2'd2) && !st_squash && !squash_busy
+                  && (open || in_flight < 8'd127);
+    end
+  end
+
+endmodule
