@@ -83,52 +83,51 @@ module stlf_drain (
     assign buffer[k] = value;
   end
 
-  // entry requests run ahead of the writes, up to four per slice
-  logic [3:0] answer_pop;
-  logic [3:0] answer_nonempty;
-  logic [329:0] answer_head [4];
+  // entry requests run ahead of the writes, two per slice
+  logic [3:0]   answer_pop;
+  logic [3:0]   answer_nonempty;
+  logic [329:0] answer_entry [4][2];
+  logic [3:0]   answer_read_pointer;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    logic [6:0]   budget;
-    logic [2:0]   credit;
-    logic         issue;
-    logic [329:0] entry [4];
-    logic [1:0]   write_pointer;
-    logic [1:0]   read_pointer;
-    logic [2:0]   count;
+    logic [6:0] budget;
+    logic [1:0] credit;
+    logic       issue;
+    logic       write_pointer;
+    logic [1:0] count;
 
-    assign issue = (budget != 7'd0) && (credit != 3'd4);
+    assign issue = (budget != 7'd0) && (credit != 2'd2);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         budget <= '0;
         credit <= '0;
         drd_req[s] <= 1'b0;
-        write_pointer <= '0;
-        read_pointer <= '0;
+        write_pointer <= 1'b0;
+        answer_read_pointer[s] <= 1'b0;
         count <= '0;
       end else begin
         budget <= budget + (read_valid ? {1'b0, read_fields[4 + 6*s +: 6]} : 7'd0) - {6'd0, issue};
-        credit <= credit + {2'd0, issue} - {2'd0, answer_pop[s]};
+        credit <= credit + {1'b0, issue} - {1'b0, answer_pop[s]};
         drd_req[s] <= issue;
         if (drd_valid[s]) begin
-          write_pointer <= write_pointer + 2'd1;
+          write_pointer <= !write_pointer;
         end
         if (answer_pop[s]) begin
-          read_pointer <= read_pointer + 2'd1;
+          answer_read_pointer[s] <= !answer_read_pointer[s];
         end
-        count <= count + {2'd0, drd_valid[s]} - {2'd0, answer_pop[s]};
+        count <= count + {1'b0, drd_valid[s]} - {1'b0, answer_pop[s]};
       end
     end
 
     // answers land straight from the slice outputs
-    for (genvar k = 0; k < 4; k++) begin : g_entry
+    for (genvar k = 0; k < 2; k++) begin : g_entry
       logic         entry_clk;
       logic [329:0] value;
 
       stlf_icg u_icg_entry (
         .clk     (clk),
-        .enable  (drd_valid[s] && (write_pointer == 2'(k))),
+        .enable  (drd_valid[s] && (write_pointer == 1'(k))),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -137,11 +136,10 @@ module stlf_drain (
         value <= {drd_err[s], drd_addr[41*s +: 41], drd_mask[32*s +: 32], drd_data[256*s +: 256]};
       end
 
-      assign entry[k] = value;
+      assign answer_entry[s][k] = value;
     end
 
-    assign answer_head[s] = entry[read_pointer];
-    assign answer_nonempty[s] = count != 3'd0;
+    assign answer_nonempty[s] = count != 2'd0;
   end
 
   // walk the active group slice by slice
@@ -206,21 +204,23 @@ module stlf_drain (
     end
   end
 
-  // write to be sent, unmasked bytes cleared
+  // write to be sent, one answer entry selected
   logic [338:0] write_word;
-  logic [255:0] masked_data;
   logic [329:0] answer;
 
-  assign answer = answer_head[current];
-
   always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      masked_data[8*b +: 8] = answer[256 + b] ? answer[8*b +: 8] : 8'd0;
+    answer = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        if ((current == 2'(s)) && (answer_read_pointer[s] == 1'(k))) begin
+          answer = answer | answer_entry[s][k];
+        end
+      end
     end
   end
 
   assign write_word = {current_last, current, group_err || answer[329], group_attr,
-                       answer[328:288], current, answer[287:256], masked_data};
+                       answer[328:288], current, answer[287:0]};
 
   // output register on the pins and one spare behind it, so dr_ready only reaches a few gates
   logic         spare_valid;

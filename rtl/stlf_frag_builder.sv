@@ -117,9 +117,16 @@ module stlf_frag_builder #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [511:0] wide;
-      wide = {448'd0, beat_data[64*i +: 64]} << {beat_offset[i], 3'd0};
-      rotated[i] = wide[255:0] | wide[511:256];
+      logic [127:0] near;
+      logic [255:0] placed;
+      near = {64'd0, beat_data[64*i +: 64]} << {beat_offset[i][2:0], 3'd0};
+      placed = {128'd0, near};
+      case (beat_offset[i][4:3])
+        2'd0:    rotated[i] = placed;
+        2'd1:    rotated[i] = {placed[191:0], placed[255:192]};
+        2'd2:    rotated[i] = {placed[127:0], placed[255:128]};
+        default: rotated[i] = {placed[63:0], placed[255:64]};
+      endcase
     end
   end
 

@@ -100,7 +100,15 @@ module stlf_group_table (
       end
     end
 
-    assign report_head[s] = entry[read_pointer];
+    always_comb begin
+      report_head[s] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (read_pointer == 3'(k)) begin
+          report_head[s] = report_head[s] | entry[k];
+        end
+      end
+    end
+
     assign report_nonempty[s] = count != 4'd0;
   end
 
@@ -152,7 +160,14 @@ module stlf_group_table (
   logic [3:0]  error_flags;
   logic [23:0] entry_counts;
 
-  assign info_head = info[info_read_pointer];
+  always_comb begin
+    info_head = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (info_read_pointer == 3'(k)) begin
+        info_head = info_head | info[k];
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin

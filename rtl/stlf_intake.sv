@@ -249,13 +249,15 @@ module stlf_intake (
 
   // command register, shared by the west builder and the spine link
   logic [2:0] spine_credit;
+  logic       spine_credit_back;
   logic       cmd_free;
   logic       beat_go;
   logic       squash_go;
   logic       cmd_load;
   logic       cmd_clk;
 
-  assign cmd_free = (!cmd_west_valid || cmd_west_ready) && (spine_credit != 3'd0);
+  // the returned credit is used in the cycle it lands, so the hub register adds no cycle to the four-beat loop
+  assign cmd_free = (!cmd_west_valid || cmd_west_ready) && ((spine_credit != 3'd0) || spine_credit_back);
   assign beat_go = (side_count != 2'd0) && cmd_free && (!head_first || info_room);
   assign squash_go = squash_pending && !track_squash && (skid_count == 2'd0) && !track_beat
                      && cmd_free && info_room;
@@ -273,6 +275,7 @@ module stlf_intake (
       cmd_west_valid <= 1'b0;
       cmd_spine_strobe <= 1'b0;
       spine_credit <= 3'd4;
+      spine_credit_back <= 1'b0;
     end else begin
       if (cmd_load) begin
         cmd_west_valid <= 1'b1;
@@ -280,7 +283,8 @@ module stlf_intake (
         cmd_west_valid <= 1'b0;
       end
       cmd_spine_strobe <= cmd_load;
-      spine_credit <= spine_credit - {2'd0, cmd_load} + {2'd0, spine_credit_return};
+      spine_credit_back <= spine_credit_return;
+      spine_credit <= spine_credit - {2'd0, cmd_load} + {2'd0, spine_credit_back};
     end
   end
 

@@ -13,10 +13,22 @@ module stlf_reset_sync (
     .q   (reset_synced_n)
   );
 
-  // one stage for the top, one per slice placed beside it
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_top_n <= reset_synced_n;
-    reset_slice_n <= {4{reset_synced_n}};
+  end
+
+  // one register per slice, placed beside it
+  // keep stops synthesis from merging them with each other and with the top register
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic reset_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_n <= reset_synced_n;
+    end
+
+    assign reset_slice_n[s] = reset_n;
   end
 
 endmodule

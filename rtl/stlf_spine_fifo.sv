@@ -70,6 +70,17 @@ module stlf_spine_fifo (
     assign entry[k] = value;
   end
 
-  assign {out_squash, out_last, out_age, out_size, out_count, out_elem_addr, out_data} = entry[read_pointer];
+  logic [WIDTH-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (read_pointer == 2'(k)) begin
+        head = head | entry[k];
+      end
+    end
+  end
+
+  assign {out_squash, out_last, out_age, out_size, out_count, out_elem_addr, out_data} = head;
 
 endmodule

@@ -1,0 +1,26 @@
+include = "signoff/stlf_slice.limits.toml"
+design = "designs/stlf_slice.json"
+patience = 4
+
+[files]
+synth = "build/slice/results/asap7/stlf_slice/base/1_synth.v"
+odb = "build/slice/results/asap7/stlf_slice/base/6_final.odb"
+gds = "build/slice/results/asap7/stlf_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/stlf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/stlf_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after placement"
