@@ -19,6 +19,11 @@ sdc = ["flow/sdc/stlf_slice_shift.sdc"]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
 
+# the top's descriptor memory, simulated only, since the slice is tested where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
