@@ -30,9 +30,11 @@ bench-top:
 mutants:
 	signoff run signoff/stlf.toml --only mutants --out build/signoff/ci_top_mutants
 
-early: slice-gpl top-synth
+# constraints of both levels before routing: the slice on its global placement,
+# the top on its netlist
+early: slice-gpl slice-abstract top-synth
 	signoff run signoff/stlf_slice.toml --early build/slice/placed_gpl.odb
-	signoff run signoff/stlf.toml --early build/top/synth.v
+	signoff run signoff/stlf.toml --early build/top/results/asap7/stlf/base/1_2_yosys.v
 
 model:
 	bash model/murphi/run.sh

@@ -3,9 +3,29 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/top/results/asap7/stlf/base/1_synth.v"
+synth = "build/top/results/asap7/stlf/base/1_2_yosys.v"
 odb = "build/top/results/asap7/stlf/base/6_final.odb"
 gds = "build/top/results/asap7/stlf/base/6_final.gds"
+
+# the integration assumption of every port: driven by BUFx4_ASAP7_75t_R, loaded with 4 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports in func, timed like the store intake beside them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+# in shift the functional ports keep their func budgets, which bound the scan ports too
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
 
 [[mode]]
 name = "func"

@@ -3,9 +3,18 @@ design = "designs/stlf_slice.json"
 patience = 4
 
 [files]
-synth = "build/slice/results/asap7/stlf_slice/base/1_synth.v"
+synth = "build/slice/results/asap7/stlf_slice/base/1_2_yosys.v"
 odb = "build/slice/results/asap7/stlf_slice/base/6_final.odb"
 gds = "build/slice/results/asap7/stlf_slice/base/6_final.gds"
+
+# Every slice port meets a register of the top, so each gets the share of the cycle that
+# the top's register and wire take; the floor below covers the tightest of them.
+[[timing.port]]
+name = "*"
+input_ns = [0.015, 0.21]
+output_ns = [0.0, 0.18]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[mode]]
 name = "func"

@@ -1,0 +1,287 @@
+source $::env(STLF_ROOT)/flow/common/product_rules.tcl
+
+# Each report returns its misses as a list of lines and raises an error when it cannot
+# judge the database, which the runner counts as a failure.
+
+# trunk layers: M5 and M6 in the slice, M6 and M7 at the top
+proc rules_trunk_layers {} {
+  if {$::env(STLF_LEVEL) eq "slice"} {
+    return {M5 M6}
+  }
+  return {M6 M7}
+}
+
+proc layer_order {name} {
+  return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+
+# shapes of a block via or tech via placed at a point, as {layer xmin ymin xmax ymax}
+proc via_shapes {via x y {origin_x 0} {origin_y 0}} {
+  set shapes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    lappend shapes [list [$layer getName] \
+      [expr {$x + [$box xMin] - $origin_x}] [expr {$y + [$box yMin] - $origin_y}] \
+      [expr {$x + [$box xMax] - $origin_x}] [expr {$y + [$box yMax] - $origin_y}]]
+  }
+  return $shapes
+}
+
+# routed shapes of a signal net, via pads included
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  $paths begin $wire
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bbox [$via getBBox]
+        lappend shapes {*}[via_shapes $via [$shape xMin] [$shape yMin] [$bbox xMin] [$bbox yMin]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# special wires of a net, via pads included
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        lappend shapes {*}[via_shapes $via $x $y]
+      } else {
+        lappend shapes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# every shape that the level itself puts on a layer: wires, power grid and pins
+proc own_shapes {layer_name} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    foreach shape [concat [special_shapes $net] [wire_shapes $net]] {
+      if {[lindex $shape 0] eq $layer_name} {
+        lappend found [list [$net getName] {*}[lrange $shape 1 end]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+          lappend found [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Shapes must keep the layer's spacing from a wire on any reserved track, and the
+# track grid must no longer offer those tracks.
+proc report_reserved_tracks {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set misses {}
+  foreach layer_name [rules_reserved_layers] {
+    lassign [dict get $::rules_reserved $layer_name] axis first pitch
+    set layer [$tech findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set first [rules_dbu $first]
+    set pitch [rules_dbu $pitch]
+
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      error "reserved tracks: $layer_name has no track grid"
+    }
+    set horizontal [expr {$axis eq "y"}]
+    set patterns [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+    for {set index 0} {$index < $patterns} {incr index} {
+      lassign [expr {$horizontal ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}] origin count step
+      for {set line 0} {$line < $count} {incr line} {
+        set position [expr {$origin + $line * $step}]
+        if {($position - $first) % $pitch == 0} {
+          lappend misses "$layer_name grid still holds the reserved track at [expr {$position / 1000.0}] um"
+          break
+        }
+      }
+    }
+
+    set shapes [own_shapes $layer_name]
+    foreach shape $shapes {
+      lassign $shape owner x1 y1 x2 y2
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      set length [expr {max($x2 - $x1, $y2 - $y1)}]
+      set keep [expr {$half + [$layer findV55Spacing [expr {max($width, [$layer getWidth])}] $length]}]
+      lassign [expr {$horizontal ? [list $y1 $y2] : [list $x1 $x2]}] low high
+      set track [expr {$first + int(floor(double($low - $first + $keep) / $pitch)) * $pitch}]
+      if {$track < $high + $keep && $track > $low - $keep} {
+        lappend misses [format "%s shape of %s at (%.3f %.3f) (%.3f %.3f) within %.3f um of the reserved track at %.3f" \
+          $layer_name $owner [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}] \
+          [expr {$keep / 1000.0}] [expr {$track / 1000.0}]]
+      }
+    }
+    puts "reserved tracks: $layer_name, [llength [rules_reserved_tracks $layer_name]] tracks, [llength $shapes] own shapes checked"
+  }
+  return $misses
+}
+
+# A listed cell keeps one empty site on each side in its row. Fill and decap cells,
+# which come after routing, do not count as neighbours.
+proc report_padding {} {
+  set block [ord::get_db_block]
+  set listed [rules_padded_masters]
+  if {![llength $listed]} {
+    error "padding: no master has five or more signal pins"
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      error "padding: [$inst getName] is not placed"
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [expr {[$master getName] in $listed}]]
+    incr count
+  }
+  set misses {}
+  set checked 0
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells $index] x1 x2 name padded
+      if {!$padded} {
+        continue
+      }
+      incr checked
+      if {$index > 0 && [lindex $cells $index-1 1] > $x1 - $site} {
+        lappend misses "$name has [lindex $cells $index-1 2] within one site on its left"
+      }
+      if {$index + 1 < [llength $cells] && [lindex $cells $index+1 0] < $x2 + $site} {
+        lappend misses "$name has [lindex $cells $index+1 2] within one site on its right"
+      }
+    }
+  }
+  puts "padding: [llength $listed] listed masters, $checked of $count placed cells listed"
+  return $misses
+}
+
+# the clock network from the clock ports, through buffers, inverters and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach name {clk ring_clk} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    set sinks 0
+    set stages {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stages [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+        if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pending [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    dict set nets [$net getName] [list $net $sinks]
+    lappend pending {*}$stages
+  }
+  return $nets
+}
+
+# Trunk nets drive only tree buffers. Their routed segments, or their global-route
+# guides before detailed routing, must lie on the trunk layers. Vias down to pins
+# are not segments, and neither is a guide of a single routing cell, which holds
+# only the via stack to a pin.
+proc report_trunks {} {
+  set lowest [tcl::mathfunc::min {*}[lmap name [rules_trunk_layers] {layer_order $name}]]
+  set trunks 0
+  set misses {}
+  dict for {name entry} [clock_nets] {
+    lassign $entry net sinks
+    if {$sinks > 0} {
+      continue
+    }
+    incr trunks
+    set shapes [wire_shapes $net]
+    if {[llength $shapes]} {
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        set length [expr {max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)}]
+        if {[layer_order $layer] < $lowest && $length > 0} {
+          lappend misses [format "%s segment of %s on %s from (%.3f %.3f) to (%.3f %.3f)" \
+            trunk $name $layer [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
+        }
+      }
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      error "trunks: $name is neither routed nor globally routed"
+    }
+    foreach guide $guides {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      set span [expr {max([$box dx], [$box dy]) > min([$box dx], [$box dy])}]
+      if {[layer_order $layer] < $lowest && $span && ![$guide isJumper]} {
+        lappend misses "trunk guide of $name on $layer at ([expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}])"
+      }
+    }
+  }
+  if {!$trunks} {
+    error "trunks: no clock net drives only tree buffers, so no tree has been built"
+  }
+  puts "trunks: $trunks trunk nets on [join [rules_trunk_layers] { and }]"
+  return $misses
+}

@@ -1,0 +1,171 @@
+# Chains are stitched by location once the cells have places. Chains 0 up to the ring
+# chain take the clk flops in vertical strips of equal count, each walked row band by
+# row band in alternate directions. The last chain takes every ring_clk flop.
+set block [ord::get_db_block]
+set chains $::env(STLF_SCAN_CHAINS)
+set ring_chain $::env(STLF_RING_CHAINS)
+set limit $::env(STLF_SCAN_LIMIT)
+set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set source ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set name [[$iterm getMTerm] getName]
+        if {$source eq "" || $name eq "CLK" || $name eq "A"} {
+          set source [$iterm getNet]
+        }
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set net $source
+  }
+  return ""
+}
+
+proc is_first_sync_stage {inst} {
+  return [regexp {u_sync[^.]*\.stage1} [$inst getName]]
+}
+
+# flops by domain
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    error "scan: [$inst getName] has no place yet"
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  switch -- $root {
+    clk { lappend core_flops [list $x $y $inst] }
+    ring_clk { lappend ring_flops [list $x $y $inst] }
+    default { error "scan: [$inst getName] is clocked from '$root'" }
+  }
+}
+
+# order a set of flops bottom to top in bands, alternating the direction in x
+proc walk_bands {flops band} {
+  set rows {}
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+  }
+  set order {}
+  set forward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sorted [lsort -integer -index 0 [dict get $rows $row]]
+    if {!$forward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}[lmap flop $sorted {lindex $flop 2}]
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+set strips $ring_chain
+set core_flops [lsort -integer -index 0 $core_flops]
+set per_strip [expr {([llength $core_flops] + $strips - 1) / $strips}]
+set order {}
+for {set chain 0} {$chain < $strips} {incr chain} {
+  set strip [lrange $core_flops [expr {$chain * $per_strip}] [expr {($chain + 1) * $per_strip - 1}]]
+  lappend order [walk_bands $strip $band]
+}
+lappend order [walk_bands $ring_flops $band]
+if {[llength $order] != $chains} {
+  error "scan: built [llength $order] chains for $chains scan ports"
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output may be
+# metastable in capture. Such a flop moves one place back in its chain.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set flops [lindex $order $chain]
+  set last [expr {[llength $flops] - 1}]
+  if {[llength $flops] > $limit} {
+    error "scan: chain $chain holds [llength $flops] flops, more than $limit"
+  }
+  if {$last > 0 && [is_first_sync_stage [lindex $flops $last]]} {
+    set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
+    lset order $chain $flops
+  }
+}
+
+# stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# a net with no load goes, with the buffer or tie cell that drove it
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop [lindex $order $chain] {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # the tied scan output leaves its tie cell and buffer, which go
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$bterm getNet]
+  $bterm disconnect
+  if {$tie_net ne "NULL"} {
+    remove_unloaded $tie_net
+  }
+  $bterm connect $previous
+  puts "scan: chain $chain, [llength [lindex $order $chain]] flops"
+}

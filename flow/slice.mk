@@ -1,0 +1,70 @@
+SLICE_BUILD := $(CURDIR)/build/slice
+SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/stlf_slice/base
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SLICE_FLOW = taskset -c 0-5 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	WORK_HOME=$(SLICE_BUILD) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
+	STLF_REPORTS=$(SLICE_BUILD)/checks TMPDIR=/tmp
+SLICE_OPENROAD = env $(SLICE_ENV) taskset -c 0-5 openroad -threads 6 -no_init -exit
+
+.PHONY: slice-synth slice-outline slice-floorplan slice-gpl slice-place slice-abstract \
+	check-floorplan-slice slice-rules slice-faults slice-image slice-timing slice-cts
+
+slice-synth:
+	TMPDIR=/tmp $(SLICE_FLOW) synth
+
+slice-outline: slice-synth
+	$(SLICE_OPENROAD) flow/slice/outline.tcl
+
+slice-floorplan: slice-synth
+	TMPDIR=/tmp $(SLICE_FLOW) floorplan
+
+slice-gpl: slice-floorplan
+	TMPDIR=/tmp $(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
+	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_BUILD)/placed_gpl.odb
+
+# the clock tree starts from the repaired placement, not from the stock 3_place copy
+slice-place: slice-floorplan
+	TMPDIR=/tmp $(SLICE_FLOW) place
+	TMPDIR=/tmp $(SLICE_FLOW) place_repair_timing
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+
+slice-cts: slice-place
+	TMPDIR=/tmp $(SLICE_FLOW) cts
+
+# LEF of the most advanced of the placed or floorplanned databases
+slice-abstract:
+	mkdir -p $(SLICE_BUILD)/abstract
+	STLF_ABSTRACT=$(SLICE_BUILD)/abstract/stlf_slice.lef $(SLICE_OPENROAD) flow/common/write_abstract.tcl
+
+check-floorplan-slice:
+	mkdir -p $(SLICE_BUILD)/checks
+	STLF_DB=$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_OPENROAD) flow/common/check_floorplan.tcl
+
+slice-rules:
+	mkdir -p $(SLICE_BUILD)/checks
+	STLF_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_OPENROAD) flow/common/report_rules.tcl
+
+slice-timing:
+	mkdir -p $(SLICE_BUILD)/checks
+	for mode in func shift; do for corner in slow fast; do \
+		env $(SLICE_ENV) STLF_MODE=$$mode STLF_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb \
+			$(SLICE_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+			RUN_LOG_NAME_STEM=timing_$${mode}_$$corner || exit 1; \
+	done; done
+
+# the GUI of this OpenROAD build writes no PNG, so klayout draws the placed DEF
+slice-image:
+	STLF_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb STLF_DEF=$(SLICE_BUILD)/slice_place.def \
+		$(SLICE_OPENROAD) flow/common/write_def.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STLF_DEF=$(SLICE_BUILD)/slice_place.def \
+		STLF_IMAGE=$(CURDIR)/runs/slice_place.png klayout -zz -r flow/common/save_image.py
+
+# each rule report and the floorplan check must fail on a database broken on purpose
+slice-faults:
+	mkdir -p $(SLICE_BUILD)/faults
+	STLF_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb STLF_FAULTS=$(SLICE_BUILD)/faults \
+		env $(SLICE_ENV) sh tests/faults/slice_faults.sh

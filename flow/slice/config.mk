@@ -1,0 +1,77 @@
+STLF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export STLF_ROOT
+
+export DESIGN_NAME = stlf_slice
+export DESIGN_NICKNAME = stlf_slice
+export PLATFORM = asap7
+export STLF_LEVEL = slice
+
+# synthesis
+SLICE_RTL ?= $(sort $(wildcard $(STLF_ROOT)/rtl/stlf_slice*.sv)) \
+             $(STLF_ROOT)/rtl/stlf_bank.sv \
+             $(STLF_ROOT)/rtl/stlf_ring_node.sv \
+             $(STLF_ROOT)/rtl/stlf_icg.sv \
+             $(STLF_ROOT)/rtl/stlf_sync.sv
+export VERILOG_FILES = $(SLICE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(STLF_ROOT)/flow/sdc/stlf_slice_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# The stock adder cells are left out and abc maps the coarse netlist with its speed
+# script, because that mapping reaches the 909 ps clock at this size where the stock
+# one does not. LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# The outline comes from the first synthesis (make slice-outline): 52% of the core
+# holds the cells after the scan swap, their padding and the banks with halos.
+# Width and height are 0.032 um over a multiple of 0.256 um, so the reserved M6
+# and M7 tracks line up with the top's in R0 and in either mirror.
+export DIE_AREA ?= 0 0 164.896 71.712
+export CORE_AREA ?= 1.080 1.080 163.782 70.470
+export FASTROUTE_TCL = $(STLF_ROOT)/flow/common/fastroute.tcl
+export FOOTPRINT_TCL = $(STLF_ROOT)/flow/slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(STLF_ROOT)/flow/slice/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(STLF_ROOT)/flow/slice/macros.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(STLF_ROOT)/flow/slice/pdn.tcl
+export POST_PDN_TCL = $(STLF_ROOT)/flow/slice/power_straps.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+
+# clock tree
+# Timing repair after the tree runs in the hook, once the bank clock pins are back
+# and the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
+export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
+
+# scan
+export STLF_SCAN_CHAINS = 16
+export STLF_RING_CHAINS = 15
+export STLF_SCAN_LIMIT = 500

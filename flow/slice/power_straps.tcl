@@ -1,0 +1,103 @@
+source $::env(STLF_ROOT)/flow/common/product_rules.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set vias [lmap name {VIA56 VIA67 VIA78} {$tech findVia $name}]
+lassign [dict get $::rules_reserved M6] axis first_m6 group_m6
+lassign [dict get $::rules_reserved M7] axis first_m7 group_m7
+set first_m6 [rules_dbu $first_m6]
+set first_m7 [rules_dbu $first_m7]
+set track_m6 [expr {[rules_dbu $group_m6] / $::rules_track_step}]
+set track_m7 [expr {[rules_dbu $group_m7] / $::rules_track_step}]
+set half [expr {[$m7 getWidth] / 2}]
+set pad [rules_dbu 0.020]
+
+# M8 straps, the supply pins of the slice: pairs 0.768 um apart on a 10.752 um pitch
+set m8 [$tech findLayer M8]
+set core [$block getCoreArea]
+set width [rules_dbu 0.6]
+set pitch [rules_dbu 10.752]
+set offset [rules_dbu 2.0]
+foreach net_name {VDD VSS} shift [list 0 [rules_dbu 0.768]] {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set swire [lindex [$net getSWires] 0]
+  for {set y [expr {[$core yMin] + $offset + $shift}]} {$y + $width <= [$core yMax]} {incr y $pitch} {
+    odb::dbSBox_create $swire $m8 [$core xMin] $y [$core xMax] [expr {$y + $width}] STRIPE
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m8 [$core xMin] $y [$core xMax] [expr {$y + $width}]
+    $bpin setPlacementStatus FIRM
+  }
+}
+
+# Each crossing of an M5 strap and an M8 strap gets stacked single-cut vias on the
+# M7 track at the strap centre, at the first and third free M6 track of every group
+# of four. The reserved tracks stay clear, and cuts stand 0.128 um apart, well over
+# the V5, V6 and V7 spacing rules. An M6 bar across the M5 strap gives each stack
+# the M6 area that the single via pads lack, and an M7 bar joins a crossing's stacks.
+# Pieces of M5 that the grid trims at a bank edge take no stack.
+set strap_width [rules_dbu 0.12]
+set stacks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set verticals {}
+  set horizontals {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer eq "M5" && [$sbox getDX] == $strap_width} {
+        lappend verticals [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      } elseif {$layer eq "M8"} {
+        lappend horizontals [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  if {![llength $verticals] || ![llength $horizontals]} {
+    error "power straps: $net_name has no M5 or no M8 straps"
+  }
+  set swire [lindex [$net getSWires] 0]
+
+  foreach strap $verticals {
+    lassign $strap x1 y1 x2 y2
+    set centre [expr {($x1 + $x2) / 2}]
+    set column [expr {$centre - $first_m7}]
+    if {$column % $track_m7 != 0 || ($column / $track_m7) % $::rules_track_step == 0} {
+      error "power straps: $net_name M5 strap at [expr {$centre / 1000.0}] um is not centred on a free M7 track"
+    }
+    foreach cross $horizontals {
+      lassign $cross u1 v1 u2 v2
+      if {$u1 > $x1 || $u2 < $x2 || $v1 < $y1 || $v2 > $y2} {
+        continue
+      }
+      set used 0
+      set line [expr {($v1 + $pad - $first_m6 + $track_m6 - 1) / $track_m6}]
+      for {set y [expr {$first_m6 + $line * $track_m6}]} {$y <= $v2 - $pad} {incr y $track_m6} {
+        if {(($y - $first_m6) / $track_m6) % 2 == 0} {
+          continue
+        }
+        odb::dbSBox_create $swire $m6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+        foreach via $vias {
+          odb::dbSBox_create $swire $via $centre $y STRIPE
+        }
+        incr used
+        incr stacks
+      }
+      if {!$used} {
+        error "power straps: no free M6 track where $net_name straps cross at [expr {$centre / 1000.0}] um"
+      }
+      odb::dbSBox_create $swire $m7 [expr {$centre - $half}] $v1 [expr {$centre + $half}] $v2 STRIPE
+    }
+  }
+}
+puts "power straps: $stacks stacks from M5 to M8"

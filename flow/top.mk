@@ -1,0 +1,62 @@
+TOP_BUILD := $(CURDIR)/build/top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/stlf/base
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_CPUS ?= 10-13
+# The platform sets DONT_USE_CELLS without ?=, so it goes on the command line.
+TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_OPENROAD = TMPDIR=/tmp taskset -c $(TOP_CPUS) openroad -threads 4 -no_init -exit
+TOP_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	STLF_RESULTS=$(TOP_RESULTS) STLF_REPORTS=$(TOP_BUILD)/checks
+TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice.lef
+TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
+
+.PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
+	check-floorplan-top-fault top-image
+
+# boundary model of the slice from its abstract, until the slice writes timing views
+$(TOP_SLICE_LIB): $(TOP_SLICE_LEF) flow/top/slice_view.tcl
+	mkdir -p $(dir $@)
+	$(TOP_ENV) STLF_SLICE_LEF=$(TOP_SLICE_LEF) STLF_SLICE_VIEW=$@ $(TOP_OPENROAD) flow/top/slice_view.tcl
+
+top-slice-view: $(TOP_SLICE_LIB)
+
+top-synth: $(TOP_SLICE_LIB)
+	$(TOP_FLOW) STLF_SLICE_LEF=$(TOP_SLICE_LEF) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) STLF_SLICE_LEF=$(TOP_SLICE_LEF) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) STLF_SLICE_LEF=$(TOP_SLICE_LEF) place
+
+# worst paths and slack of both modes at the slow corner on the placed database
+top-timing:
+	mkdir -p $(TOP_BUILD)/checks
+	for mode in func shift; do \
+		$(TOP_ENV) STLF_MODE=$$mode STLF_SLICE_LIB=$(TOP_SLICE_LIB) STLF_DB=$(TOP_RESULTS)/3_place.odb \
+			$(TOP_OPENROAD) flow/top/report_place.tcl || exit 1; \
+	done
+
+TOP_CHECK_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/2_floorplan.odb) $(TOP_RESULTS)/3_place.odb)
+
+check-floorplan-top:
+	mkdir -p $(TOP_BUILD)/checks
+	$(TOP_ENV) STLF_SLICE_LEF=$(TOP_SLICE_LEF) STLF_DB=$(TOP_CHECK_DB) $(TOP_OPENROAD) flow/top/check_floorplan.tcl
+
+# the check must fail on a copy of the floorplan broken on purpose
+check-floorplan-top-fault:
+	mkdir -p $(TOP_BUILD)/checks/fault
+	$(TOP_ENV) STLF_DB=$(TOP_CHECK_DB) STLF_BROKEN=$(TOP_BUILD)/checks/fault/broken.odb \
+		$(TOP_OPENROAD) flow/top/break_floorplan.tcl
+	if $(TOP_ENV) STLF_REPORTS=$(TOP_BUILD)/checks/fault STLF_DB=$(TOP_BUILD)/checks/fault/broken.odb \
+		$(TOP_OPENROAD) flow/top/check_floorplan.tcl; then \
+		echo "check-floorplan-top passed a broken floorplan"; exit 1; \
+	fi
+
+top-image:
+	$(TOP_ENV) STLF_DB=$(TOP_RESULTS)/3_place.odb STLF_IMAGE=$(CURDIR)/runs/top_place.png \
+		QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/save_image.tcl

@@ -1,0 +1,74 @@
+STLF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export STLF_ROOT
+
+export DESIGN_NAME = stlf
+export DESIGN_NICKNAME = stlf
+export PLATFORM = asap7
+export STLF_LEVEL = top
+
+# hardened slice and descriptor macros
+STLF_SLICE_LEF ?= $(STLF_ROOT)/build/slice/abstract/stlf_slice.lef
+STLF_SLICE_LIB ?= $(STLF_ROOT)/build/top/views/stlf_slice.lib
+export STLF_SLICE_LEF STLF_SLICE_LIB
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(STLF_SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(STLF_SLICE_LIB)
+export GDS_ALLOW_EMPTY = fake.* stlf_slice
+
+# synthesis
+# The slice comes from its Liberty view as a black box, so none of its RTL is read.
+export VERILOG_FILES = $(filter-out $(wildcard $(STLF_ROOT)/rtl/stlf_slice*.sv) $(STLF_ROOT)/rtl/stlf_bank.sv, \
+                         $(sort $(wildcard $(STLF_ROOT)/rtl/stlf*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(STLF_ROOT)/flow/sdc/stlf_func.sdc
+export STLF_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# same mapping and Vt mix as the slice
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# The outline is a 3:2 box less its north-east third, the notch that the scalar unit
+# occupies, so the west column and the south arm are both a third of the box width
+# (u) wide. u is set by the slice, 164.896 um wide, with a 6.144 um strip for the
+# forward registers on its west side and 4 um on the notch side: u = 175.104 um, which
+# is on the 0.768 um slice grid. The core keeps 1.08 um from the die on the row and
+# site grid.
+export DIE_AREA = 0 0 525.312 0 525.312 175.104 175.104 175.104 175.104 350.208 0 350.208
+export CORE_AREA = 1.08 1.08 524.232 1.08 524.232 173.88 173.988 173.88 173.988 348.84 1.08 348.84
+export FASTROUTE_TCL = $(STLF_ROOT)/flow/common/fastroute.tcl
+export FOOTPRINT_TCL = $(STLF_ROOT)/flow/top/pins.tcl
+export POST_FLOORPLAN_TCL = $(STLF_ROOT)/flow/top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(STLF_ROOT)/flow/top/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(STLF_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL = $(STLF_ROOT)/flow/top/pdn_release.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+
+# scan: chains 0 to 22 in clk, chain 23 in ring_clk
+export STLF_SCAN_CHAINS = 24
+export STLF_RING_CHAINS = 23
+export STLF_SCAN_LIMIT = 500

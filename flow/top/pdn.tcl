@@ -1,0 +1,50 @@
+# global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid over the hub, the spine and the strips, M1 rails to M9 pins.
+# Each M7 strap is one minimum-width wire on the middle track of a group of four, VSS
+# and VDD in neighbouring groups. pdngen keeps the wide-metal spacing (0.072 um) from the
+# blockages on the reserved first tracks, and only the middle track is that far from
+# both. The offset counts from the core edge at x = 1.08 um.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.224 -pitch 2.56 -offset 0.088
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The slices bring their own grid up to M8 straps, which are their pins. The top's
+# M9 straps cross them, and the top's M5 to M8 straps stop at the slice edge. The
+# blockages over the slices are needed because pdngen otherwise runs M7 straps across S1
+# to the M6 straps between S0 and S1, on tracks that S0's buses need. They are removed
+# again once the grid is built (pdn_release.tcl).
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "stlf_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {M5 M6 M7 M8} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+define_pdn_grid -name slice -macro -cells stlf_slice -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5} -obstructions {M5 M6 M7 M8}
+add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# descriptor macros, M4 supply pins under the M5 straps
+define_pdn_grid -name descriptor -macro -cells fakeram7_128x64 -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid descriptor -layers {M4 M5}
