@@ -154,7 +154,11 @@ module stlf (
   logic         squash_start;
   logic         squash_skip;
   logic [7:0]   squash_age;
+  logic         squash_guard;
+  logic [7:0]   squash_guard_age;
   logic         squash_done;
+  logic         squash_cut;
+  logic [7:0]   squash_cut_age;
   logic [2:0]   error_events;
   logic         cmd_west_valid;
   logic         cmd_west_ready;
@@ -197,6 +201,8 @@ module stlf (
     .squash_start        (squash_start),
     .squash_skip         (squash_skip),
     .squash_age          (squash_age),
+    .squash_guard        (squash_guard),
+    .squash_guard_age    (squash_guard_age),
     .error_events        (error_events),
     .cmd_west_valid      (cmd_west_valid),
     .cmd_west_ready      (cmd_west_ready),
@@ -225,6 +231,8 @@ module stlf (
     .cmd_count     (cmd_count),
     .cmd_elem_addr (cmd_elem_addr),
     .cmd_data      (cmd_data),
+    .cut_valid     (squash_cut),
+    .cut_age       (squash_cut_age),
     .frag_valid    (frag_valid[1:0]),
     .frag_ready    (frag_ready[1:0]),
     .frag_kind     (frag_kind[3:0]),
@@ -282,6 +290,8 @@ module stlf (
     .cmd_count     (spine_count),
     .cmd_elem_addr (spine_elem_addr),
     .cmd_data      (spine_data),
+    .cut_valid     (squash_cut),
+    .cut_age       (squash_cut_age),
     .frag_valid    (frag_valid[3:2]),
     .frag_ready    (frag_ready[3:2]),
     .frag_kind     (frag_kind[7:4]),
@@ -318,7 +328,13 @@ module stlf (
     .squash_start       (squash_start),
     .squash_skip        (squash_skip),
     .squash_age         (squash_age),
+    .squash_guard       (squash_guard),
+    .squash_guard_age   (squash_guard_age),
+    .st_squash          (st_squash),
+    .st_squash_age      (st_squash_age),
     .squash_done        (squash_done),
+    .squash_cut         (squash_cut),
+    .squash_cut_age     (squash_cut_age),
     .rep_valid          (rep_valid),
     .rep_squash         (rep_squash),
     .rep_age            (rep_age),

@@ -32,22 +32,22 @@ module stlf_drain (
 
   // descriptor prefetch, committed and written groups only
   logic [7:0]  prefetch_age;
-  logic [1:0]  buffer_count;
+  logic [2:0]  buffer_count;
   logic        buffer_pop;
-  logic [28:0] buffer [2];
-  logic        buffer_read_pointer;
-  logic        buffer_write_pointer;
+  logic [28:0] buffer [4];
+  logic [1:0]  buffer_read_pointer;
+  logic [1:0]  buffer_write_pointer;
 
   assign read_group = prefetch_age[6:0];
   assign read_request = (prefetch_age != commit_age) && (prefetch_age != written_age)
-                        && ({1'b0, buffer_count} + {2'd0, read_valid} < 3'd2);
+                        && (buffer_count + {2'd0, read_valid} < 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_age <= '0;
       buffer_count <= '0;
-      buffer_read_pointer <= 1'b0;
-      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= '0;
+      buffer_write_pointer <= '0;
     end else begin
       if (init_valid) begin
         prefetch_age <= init_age;
@@ -55,23 +55,23 @@ module stlf_drain (
         prefetch_age <= prefetch_age + 8'd1;
       end
       if (read_valid) begin
-        buffer_write_pointer <= !buffer_write_pointer;
+        buffer_write_pointer <= buffer_write_pointer + 2'd1;
       end
       if (buffer_pop) begin
-        buffer_read_pointer <= !buffer_read_pointer;
+        buffer_read_pointer <= buffer_read_pointer + 2'd1;
       end
-      buffer_count <= buffer_count + {1'b0, read_valid} - {1'b0, buffer_pop};
+      buffer_count <= buffer_count + {2'd0, read_valid} - {2'd0, buffer_pop};
     end
   end
 
   // descriptor bits [116:85]: error flags, entry counts, attributes
-  for (genvar k = 0; k < 2; k++) begin : g_buffer
+  for (genvar k = 0; k < 4; k++) begin : g_buffer
     logic        entry_clk;
     logic [28:0] value;
 
     stlf_icg u_icg_entry (
       .clk     (clk),
-      .enable  (read_valid && (buffer_write_pointer == 1'(k))),
+      .enable  (read_valid && (buffer_write_pointer == 2'(k))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -172,7 +172,7 @@ module stlf_drain (
 
   assign send = active && current_found && answer_nonempty[current] && output_room;
   assign group_finish = send && current_last;
-  assign buffer_pop = (!active || group_finish) && (buffer_count != 2'd0);
+  assign buffer_pop = (!active || group_finish) && (buffer_count != 3'd0);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin

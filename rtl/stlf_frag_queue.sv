@@ -8,6 +8,8 @@ module stlf_frag_queue (
   input  logic [7:0]   push_age,
   input  logic [31:0]  push_mask,
   input  logic [255:0] push_data,
+  input  logic         cut_valid,
+  input  logic [7:0]   cut_age,
   output logic         room,
   output logic         frag_valid,
   input  logic         frag_ready,
@@ -30,8 +32,15 @@ module stlf_frag_queue (
   logic head_load;
   logic spare_load;
 
+  // words of squashed groups are dropped at the head, so the squash mark reaches the slice
+  logic [7:0] cut_distance;
+  logic       head_cut;
+
+  assign cut_distance = frag_age - cut_age;
+  assign head_cut = frag_valid && !frag_kind[1] && cut_valid && !cut_distance[7];
+
   assign room = !spare_valid;
-  assign head_free = !frag_valid || frag_ready;
+  assign head_free = !frag_valid || frag_ready || head_cut;
   assign head_load = head_free && (spare_valid || push);
   assign spare_load = push && !head_free;
 

@@ -10,7 +10,13 @@ module stlf_group_table (
   input  logic         squash_start,
   input  logic         squash_skip,
   input  logic [7:0]   squash_age,
+  input  logic         squash_guard,
+  input  logic [7:0]   squash_guard_age,
+  input  logic         st_squash,
+  input  logic [7:0]   st_squash_age,
   output logic         squash_done,
+  output logic         squash_cut,
+  output logic [7:0]   squash_cut_age,
   input  logic [3:0]   rep_valid,
   input  logic [3:0]   rep_squash,
   input  logic [31:0]  rep_age,
@@ -130,6 +136,19 @@ module stlf_group_table (
     end
   end
 
+  // squashed range for the fragment queues, from the accepted squash to its completion
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      squash_cut <= 1'b0;
+    end else begin
+      squash_cut <= squash_guard || squash_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    squash_cut_age <= squash_guard ? squash_guard_age : squash_point;
+  end
+
   // head classification
   logic [3:0] head_squash;
   logic [3:0] head_older;
@@ -150,7 +169,10 @@ module stlf_group_table (
   assign all_normal = (report_nonempty == 4'hf) && (head_squash == 4'h0) && (head_older == 4'hf)
                       && (info_count != 4'd0);
   assign all_squash = squash_active && (report_nonempty == 4'hf) && (head_squash == 4'hf);
-  assign desc_write_request = all_normal;
+  // a group held back from st_written keeps the next one waiting for a cycle
+  logic written_held;
+
+  assign desc_write_request = all_normal && !written_held;
   assign consume = all_normal && desc_write_grant;
   assign squash_done = all_squash;
   assign report_pop = head_discard | {4{consume || all_squash}};
@@ -228,13 +250,32 @@ module stlf_group_table (
     end
   end
 
+  // Groups that an accepted squash covers are completed as usual but give no st_written. A squash
+  // on the pins cannot be checked against the commit point in its own cycle, so a group completed
+  // in that cycle is reported one cycle late unless the checked squash covers it.
+  logic [7:0] pin_distance;
+  logic       pin_covers;
+  logic [7:0] guard_distance;
+  logic       guard_covers;
+  logic [7:0] held_distance;
+  logic       held_release;
+
+  assign pin_distance = written_age - st_squash_age;
+  assign pin_covers = st_squash && !pin_distance[7];
+  assign guard_distance = written_age - squash_guard_age;
+  assign guard_covers = squash_guard && !guard_distance[7];
+  assign held_distance = st_written_age - squash_guard_age;
+  assign held_release = written_held && !(squash_guard && !held_distance[7]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_written <= 1'b0;
       st_squash_done <= 1'b0;
       st_written_age <= '0;
+      written_held <= 1'b0;
     end else begin
-      st_written <= consume;
+      st_written <= (consume && !pin_covers && !guard_covers) || held_release;
+      written_held <= consume && pin_covers && !guard_covers;
       st_squash_done <= all_squash || squash_skip;
       if (consume) begin
         st_written_age <= written_age;

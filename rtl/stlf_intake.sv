@@ -27,6 +27,8 @@ module stlf_intake (
   output logic         squash_start,
   output logic         squash_skip,
   output logic [7:0]   squash_age,
+  output logic         squash_guard,
+  output logic [7:0]   squash_guard_age,
   output logic [2:0]   error_events,
   output logic         cmd_west_valid,
   input  logic         cmd_west_ready,
@@ -205,6 +207,10 @@ module stlf_intake (
       end
     end
   end
+
+  // an accepted squash that the group table has not started yet
+  assign squash_guard = (track_squash && squash_ok) || (squash_pending && squash_valid);
+  assign squash_guard_age = track_squash ? track_squash_age : squash_held_age;
 
   // group ages of the beats in the skid entries
   logic [12:0] side [2];

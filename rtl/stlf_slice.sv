@@ -68,20 +68,33 @@ module stlf_slice #(
   logic [31:0]  skid_mask;
   logic [255:0] skid_data;
   logic         skid_pop;
+  logic         next_valid;
+  logic [1:0]   next_kind;
+  logic [7:0]   next_age;
 
   stlf_slice_skid #(
-    .WIDTH (2 + 41 + 8 + 32 + 256)
+    .WIDTH (2 + 8 + 41 + 32 + 256),
+    .PEEK  (2 + 8)
   ) u_skid (
     .clk        (clk),
     .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (frag_valid),
     .in_ready   (frag_ready),
-    .in_word    ({frag_kind, frag_addr, frag_age, frag_mask, frag_data}),
+    .in_word    ({frag_kind, frag_age, frag_addr, frag_mask, frag_data}),
     .head_valid (skid_valid),
-    .head_word  ({skid_kind, skid_addr, skid_age, skid_mask, skid_data}),
-    .head_pop   (skid_pop)
+    .head_word  ({skid_kind, skid_age, skid_addr, skid_mask, skid_data}),
+    .head_pop   (skid_pop),
+    .next_valid (next_valid),
+    .next_peek  ({next_kind, next_age})
   );
+
+  // squash mark queued behind the head, in the skid or waiting on the port
+  logic       mark_behind;
+  logic [7:0] mark_age;
+
+  assign mark_behind = (next_valid && next_kind[1]) || (frag_valid && frag_kind[1]);
+  assign mark_age = (next_valid && next_kind[1]) ? next_age : frag_age;
 
   // entry array and fragment writer
   logic [ENTRIES-1:0]       entry_valid;
@@ -120,6 +133,8 @@ module stlf_slice #(
     .frag_age           (skid_age),
     .frag_mask          (skid_mask),
     .frag_pop           (skid_pop),
+    .next_squash        (mark_behind),
+    .next_age           (mark_age),
     .pin                (pin),
     .match_valid        (head_valid && head_open),
     .match_addr         (head_addr),

@@ -12,6 +12,8 @@ module stlf_slice_entries #(
   input  logic [7:0]                 frag_age,
   input  logic [31:0]                frag_mask,
   output logic                       frag_pop,
+  input  logic                       next_squash,
+  input  logic [7:0]                 next_age,
 
   input  logic [ENTRIES-1:0]         pin,
   input  logic                       match_valid,
@@ -118,6 +120,14 @@ module stlf_slice_entries #(
   assign drop = is_data && !hit_any && tail_valid && group_full;
   assign pin_wait = is_data && (hit_any ? hit_pinned : (!tail_valid && tail_pinned));
 
+  // A fragment that waits for the tail while a squash mark of its group is queued behind it is
+  // discarded, since the entries it waits for can belong to squashed groups that only that mark frees.
+  logic [7:0] cut_distance;
+  logic       cut;
+
+  assign cut_distance = frag_age - next_age;
+  assign cut = is_data && !hit_any && tail_valid && !group_full && next_squash && !cut_distance[7];
+
   // squash moves the tail back one entry a cycle
   logic [7:0] squash_distance;
   logic       squash_kill;
@@ -127,7 +137,7 @@ module stlf_slice_entries #(
   assign squash_kill = is_squash && (occupancy != 6'd0) && (squash_distance < 8'd128);
   assign squash_done = is_squash && !squash_kill;
 
-  assign frag_pop = coalesce || allocate || drop || is_end || squash_done;
+  assign frag_pop = coalesce || allocate || drop || cut || is_end || squash_done;
 
   logic free_now;
 

@@ -1,5 +1,6 @@
 module stlf_slice_skid #(
-  parameter int WIDTH = 339
+  parameter int WIDTH = 339,
+  parameter int PEEK  = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,7 +10,9 @@ module stlf_slice_skid #(
   input  logic [WIDTH-1:0] in_word,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_word,
-  input  logic             head_pop
+  input  logic             head_pop,
+  output logic             next_valid,
+  output logic [PEEK-1:0]  next_peek
 );
 
   logic             spare_valid;
@@ -64,5 +67,9 @@ module stlf_slice_skid #(
   always_ff @(posedge spare_clk) begin
     spare_word <= in_word;
   end
+
+  // leading bits of the word behind the head
+  assign next_valid = spare_valid;
+  assign next_peek = spare_word[WIDTH-1 -: PEEK];
 
 endmodule
