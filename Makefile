@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := macros/fakeregfile_32x46.sv macros/fakeram7_128x64.sv
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD \
 	  --top-module stlf $(MACRO_MODELS) $(RTL) \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | tee build/lint.log
 

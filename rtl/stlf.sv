@@ -4,8 +4,8 @@ module stlf (
   input  logic          ring_clk,
   input  logic          ring_rst_n,
   input  logic          scan_en,
-  input  logic [87:0]   scan_in,
-  output logic [87:0]   scan_out,
+  input  logic [103:0]  scan_in,
+  output logic [103:0]  scan_out,
   input  logic [39:0]   ring_in,
   output logic [39:0]   ring_out,
   input  logic          st_valid,
@@ -565,8 +565,8 @@ module stlf (
     .ring_clk   (ring_clk),
     .ring_rst_n (slice_ring_rst_n[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:24]),
-    .scan_out   (scan_out[39:24]),
+    .scan_in    (scan_in[55:40]),
+    .scan_out   (scan_out[55:40]),
     .node_id    (3'd0),
     .frag_valid (frag_valid[0]),
     .frag_ready (frag_ready[0]),
@@ -608,8 +608,8 @@ module stlf (
     .ring_clk   (ring_clk),
     .ring_rst_n (slice_ring_rst_n[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[55:40]),
-    .scan_out   (scan_out[55:40]),
+    .scan_in    (scan_in[71:56]),
+    .scan_out   (scan_out[71:56]),
     .node_id    (3'd1),
     .frag_valid (frag_valid[1]),
     .frag_ready (frag_ready[1]),
@@ -651,8 +651,8 @@ module stlf (
     .ring_clk   (ring_clk),
     .ring_rst_n (slice_ring_rst_n[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[71:56]),
-    .scan_out   (scan_out[71:56]),
+    .scan_in    (scan_in[87:72]),
+    .scan_out   (scan_out[87:72]),
     .node_id    (3'd3),
     .frag_valid (frag_valid[2]),
     .frag_ready (frag_ready[2]),
@@ -694,8 +694,8 @@ module stlf (
     .ring_clk   (ring_clk),
     .ring_rst_n (slice_ring_rst_n[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[87:72]),
-    .scan_out   (scan_out[87:72]),
+    .scan_in    (scan_in[103:88]),
+    .scan_out   (scan_out[103:88]),
     .node_id    (3'd4),
     .frag_valid (frag_valid[3]),
     .frag_ready (frag_ready[3]),
@@ -732,6 +732,6 @@ module stlf (
   );
 
   // own chains are stitched after placement
-  assign scan_out[23:0] = '0;
+  assign scan_out[39:0] = '0;
 
 endmodule

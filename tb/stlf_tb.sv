@@ -25,8 +25,8 @@ module stlf_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic scan_en = 1'b0;
-  logic [87:0] scan_in = '0;
-  wire [87:0] scan_out;
+  logic [103:0] scan_in = '0;
+  wire [103:0] scan_out;
 
   logic st_valid = 1'b0;
   wire st_ready;
@@ -769,7 +769,9 @@ module stlf_tb;
     squash_now = 1'b0;
     commit_target = null;
 
-    // beats (handle tests stay in their own if, because Verilator folds a null test joined by && away)
+    // beats
+    // Every handle test stands in an if of its own. Verilator 5.046 drops a null test that is joined
+    // with && to another term, so the compound form gives wrong branches.
     if (offered_beat == null) begin
       if (sending == null) begin
         if (directed_groups.size() > 0) sending = directed_groups.pop_front();
@@ -1536,7 +1538,6 @@ module stlf_tb;
 
   task automatic test_workload();
     store_group list[$];
-    longint window_start;
     int window_length;
     sector_t sectors[4][$];
     default_traffic();
@@ -1566,7 +1567,6 @@ module stlf_tb;
     window_length = 2000;
     for (int k = 0; k < 4; k++) load_burst(k, sectors[k], window_length + 200);
     wait_cycles(60);
-    window_start = cycle;
     measure_window = 1'b1;
     wait_cycles(window_length);
     measure_window = 1'b0;
@@ -1676,7 +1676,6 @@ module stlf_tb;
   endtask
 
   task automatic test_reset_clk();
-    bit [31:0] data;
     default_traffic();
     random_traffic();
     reset_noise = 1'b1;
@@ -1752,7 +1751,6 @@ module stlf_tb;
   endtask
 
   task automatic test_reset_ring();
-    bit [31:0] data;
     default_traffic();
     random_traffic();
     reset_noise = 1'b1;
@@ -1815,7 +1813,6 @@ module stlf_tb;
   task automatic test_protocol();
     store_group group;
     store_group second;
-    bit [31:0] data;
     default_traffic();
     commit_traffic = 1'b0;
 
@@ -2203,7 +2200,6 @@ module stlf_tb;
   // main
 
   initial begin
-    int watchdog_cycles;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
