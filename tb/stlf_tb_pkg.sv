@@ -120,7 +120,6 @@ package stlf_tb_pkg;
   endclass
 
   typedef sector_t sector_queue[$];
-  typedef store_beat beat_queue[$];
   typedef store_group group_queue[$];
 
   class load_item;

@@ -7,8 +7,8 @@ module stlf_xcheck_tb;
   reg rst_n = 1'b0;
   reg ring_rst_n = 1'b0;
   reg scan_en = 1'b0;
-  reg [87:0] scan_in = 88'd0;
-  wire [87:0] scan_out;
+  reg [103:0] scan_in = 104'd0;
+  wire [103:0] scan_out;
   reg [39:0] ring_in = 40'd0;
   wire [39:0] ring_out;
 
