@@ -119,8 +119,9 @@ First review
        the coalescing fragment waits for ever and the store link stops.
      - minor
      - After eight cycles of waiting for a pin the slice lowers
-       ``ldk_ready`` until the pin clears.
-     - test=multipass
+       ``ldk_ready`` until the pin clears. Under R1 no load matches the open
+       group, so the case needs loads that break R1.
+     - test=order with such loads, ``make model`` (pipeline)
 
 Second review
 =============
@@ -171,3 +172,57 @@ Second review
        it. The power grid is built in the trial pass, and IR analysis runs
        in the full pass.
      - signoff IR drop at both levels in the full pass
+
+Review of changes after the plan
+================================
+
+The following changes were made while the RTL and the testbench were built.
+Each came with a failing case, and the specification and the interface
+specification state the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Second review case 2. The plan's port list has no way to tell the
+       ``st_written`` of a squashed group from that of its replacement with
+       the same age.
+     - serious
+     - Ports ``st_written_age[7:0]`` and ``st_squash_done`` added.
+       ``st_ready`` is low from the squash until ``st_squash_done``, and the
+       core waits for it (R5).
+     - test=squash, ``make model`` (message)
+   * - 2
+     - The top's 15,586 flops in the plan's 23 ``clk`` chains give about 680
+       flops a chain, above the limit of 500.
+     - serious
+     - 39 ``clk`` chains and one ``ring_clk`` chain at the top, slice chains
+       from bit 40, 104 scan ports in all.
+     - the top's floorplan check counts the chains after stitching; the scan
+       shift simulation through every chain is not written yet
+   * - 3
+     - A stream of one-beat groups with the drain running. Descriptor writes
+       and reads alternate, and with a two-group prefetch buffer the drain's
+       reads fall behind, so the block takes 0.366 groups a cycle against
+       the required 0.5.
+     - serious
+     - Four-group prefetch buffer. The block takes 0.515 groups a cycle.
+     - test=onebeat
+   * - 4
+     - A squash while a slice is full of entries of the squashed groups. A
+       fragment of a squashed group waits for the tail, which only the
+       squash mark queued behind it would free, and ``st_squash_done`` never
+       pulses. Found by test=random and test=squash.
+     - serious
+     - The fragment queues drop words of the squashed range at their head
+       until ``st_squash_done``, and the slice drops a data fragment waiting
+       for the tail when a squash mark covering its age is queued behind it.
+       A skid holding two such words with the mark not yet on the port is
+       still open.
+     - test=random, test=squash

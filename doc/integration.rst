@@ -6,8 +6,9 @@ One ``stlf`` is placed in each vector core, in the L that the core's scalar
 unit leaves free. The block is delivered as a routed hard macro that contains
 four copies of the hardened slice ``stlf_slice``. The ports are specified in
 the interface specification and the sizes derived in the specification,
-Floorplan. Figures below that come from the floorplan are the plan's estimate
-until the first synthesis has run.
+Floorplan. Figures below that come from the floorplan are the plan's. The
+measured cell counts are larger, and the outline is being reworked (see
+Estimates).
 
 Outline
 =======
@@ -18,7 +19,8 @@ holds no shape of the block. With the origin at the south-west corner the
 outline has the corners (0, 0), (360, 0), (360, 120), (120, 120), (120, 240)
 and (0, 240). The notch inner edges are the north edge of the south arm (y =
 120) and the east edge of the west column (x = 120). They meet at the inner
-corner (120, 120).
+corner (120, 120). These are the plan's dimensions. The trial placement keeps
+the shape at 525.3 x 350.2 um (see Estimates).
 
 Pins
 ====
@@ -52,7 +54,7 @@ Pins
      - notch
      - North edge of the south arm, above S3.
    * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``scan_in`` (88), ``scan_out`` (88)
+       ``scan_in`` (104), ``scan_out`` (104)
      - notch
      - Near the inner corner.
 
@@ -92,8 +94,8 @@ specification, Ports.
 Scan
 ====
 
-The block has 88 chains of at most 500 flops, stitched after placement, with
-ports ``scan_en``, ``scan_in[87:0]`` and ``scan_out[87:0]``.
+The block has 104 chains of at most 500 flops, stitched after placement, with
+ports ``scan_en``, ``scan_in[103:0]`` and ``scan_out[103:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +103,13 @@ ports ``scan_en``, ``scan_in[87:0]`` and ``scan_out[87:0]``.
 
    * - Bits
      - Chain
-   * - 0 to 22
+   * - 0 to 38
      - Top ``clk`` chains.
-   * - 23
+   * - 39
      - Top ``ring_clk`` chain.
-   * - 24 + 16k + j, j = 0 to 14
+   * - 40 + 16k + j, j = 0 to 14
      - ``clk`` chain j of slice k.
-   * - 24 + 16k + 15
+   * - 40 + 16k + 15
      - ``ring_clk`` chain of slice k.
 
 During shift ``scan_en`` is high and both clocks run at 10 ns. The chain
@@ -178,4 +180,8 @@ LEF. The following figures rest on them and are estimates:
 * DRC and LVS, which cannot see inside the macros.
 
 The outline, the slice size of 110.1 x 80.0 um, the spine of 40 um and the
-pin positions are the plan's figures until the first synthesis replaces them.
+pin positions are the plan's figures. Synthesis gives 30,989 cells for the
+slice and 72,733 for the top after the flow's synthesis, against the plan's
+26,000 and 16,000. The trial placement uses a slice outline of
+164.896 x 71.712 um and a top box of 525.3 x 350.2 um. Both outlines are being
+reworked and will change, and the pin positions with them.

@@ -331,14 +331,16 @@ pins, with every input driven by BUFx4_ASAP7_75t_R and every output loaded with
      - shift
      - Scan shift enable, also the test enable of the clock gates.
    * - ``scan_in``
-     - 88
+     - 104
      - in
      - both
      - notch
      - shift
-     - Chain inputs. Bit 23 and bit 24 + 16k + 15 are ``ring_clk`` chains.
+     - Chain inputs. Bits 0 to 38 are the top's ``clk`` chains and bit 39
+       its ``ring_clk`` chain. Bit 40 + 16k + j is chain j of slice k, of
+       which j = 15 is a ``ring_clk`` chain.
    * - ``scan_out``
-     - 88
+     - 104
      - out
      - both
      - notch
@@ -369,7 +371,9 @@ Group reports
 
 ``st_written`` pulses once for each group that is not squashed, in age order,
 once every slice holds all of the group's fragments. ``st_written_age``
-carries the group's age in the same cycle. A load accepted on ``ldk_`` in any
+carries the group's age in the same cycle. A group that becomes complete in
+the cycle of an ``st_squash`` whose ``st_squash_age`` is at or older than the
+group's age is reported one cycle later, unless the squash covers it. A load accepted on ``ldk_`` in any
 cycle after the ``st_written`` pulse of an older group receives that group's
 bytes, except those that a younger group older than the load wrote again. The
 bytes come from the entries until the group's write is acknowledged and from
@@ -386,7 +390,9 @@ youngest, with their fragments, entries and reports. None of them gives
 ``st_written``, a drain write or ``st_done``. ``st_ready`` is 0 in every
 cycle from the one after ``st_squash`` to the one before the
 ``st_squash_done`` pulse. Every report of a squashed group is dropped before
-``st_squash_done``. The next expected age is then the squash age, so the next
+``st_squash_done``. Fragments of squashed groups can be dropped before they
+are written, so the slice counters in status5 and status6 are not exact
+around a squash. The next expected age is then the squash age, so the next
 ``st_written`` with that age belongs to the replacement group. A squash that
 the block ignores as a protocol error also ends with ``st_squash_done`` and
 leaves the expected age unchanged.
@@ -546,8 +552,7 @@ the ``clk`` domain, wrap at the width of their field and are cleared by
      - status4 to status7
      - Descriptor bits [31:0], [63:32], [95:64] and [127:96] of group
        config0[6:0], read from the descriptor memory in a cycle when it is
-       free. The layout is a debug view of the RTL and not part of this
-       interface.
+       free. The layout is given in the specification, Descriptor.
 
 Reset
 =====
@@ -645,8 +650,8 @@ Requests that meet
      - A load accepted in cycle t or earlier sees the entry. A load accepted
        after cycle t does not see it and takes its bytes from L2.
    * - ``st_squash`` with loads or fragments in flight.
-     - Fragments of squashed groups already in the queues are written and
-       then removed. A load that matched a squashed entry reads it
+     - Fragments of squashed groups already in the queues are either dropped
+       before they reach the entries or written and then removed. A load that matched a squashed entry reads it
        unchanged, since the entry stays allocated until no load holds it.
        Such a load is younger than the squash age and is discarded by the
        core. Loads older than the squash age are not affected.
@@ -869,7 +874,9 @@ end mark closes group ``frag_age`` in the slice, and the slice reports it once
 every earlier fragment is in the entry array and the banks. A squash mark
 removes every entry of the groups from ``frag_age`` to the youngest (the tail
 moves back) and is answered by a report with ``rep_squash`` = 1. Pinned
-entries stay unavailable for allocation until unpinned. Reports are not
+entries stay unavailable for allocation until unpinned. A data fragment that
+waits for the tail is dropped when a squash mark that covers its age is
+queued behind it, in the slice's input skid or on ``frag_``. Reports are not
 back-pressured, and the top keeps room for them.
 
 ``ld_ready`` is a register. After it is low in cycle t the slice can still
@@ -881,6 +888,9 @@ once that load and every earlier one have passed E2. The top delays
 in cycle t reaches the slice together with the load accepted at the pins in
 cycle t.
 
-The top counts outstanding drain reads and has at most four in flight to a
-slice. ``fw_`` has no back-pressure. Slice port budgets are set by the
+The slice accepts up to four outstanding drain reads. The top keeps at most
+two in flight to each slice, with a two-entry answer buffer for each. The
+slice returns 0 in every byte of ``drd_data`` whose ``drd_mask`` bit is clear,
+and the top passes ``drd_data`` to ``dr_data`` relying on it. ``fw_`` has no
+back-pressure. Slice port budgets are set by the
 slice's own constraints from the top's placement.

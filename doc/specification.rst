@@ -16,9 +16,8 @@ the merged sector out. Committed groups drain to L2 on a 256-bit valid/ready
 port. A register ring on its own clock carries configuration and counters.
 
 The block is built in ASAP7 for 1.1 GHz as a top level with four copies of one
-hardened slice. It contains 34 SRAM macros and is planned at about 120,000
-placed cells (26,000 for each slice and 16,000 at the top, the plan's estimate
-until the first synthesis).
+hardened slice. It contains 34 SRAM macros. The measured cell counts exceed the
+plan's estimate at both levels, as given under Floorplan, Size.
 
 The ports and registers, and what is seen at them, are specified in the
 interface specification.
@@ -49,12 +48,13 @@ Units
    * - descriptor memory
      - ``stlf_desc_ram``, a 128 x 128 single-port memory built from two
        fakeram7_128x64. One descriptor per group number, written once when the
-       group is complete and read once by the drain into a two-group prefetch
-       buffer, and by the ring.
+       group is complete and read once by the drain into a four-group
+       prefetch buffer, and by the ring in idle cycles.
    * - drain
      - Takes the oldest committed and complete group, reads its entries from
-       the slices, sends one sector a cycle on ``dr_``, routes each
-       ``dr_ack`` to the slice of its write and pulses ``st_done``.
+       all four slices in parallel, sends at most one sector a cycle on
+       ``dr_``, routes each ``dr_ack`` to the slice of its write and pulses
+       ``st_done``.
    * - load and forward registers
      - One register stage on each ``ldk_`` input near the south pins and on
        each ``fwk_`` output near the west pins, so all four ports have the
@@ -141,11 +141,28 @@ block takes and returns four sectors a cycle (figure
 which they were accepted.
 
 A group g is older than a load of age a when (a - g) mod 256 lies in 1 to 128.
+A load can see groups from its age minus the in-flight limit up to its age
+plus the limit minus one, so the age space must hold at least twice the
+in-flight limit. The 256 ages meet this for 128 groups in flight with no
+margin.
+
+The match vector and the per-byte select of a sector are computed once, from
+the entry state before the edge at which the sector enters E2, and stay with
+the sector through every held stage. An acknowledge that frees an entry at
+that same edge is ordered after the match. The select takes, for each byte,
+the youngest older entry by position in the entry queue and not by age number,
+because an entry of a group that is already done can still be in the queue
+while younger groups reuse its age.
+
 A bank whose four bytes are taken from k > 1 different entries costs k - 1
 extra passes. The pass count of a load is 1 plus the largest k - 1 over its
 eight banks, so at most 4. During extra passes the load stays in E4, E2 and E3
 hold, and the E1 queue keeps taking arrivals. ``ld_ready`` is a register and
-drops early enough that the sectors already on their way find a place in E1.
+counts both sectors that can still arrive. It is set high for the next cycle
+only when the places free in E1 after the edge, less one if ``ld_ready`` is
+high in this cycle and one if it was high in the previous cycle, leave at
+least one place. Counting only one of the two cycles loses a sector when E4
+holds a load for three or more passes.
 
 A drain read takes the bank read port for one cycle in which E4 holds no load.
 If a drain read has waited four cycles, the slice lowers ``ld_ready`` until the
@@ -156,6 +173,11 @@ in its match vector. The tail does not allocate a pinned entry, and a coalesce
 into a pinned entry waits. After eight cycles of waiting for a pin, by a
 coalesce or by the tail, the slice lowers ``ld_ready`` until the pin clears, so
 a stream of loads cannot stop the store link.
+
+Under rule R1 no load matches an entry of the open group, so a coalesce never
+waits on a pin. The pin wait then comes from a pinned tail only and ends once
+the loads that matched the freed entry have left E4. The wait limit still
+bounds the stall for a core that breaks R1.
 
 Stores
 ======
@@ -174,15 +196,19 @@ two elements write.
 A fragment consists of the sector address [47:5], the group age, a 32-bit byte
 mask and 256 bits of data in sector position. It goes to slice k = address
 bits [6:5]. The fragment writer coalesces a fragment into the open group's
-entry for the same sector if there is one, with mask OR and a bank write of the
-fragment's bytes, so a later beat wins within a group. Otherwise it allocates
-the tail entry. A group therefore holds at most one entry per sector in each
+entry for the same sector if there is one that the drain has not yet read,
+with mask OR and a bank write of the fragment's bytes, so a later beat wins
+within a group. Otherwise it allocates the tail entry. The restriction to
+entries not yet read matters because ``st_done`` follows the acknowledges at
+the pins, so a slice can still hold an entry of a done group when the core
+starts a younger group of the same age. A group therefore holds at most one entry per sector in each
 slice. Across groups, the youngest group older than the load wins, byte by
 byte, at load time.
 
 The last beat of a group sends an end mark to every slice, behind the group's
 fragments. On the end mark the slice reports the group written with the number
-of entries that it holds (0 if none) and its capacity error flag. The group is
+of entries that it holds and that the drain has not read (0 if none), and its
+capacity error flag. The group is
 complete when all four reports are in. ``st_written`` then pulses for it, in
 age order.
 
@@ -195,8 +221,40 @@ gives m fragments to one slice holds that slice for m cycles. The descriptor
 memory has one port, and a group costs one write (on completion) and one read
 (by the drain). When both are wanted in one cycle they alternate. A long
 stream of one-beat groups with the drain running is therefore taken at one
-group every two cycles on average, the rate that both the fragment streams and
-the descriptor port allow, and test=onebeat checks it.
+group every two cycles at best. The drain reads descriptors into a four-group
+prefetch buffer, so its reads can wait for the write cycles without starving
+the ``dr_`` port. test=onebeat measures 0.515 groups a cycle (figure
+``onebeat_groups_per_cycle``, limit 0.5).
+
+Descriptor
+----------
+
+The descriptor of a group is written at the group number when all four
+written reports are in. The drain reads bits [116:85], and the ring reads the
+whole word through the hub's status4 to status7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - Base address of the group's first beat.
+   * - [79:48]
+     - Stride.
+   * - [82:80]
+     - Element size minus 1.
+   * - [84:83]
+     - Element count minus 1.
+   * - [88:85]
+     - Attributes of the first beat.
+   * - [89+6k +: 6]
+     - Entry count of slice k, k = 0 to 3.
+   * - [113+k]
+     - Capacity error flag of slice k.
+   * - [127:117]
+     - Zero.
 
 Capacity rule
 -------------
@@ -206,25 +264,76 @@ entry is still held by an older group, or is pinned, the fragment waits until
 the drain or the pin frees it, and ``st_ready`` falls once the queues fill.
 
 If the slice must allocate while all valid entries belong to the group being
-written, the group has broken the capacity rule. The slice then counts the
+written, the group has broken the capacity rule. Entries of groups that are
+already done do not count here. A slice whose other entries all belong to done
+groups waits for their frees and reports no overflow. The slice then counts the
 fragment in status5[31:16] and drops it, and later fragments of the group that
 find no entry are counted and dropped the same way. The group is reported
 written with its error flag set, and all drain writes of the group carry
 ``dr_err`` = 1. A violation does not stop the block.
 
+Squash
+------
+
+``st_squash`` removes the uncommitted groups from ``st_squash_age`` to the
+youngest. The group table drops them in the squash cycle, holds ``st_ready``
+low and sends a squash mark into every fragment stream behind the fragments
+already queued. Each slice removes the entries of the groups from the mark's
+age to the youngest, so the tail moves back, and answers with a squash report.
+``st_squash_done`` pulses when all four squash reports are in. Written reports
+of squashed groups that reach the group table before ``st_squash_done`` are
+dropped, and a group table slot clears its reports when it is freed.
+
+A fragment of a squashed group can wait for a tail entry that is held by
+squashed groups, which only the squash mark behind it would free. Two cuts
+break that wait:
+
+* From the accepted squash until ``st_squash_done`` the top's fragment queues
+  drop data fragments and end marks of the squashed range at their head.
+* The slice drops a data fragment that waits for the tail when a squash mark
+  that covers its age is queued behind it, in the slice's input skid or on
+  its fragment port.
+
+Fragments of squashed groups queued ahead of a squash mark can therefore be
+dropped before the slice writes them, so the slice counters (status5 and
+status6) are not exact around a squash. A two-word skid that holds two
+waiting words of squashed groups while the mark is not yet on the port is
+not covered by the second cut (see Open items).
+
+A group whose last written report arrives in the cycle of ``st_squash``, with
+an age at or younger than ``st_squash_age``, is held for one cycle. If the
+squash covers it the group is dropped, and otherwise it is reported one cycle
+later than it would have been.
+
 Drain
 =====
 
-The drain takes the oldest committed group whose four written reports are in.
-It reads the group's entries from slice 0, 1, 2 and 3 in turn, by the counts in
-the descriptor, with at most four reads outstanding to a slice. Each entry
-leaves as one ``dr_`` write. Within a slice the entries leave in allocation
-order. L2 answers each accepted write with one ``dr_ack`` pulse, in order. The
-top keeps a list of the slice of each outstanding write and passes each
-acknowledge to that slice through the load port's register stage, behind the
-loads accepted up to the acknowledge's cycle. The acknowledge frees the head
-entry after those loads have passed E2. ``st_done`` pulses for the group once
-all of its writes are acknowledged.
+The drain takes the oldest committed group whose four written reports are in,
+with its descriptor from the prefetch buffer. It requests the group's entries
+from all four slices in parallel, by the entry counts in the descriptor, with
+at most two reads outstanding to each slice and a two-entry answer buffer for
+each slice. The slice itself accepts up to four outstanding reads. Each entry
+leaves as one ``dr_`` write, the slices in the order 0, 1, 2, 3 and the
+entries of a slice in allocation order, so the answers of later slices wait in
+their buffers. A group spread over the slices drains at about one write a
+cycle. A group held in one slice drains at about two writes in six cycles,
+because only two reads to that slice are outstanding at a time.
+
+``dr_data`` is taken from ``drd_data`` without a mask. The slice clears every
+byte of ``drd_data`` whose ``drd_mask`` bit is clear, and the top relies on
+it.
+
+L2 answers each accepted write with one ``dr_ack`` pulse, in order. The top
+keeps a list of the slice of each outstanding write and passes each
+acknowledge to that slice through the load port's register stage, so that it
+reaches the slice together with the load accepted at the pins in the same
+cycle. In the slice an ``ld_ack`` of cycle t rides on the sector of cycle t,
+or on the youngest sector in the E1 queue when there is none. Each E1 place
+counts the acknowledges that ride on it (up to ``ENTRIES``), and they free
+head entries when that place enters E2, after its match. When the E1 queue is
+empty after the edge, the acknowledge frees the head entry at that edge.
+``st_done`` pulses for the group once all of its writes are acknowledged at
+the pins.
 
 Hazards
 =======
@@ -283,6 +392,10 @@ Hazards
        the squash age, and the core discards it.
    * - A group that needs more entries in one slice than the slice holds.
      - The capacity rule. A violation is counted and flagged, never a hang.
+   * - A fragment of a squashed group that waits for a tail entry held by
+       squashed groups, ahead of the squash mark that would free it.
+     - The squash cuts in the fragment queues and in the slice (Stores,
+       Squash). One case remains open (Open items).
 
 Memories
 ========
@@ -402,7 +515,10 @@ Scan
 
 Every register is a scan flop. Chains hold at most 500 flops and are stitched
 by the flow after placement. The ``ring_clk`` domain has chains of its own, and
-no chain ends on the first stage of a synchronizer.
+no chain ends on the first stage of a synchronizer. In the trial placement the
+slice's ``clk`` chains hold about 454 flops each and its ``ring_clk`` chain
+282. The top's 15,586 flops do not fit in the 23 ``clk`` chains of the plan
+(11,500 flops at most), so the top has 39 ``clk`` chains and 104 scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -415,9 +531,9 @@ no chain ends on the first stage of a synchronizer.
      - 16
      - Chains 0 to 14 ``clk``, chain 15 ``ring_clk``.
    * - top
-     - 88
-     - Chains 0 to 22 ``clk`` and 23 ``ring_clk`` are the top's own. Bit
-       24 + 16k + j of ``scan_in`` and ``scan_out`` connects to chain j of
+     - 104
+     - Chains 0 to 38 ``clk`` and 39 ``ring_clk`` are the top's own. Bit
+       40 + 16k + j of ``scan_in`` and ``scan_out`` connects to chain j of
        slice k.
 
 In the RTL the ``scan_out`` bits of a level's own chains are tied to 0 and
@@ -481,8 +597,11 @@ Floorplan
 
 The outline is an L inside a 3:2 box whose north-east third, the notch, belongs
 to the core's scalar unit. The west column and the south arm have equal width
-u. All sizes below are the plan's estimate from the planned cell counts and
-will be replaced after the first synthesis.
+u. The sizes in this section are the plan's, derived from the planned cell
+counts. The measured counts are larger (see Measured size), and the trial
+placement uses a slice outline of 164.896 x 71.712 um and a top box of
+525.3 x 350.2 um with u = 175.1 um. Both outlines are being reworked and will
+change.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +674,37 @@ halos. Banks are never rotated. The entry array and the per-byte select sit
 between the columns, towards the south pins. Lane order follows the ``fw`` pin
 order, and the ``fw`` wires cross the west column on M5 and M6, which the banks
 do not block.
+
+Measured size
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Level and step
+     - Cells
+     - Detail
+   * - slice, synthesis
+     - 30,989
+     - 7,084 flops, 77 clock gates, 8 banks
+   * - slice, after placement
+     - 33,249
+     - SLVT 5.2% of the cells
+   * - top, Yosys mapping
+     - 44,854
+     - 15,586 flops
+   * - top, flow synthesis
+     - 72,733
+     - 24,740 buffers
+   * - plan, for comparison
+     - 26,000 per slice, 16,000 at the top
+     - 
+
+Both levels exceed the plan. In the slice the load data travels through nine
+256-bit registers, which the plan did not count. At the top the excess comes
+from the fragment queues, the two fragment builders, the drain answer buffers
+and the port registers.
 
 Gaps between slices, or between a slice and the hub, that hold no logic are at
 most 12 um wide. S0 and S1 are stacked without a channel. In the arm the 19.8 um that S2 and S3 leave
@@ -779,10 +929,13 @@ R1 to R5. The slice is tested where it stands, inside the top.
      - ``st_written_age`` and ``st_squash_done`` order
    * - test=onebeat
      - A stream of one-beat groups with the drain running.
-     - groups per cycle (at least 0.5), drain progress
+     - ``onebeat_groups_per_cycle`` (at least 0.5, measured 0.515), drain
+       progress
    * - test=order
      - A younger load in the cycle after ``st_written``, an acknowledge
-       behind a multi-pass load, and L2 reads around an acknowledge.
+       behind a multi-pass load, and L2 reads around an acknowledge. Loads
+       that break R1 and keep the open group's entry pinned, to reach the
+       pin wait limit of a coalesce.
      - every byte checked
    * - test=ring
      - Each ring register read and written, and the ring latency.
@@ -798,10 +951,33 @@ that no load reads an entry that has been reused. Both are built at the
 smallest size at which requests collide. The message model has two slices of
 two entries, sectors of two bytes, four ages with two groups in flight and
 two loads, so it leaves out the sector address and the pass count, which the
-pipeline model covers.
+pipeline model covers. The rules that the models required are stated in the
+sections above: the age space, the ``ld_ready`` count, the match held through
+the stages, the acknowledge order through E1, the handling of entries of done
+groups, the select by queue position, the dropping of squash reports and the
+pin wait under R1.
 
 Signoff runs the testbench on RTL and netlists, coverage, mutants, equivalence,
 clock-domain crossings, timing, physical checks and IR drop. The project's own
-scripts add a scan shift simulation through every chain, a short four-state
-simulation in Icarus (no control output unknown after reset), flat timing
-across the hierarchy and the floorplan checks (``make check-floorplan``).
+scripts add a short four-state simulation in Icarus (no control output unknown
+after reset) and the floorplan checks (``make check-floorplan-slice`` and
+``make check-floorplan-top``). A scan shift simulation through every chain and
+flat timing across the hierarchy are still to be written.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - State
+   * - A slice input skid that holds two waiting data words of squashed
+       groups while the squash mark is not yet on the fragment port.
+     - Can still deadlock, because the slice's cut only acts on a mark that
+       is in the skid or on the port. No fix yet.
+   * - Cell counts above the plan at both levels.
+     - Measured under Floorplan, Measured size. The slice and top outlines
+       are being reworked, and the figures of the trial placement will
+       change.
