@@ -119,8 +119,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan chains: traced from each scan input through SI and QN to its scan output
-set chains [plan_setting STLF_SCAN_CHAINS]
-set ring_chain [plan_setting STLF_RING_CHAINS]
+set chains [expr {[llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[[0-9]+\]$}]] - [plan_setting STLF_BLOCK_CHAINS]}]
+set ring_chain [expr {$chains - 1}]
 set limit [plan_setting STLF_SCAN_LIMIT]
 source $::env(STLF_ROOT)/flow/common/scan_trace.tcl
 set scan_flops 0

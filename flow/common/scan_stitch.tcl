@@ -2,8 +2,19 @@
 # chain take the clk flops in vertical strips of equal count, each walked row band by
 # row band in alternate directions. The last chain takes every ring_clk flop.
 set block [ord::get_db_block]
-set chains $::env(STLF_SCAN_CHAINS)
-set ring_chain $::env(STLF_RING_CHAINS)
+# The level's own chains are the scan ports that are not passed on to hardened blocks,
+# counted from the ports so that the stitch follows a change of the port width.
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
+    incr ports
+  }
+}
+set chains [expr {$ports - $::env(STLF_BLOCK_CHAINS)}]
+if {$chains < 2} {
+  error "scan: $ports scan_in ports leave $chains chains for this level"
+}
+set ring_chain [expr {$chains - 1}]
 set limit $::env(STLF_SCAN_LIMIT)
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 

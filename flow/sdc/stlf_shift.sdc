@@ -57,10 +57,17 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # Scan ports get 2 ns of the 10 ns shift cycle outside the block. The slices allow 3 ns
 # before their own scan pins, which leaves 1 ns for the wire across the top.
-set ring_chains {23 39 55 71 87}
+# The top's own chains come first, the last of them on ring_clk, then 16 chains for each
+# slice with chain 15 on ring_clk. The count is read from the ports.
+set scan_ports [llength [get_ports {scan_in[*]}]]
+set own_chains [expr {$scan_ports - 64}]
+set ring_chains [list [expr {$own_chains - 1}]]
+for {set slice 0} {$slice < 4} {incr slice} {
+  lappend ring_chains [expr {$own_chains + 16 * $slice + 15}]
+}
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 88} {incr chain} {
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
   if {$chain in $ring_chains} continue
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]

@@ -64,13 +64,16 @@ set drain_out [get_ports [concat {drd_valid drd_addr[*] drd_mask[*] drd_data[*] 
 set_output_delay {*}$core -max 180 $drain_out
 set_output_delay {*}$core -min 0 $drain_out
 
-# the ring hops between node registers once a ring_clk cycle, so each side gets a fifth of
-# the period; node_id is tied at the top and ring_rst_n comes from the top's ring reset register
+# The ring hops between node registers once a ring_clk cycle, and S0 drives S1 with only
+# a wire between them, so the two budgets and the wire must fit one period together. The
+# sending side gets 4 ns to its pin (output delay 6 ns), the wire 0.5 ns and the receiving
+# side 5.5 ns from its pin (input delay 4.5 ns). node_id is tied at the top and ring_rst_n
+# comes from the top's ring reset register.
 set ring_in [get_ports {ring_in[*] ring_rst_n node_id[*] scan_in[15]}]
-set_input_delay {*}$ring -max 2000 $ring_in
+set_input_delay {*}$ring -max 4500 $ring_in
 set_input_delay {*}$ring -min 15 $ring_in
 set ring_out [get_ports {ring_out[*] scan_out[15]}]
-set_output_delay {*}$ring -max 2000 $ring_out
+set_output_delay {*}$ring -max 6000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # crossings

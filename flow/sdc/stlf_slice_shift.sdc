@@ -44,11 +44,12 @@ set core_out [get_ports {fw_* drd_valid drd_addr[*] drd_mask[*] drd_data[*] drd_
 set_output_delay {*}$core -max 240 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
+# ring budgets as in the functional mode, where S0 drives S1 with only a wire between them
 set ring_in [get_ports {ring_in[*] ring_rst_n node_id[*]}]
-set_input_delay {*}$ring -max 2000 $ring_in
+set_input_delay {*}$ring -max 4500 $ring_in
 set_input_delay {*}$ring -min 15 $ring_in
 set ring_out [get_ports {ring_out[*]}]
-set_output_delay {*}$ring -max 2000 $ring_out
+set_output_delay {*}$ring -max 6000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # scan ports are wired straight to the block's scan pins at the notch, up to about 600 um of

@@ -37,13 +37,19 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# the bank stack sets the core height: four banks and a row halo at each end
-set bank_height 16.8
+# The core is about 128 um wide, so the slices' L at the top stays small, and its
+# height follows from the area. It must still hold the bank stack with a row halo at
+# each end, and the south edge its 1,126 pins at two M5 tracks each (108 um).
 set row 0.27
 set margin 1.08
+set bank_height 16.8
 set halo_y [plan_setting MACRO_ROWS_HALO_Y]
-set core_height [expr {ceil((4 * $bank_height + 2 * $halo_y) / $row) * $row}]
-set core_width [expr {$core_area / $core_height}]
+set core_width 128.0
+set core_height [expr {ceil($core_area / $core_width / $row) * $row}]
+set stack_height [expr {4 * $bank_height + 2 * $halo_y}]
+if {$core_height < $stack_height} {
+  error "outline: core height $core_height um is below the bank stack ($stack_height um)"
+}
 
 # die sides 0.032 um over a multiple of 0.256 um, core on the site and row grid
 proc on_track_grid {length} {

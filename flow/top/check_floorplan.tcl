@@ -186,7 +186,7 @@ foreach {name gap} $gaps {
 incr checked
 
 # pins by interface and edge: {pattern face low high}, face west is x = 0, south is
-# y = 0, notch_west is x = 120 above the notch corner, notch_south is y = 120 east of it
+# y = 0, notch_west is x = u above the notch corner, notch_south is y = u east of it
 set corner_span 25.0
 set pin_rules [list \
   {^st_} west $hub_y0 $hub_y1 \

@@ -36,12 +36,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 # The outline is a 3:2 box less its north-east third, the notch that the scalar unit
 # occupies, so the west column and the south arm are both a third of the box width
-# (u) wide. u is set by the slice, 164.896 um wide, with a 6.144 um strip for the
-# forward registers on its west side and 4 um on the notch side: u = 175.104 um, which
-# is on the 0.768 um slice grid. The core keeps 1.08 um from the die on the row and
-# site grid.
-export DIE_AREA = 0 0 525.312 0 525.312 175.104 175.104 175.104 175.104 350.208 0 350.208
-export CORE_AREA = 1.08 1.08 524.232 1.08 524.232 173.88 173.988 173.88 173.988 348.84 1.08 348.84
+# (u) wide. u is the smallest multiple of the 0.768 um slice grid that holds the
+# slice (130.336 um), the 6.144 um strip for the forward registers on its west side
+# and the core margin: u = 138.24 um, a box of 414.72 by 276.48 um. The arm then holds
+# S2 and S3 with channels of 5.6 um (to S1) and 10.2 um (between them), and the spine
+# under them is 42.7 um tall. The rows outside the slices and the descriptor macros
+# come to about 22,700 um2 (hub 10,500, spine 11,500, west strip 750), so the top's
+# own cells of 11,000 to 14,800 um2 fill them to 48 to 65%. The slice width, not the
+# logic, sets u. The core keeps 1.08 um from the die on the row and site grid.
+export DIE_AREA = 0 0 414.72 0 414.72 138.24 138.24 138.24 138.24 276.48 0 276.48
+export CORE_AREA = 1.08 1.08 413.64 1.08 413.64 137.16 137.16 137.16 137.16 275.4 1.08 275.4
 export FASTROUTE_TCL = $(STLF_ROOT)/flow/common/fastroute.tcl
 export FOOTPRINT_TCL = $(STLF_ROOT)/flow/top/pins.tcl
 export POST_FLOORPLAN_TCL = $(STLF_ROOT)/flow/top/floorplan.tcl
@@ -58,7 +62,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -68,7 +72,7 @@ export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 
-# scan: chains 0 to 22 in clk, chain 23 in ring_clk
-export STLF_SCAN_CHAINS = 24
-export STLF_RING_CHAINS = 23
+# scan: the top's own chains, the last of them in ring_clk, are the scan ports that
+# are not passed on to the slices
+export STLF_BLOCK_CHAINS = 64
 export STLF_SCAN_LIMIT = 500

@@ -40,8 +40,10 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+# The east and north halos reach the core edge past S0, S1 and S3, so that pdngen does
+# not try to fill the strips of under a micron left there, which hold no rows.
 define_pdn_grid -name slice -macro -cells stlf_slice -voltage_domains CORE \
-  -halo {0.5 0.5 0.5 0.5} -obstructions {M5 M6 M7 M8}
+  -halo {0.5 0.5 1.2 1.2} -obstructions {M5 M6 M7 M8}
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # descriptor macros, M4 supply pins under the M5 straps

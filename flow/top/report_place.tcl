@@ -103,7 +103,7 @@ set origins [plan_slice_origins]
 lassign [plan_master_size $::plan_slice_master] slice_width slice_height
 line [region_utilization "west strip" [list $::plan_margin [lindex [dict get $origins 1] 1] $::plan_west_strip [expr {$::plan_box_height - $::plan_margin}]]]
 
-# Signals across the hub-to-S2 cut, the line x = 120 um below the notch, split at the
+# Signals across the hub-to-S2 cut, the line x = u below the notch, split at the
 # lower edge of S2, against the free M4 and M6 tracks that cross the line.
 set cut [plan_dbu $::plan_arm]
 set s2_bottom [plan_dbu [lindex [dict get $origins 2] 1]]
