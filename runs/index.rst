@@ -1,0 +1,80 @@
+Runs
+====
+
+Figures at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup uncertainty, ideal clocks and
+placement parasitics unless a record says otherwise. Overflow and DRC are blank where
+the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - slice trial
+     - stlf_slice
+     - detailed placement
+     - +18.3
+     - 0
+     - 0.0 (FF)
+     -
+     -
+     - 164.9 x 71.7 um, 52%
+     - slice_trial_place.rst
+   * - slice trial, tree and route
+     - stlf_slice
+     - global route (failed)
+     - -2.4 (after tree)
+     -
+     - +9.8
+     - 242
+     -
+     - 164.9 x 71.7 um
+     - slice_trial_place.rst
+   * - top size
+     - stlf
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 54,540 to 44,657 cells
+     - top_size.rst
+   * - top trial
+     - stlf
+     - detailed placement
+     - -430
+     - -386
+     - +12.3 (SS)
+     -
+     -
+     - 525.3 x 350.2 um, 33%
+     - top_trial_place.rst
+   * - slice second floorplan
+     - stlf_slice
+     - detailed placement
+     - +6.3
+     - 0
+     - +0.1 (FF)
+     -
+     -
+     - 130.3 x 93.0 um, 51%
+     - floorplan_second.rst
+   * - top second floorplan
+     - stlf
+     - detailed placement
+     - -418.6
+     - -97.8
+     - +11.8 (SS)
+     -
+     -
+     - 414.7 x 276.5 um, hub 58%
+     - floorplan_second.rst
