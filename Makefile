@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 THREADS ?= 6
 
