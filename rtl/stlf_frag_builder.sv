@@ -59,7 +59,15 @@ module stlf_frag_builder #(
     end
   end
 
+  // The spine copy compares element sectors, so the incrementer stays out of the compare after
+  // the link FIFO's read mux. x + 1 == y holds exactly when x ^ y equals the carry chain
+  // {x & ~y, 1}. It costs about 750 cells, so the west copy, which starts from the command
+  // register, compares the incremented sectors.
   logic [7:0] prep_same [8];
+
+  function automatic logic next_sector(input logic [42:0] low, input logic [42:0] high);
+    return (low ^ high) == {low[41:0] & ~high[41:0], 1'b1};
+  endfunction
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -67,7 +75,15 @@ module stlf_frag_builder #(
         if (p == q) begin
           prep_same[p][q] = 1'b1;
         end else if (q > p) begin
-          prep_same[p][q] = prep_sector[p] == prep_sector[q];
+          if (!PAIR) begin
+            prep_same[p][q] = prep_sector[p] == prep_sector[q];
+          end else if (p % 2 == q % 2) begin
+            prep_same[p][q] = cmd_elem_addr[48*(p/2)+5 +: 43] == cmd_elem_addr[48*(q/2)+5 +: 43];
+          end else if (p % 2 == 1) begin
+            prep_same[p][q] = next_sector(cmd_elem_addr[48*(p/2)+5 +: 43], cmd_elem_addr[48*(q/2)+5 +: 43]);
+          end else begin
+            prep_same[p][q] = next_sector(cmd_elem_addr[48*(q/2)+5 +: 43], cmd_elem_addr[48*(p/2)+5 +: 43]);
+          end
         end else begin
           prep_same[p][q] = prep_same[q][p];
         end

@@ -68,9 +68,12 @@ module stlf_group_table (
 
   for (genvar s = 0; s < 4; s++) begin : g_report
     logic [15:0] entry [8];
-    logic [2:0]  write_pointer;
-    logic [2:0]  read_pointer;
+    logic [15:0] incoming;
+    logic [7:0]  write_select;
+    logic [7:0]  next_select;
     logic [3:0]  count;
+
+    assign incoming = {rep_squash[s], rep_age[8*s +: 8], rep_count[6*s +: 6], rep_err[s]};
 
     for (genvar k = 0; k < 8; k++) begin : g_entry
       logic        entry_clk;
@@ -78,42 +81,64 @@ module stlf_group_table (
 
       stlf_icg u_icg_entry (
         .clk     (clk),
-        .enable  (rep_valid[s] && (write_pointer == 3'(k))),
+        .enable  (rep_valid[s] && write_select[k]),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= {rep_squash[s], rep_age[8*s +: 8], rep_count[6*s +: 6], rep_err[s]};
+        value <= incoming;
       end
 
       assign entry[k] = value;
     end
 
+    // one-hot pointers, next_select marks the entry behind the head
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
+        write_select <= 8'd1;
+        next_select <= 8'd2;
         count <= '0;
       end else begin
         if (rep_valid[s]) begin
-          write_pointer <= write_pointer + 3'd1;
+          write_select <= {write_select[6:0], write_select[7]};
         end
         if (report_pop[s]) begin
-          read_pointer <= read_pointer + 3'd1;
+          next_select <= {next_select[6:0], next_select[7]};
         end
         count <= count + {3'd0, rep_valid[s]} - {3'd0, report_pop[s]};
       end
     end
 
+    // The oldest report is kept in its own register, so the classification below starts from a
+    // flop. It takes the entry behind the head on a pop, or the arriving report when the queue
+    // is about to be empty.
+    logic [15:0] head;
+    logic [15:0] behind;
+    logic        head_load;
+    logic        head_clk;
+
     always_comb begin
-      report_head[s] = '0;
+      behind = '0;
       for (int k = 0; k < 8; k++) begin
-        if (read_pointer == 3'(k)) begin
-          report_head[s] = report_head[s] | entry[k];
-        end
+        behind = behind | ({16{next_select[k]}} & entry[k]);
       end
     end
+
+    assign head_load = report_pop[s] || !report_nonempty[s];
+
+    stlf_icg u_icg_head (
+      .clk     (clk),
+      .enable  (head_load),
+      .scan_en (scan_en),
+      .gclk    (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= (count[3:1] != 3'd0) ? behind : incoming;
+    end
+
+    assign report_head[s] = head;
 
     assign report_nonempty[s] = count != 4'd0;
   end

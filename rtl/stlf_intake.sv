@@ -238,7 +238,12 @@ module stlf_intake (
   logic [47:0] triple_carry;
   logic [191:0] elem_addr;
 
-  assign {head_addr, head_stride, head_size, head_count, head_last, head_data} = skid[skid_read_pointer];
+  // The read pointer selects 337 bits. The address and stride feed the element adders, so they
+  // take a private copy of it, kept apart from the original by the keep attribute.
+  (* keep *) logic address_read_pointer;
+
+  assign {head_addr, head_stride} = skid[address_read_pointer][BEAT_WIDTH-1 -: 80];
+  assign {head_size, head_count, head_last, head_data} = skid[skid_read_pointer][BEAT_WIDTH-81:0];
   assign {head_first, head_age, head_attr} = side[skid_read_pointer];
   assign stride_wide = {{16{head_stride[31]}}, head_stride};
 
@@ -322,6 +327,7 @@ module stlf_intake (
     if (!rst_n) begin
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
+      address_read_pointer <= 1'b0;
       side_write_pointer <= 1'b0;
       skid_count <= '0;
       side_count <= '0;
@@ -335,6 +341,7 @@ module stlf_intake (
       end
       if (skid_pop) begin
         skid_read_pointer <= !skid_read_pointer;
+        address_read_pointer <= !address_read_pointer;
       end
       skid_count <= skid_count_next;
       side_count <= side_count + {1'b0, track_beat} - {1'b0, skid_pop};

@@ -16,13 +16,18 @@ module stlf_ring_hub (
 
   logic [15:0] error_count;
   logic [15:0] stray_count;
+  logic [2:0]  error_step;
 
+  // The events come from the end of the intake's group tracker, so they are registered before
+  // the count. The status copy crosses to ring_clk anyway, and the extra cycle is not visible.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      error_step <= '0;
       error_count <= '0;
       stray_count <= '0;
     end else begin
-      error_count <= error_count + {13'd0, error_events};
+      error_step <= error_events;
+      error_count <= error_count + {13'd0, error_step};
       stray_count <= stray_count + {15'd0, stray_ack};
     end
   end

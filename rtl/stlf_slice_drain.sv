@@ -29,7 +29,7 @@ module stlf_slice_drain #(
   logic [2:0]    pending;
   logic [2:0]    wait_count;
   logic          read_valid;
-  logic [PW-1:0] read_pointer;
+  logic [ENTRIES-1:0] drain_select;
 
   // read issue, the bank port goes to the drain when E4 reads no bank
   assign drain_read = (pending != 3'd0) && !bank_busy;
@@ -40,6 +40,7 @@ module stlf_slice_drain #(
       pending <= '0;
       wait_count <= '0;
       drain_pointer <= '0;
+      drain_select <= ENTRIES'(1);
       read_valid <= 1'b0;
     end else begin
       pending <= pending + 3'(drd_req) - 3'(drain_read);
@@ -50,24 +51,44 @@ module stlf_slice_drain #(
       end
       if (drain_read) begin
         drain_pointer <= (drain_pointer == PW'(ENTRIES - 1)) ? '0 : drain_pointer + 1'b1;
+        drain_select <= {drain_select[ENTRIES-2:0], drain_select[ENTRIES-1]};
       end
       read_valid <= drain_read;
     end
   end
 
+  // The entry being read is held one-hot, since it selects about a thousand entry bits. The
+  // address takes its own copy, kept by the attribute, so the mask and error select stay light.
+  logic [ENTRIES-1:0] read_select;
+  (* keep *) logic [ENTRIES-1:0] address_select;
+
   always_ff @(posedge clk) begin
     if (drain_read) begin
-      read_pointer <= drain_pointer;
+      read_select <= drain_select;
+      address_select <= drain_select;
+    end
+  end
+
+  logic [31:0] read_mask;
+  logic [47:7] read_addr;
+  logic        read_err;
+
+  always_comb begin
+    read_mask = '0;
+    read_addr = '0;
+    read_err = 1'b0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      read_mask = read_mask | ({32{read_select[k]}} & entry_mask[k]);
+      read_addr = read_addr | ({41{address_select[k]}} & entry_addr[k]);
+      read_err = read_err | (read_select[k] & entry_err[k]);
     end
   end
 
   // answer, one cycle after the read
-  logic [31:0]  read_mask;
   logic [255:0] byte_mask;
   logic         parity_fail;
   logic         answer_clk;
 
-  assign read_mask = entry_mask[read_pointer];
   assign parity_fail = |(parity_error & read_mask);
   assign parity_event = read_valid && parity_fail;
 
@@ -83,7 +104,7 @@ module stlf_slice_drain #(
   );
 
   always_ff @(posedge answer_clk) begin
-    drd_addr <= entry_addr[read_pointer];
+    drd_addr <= read_addr;
     drd_mask <= read_mask;
     drd_data <= bank_data & byte_mask;
   end
@@ -95,7 +116,7 @@ module stlf_slice_drain #(
     end else begin
       drd_valid <= read_valid;
       if (read_valid) begin
-        drd_err <= parity_fail || entry_err[read_pointer];
+        drd_err <= parity_fail || read_err;
       end
     end
   end

@@ -26,7 +26,7 @@ module stlf_spine_fifo (
 
   logic [WIDTH-1:0] entry [4];
   logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [3:0]       read_select;
   logic [2:0]       count;
   logic             pop;
 
@@ -36,7 +36,7 @@ module stlf_spine_fifo (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= 4'd1;
       count <= '0;
       credit_return <= 1'b0;
     end else begin
@@ -44,7 +44,7 @@ module stlf_spine_fifo (
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_select <= {read_select[2:0], read_select[3]};
       end
       count <= count + {2'd0, in_strobe} - {2'd0, pop};
       credit_return <= pop;
@@ -70,17 +70,30 @@ module stlf_spine_fifo (
     assign entry[k] = value;
   end
 
-  logic [WIDTH-1:0] head;
+  // The read select drives the whole word, so the fields that feed the builder's compares get
+  // their own copy of it. The keep attribute stops synthesis from merging the two copies.
+  (* keep *) logic [3:0] field_select;
+  logic [WIDTH-257:0]     head_fields;
+  logic [255:0]           head_data;
 
-  always_comb begin
-    head = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (read_pointer == 2'(k)) begin
-        head = head | entry[k];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      field_select <= 4'd1;
+    end else if (pop) begin
+      field_select <= {field_select[2:0], field_select[3]};
     end
   end
 
-  assign {out_squash, out_last, out_age, out_size, out_count, out_elem_addr, out_data} = head;
+  always_comb begin
+    head_fields = '0;
+    head_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      head_fields = head_fields | ({(WIDTH - 256){field_select[k]}} & entry[k][WIDTH-1:256]);
+      head_data = head_data | ({256{read_select[k]}} & entry[k][255:0]);
+    end
+  end
+
+  assign {out_squash, out_last, out_age, out_size, out_count, out_elem_addr} = head_fields;
+  assign out_data = head_data;
 
 endmodule
