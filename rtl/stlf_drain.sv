@@ -191,8 +191,12 @@ module stlf_drain (
       if (group_finish) begin
         active <= 1'b0;
       end
-      if (send) begin
-        remaining[6*current +: 6] <= remaining[6*current +: 6] - 6'd1;
+      // Each count is written at a constant offset. Yosys emits a variable-offset store as a select
+      // at a negative offset, which Verilator reads differently, and the count is then lost.
+      for (int s = 0; s < 4; s++) begin
+        if (answer_pop[s]) begin
+          remaining[6*s +: 6] <= remaining[6*s +: 6] - 6'd1;
+        end
       end
     end
   end
