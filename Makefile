@@ -30,7 +30,7 @@ bench-top:
 	signoff run signoff/stlf.toml --only lock,design,bench --out build/signoff/ci_top_bench
 
 mutants:
-	signoff run signoff/stlf.toml --only mutants --out build/signoff/ci_top_mutants
+	signoff run signoff/stlf.toml --only mutants -j 4 --out build/signoff/ci_top_mutants
 
 # constraints of both levels before routing: the slice on its global placement,
 # the top on its netlist
@@ -47,7 +47,7 @@ pytest:
 fourstate:
 	bash tb/icarus/run.sh
 
-ci: pytest fourstate bench early check-floorplan-slice
+ci: pytest fourstate bench mutants early check-floorplan-slice
 
 clean:
 	rm -rf build/*
