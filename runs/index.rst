@@ -78,3 +78,23 @@ the stage was not reached.
      -
      - 414.7 x 276.5 um, hub 58%
      - floorplan_second.rst
+   * - final trial placement
+     - stlf_slice
+     - detailed placement
+     - +11.1
+     - 0
+     - +0.3 (FF)
+     -
+     -
+     - 130.3 x 93.0 um, 50%
+     - final_trial.rst
+   * - final trial placement
+     - stlf
+     - detailed placement
+     - -365.8
+     - -283.0
+     - +11.8 (SS)
+     -
+     -
+     - 414.7 x 276.5 um
+     - final_trial.rst

@@ -15,7 +15,8 @@ outline whose north-east third belongs to the core's scalar unit.
 The design is **not signed off**. The RTL, testbench, models and the flow through
 placement exist at full size for both levels; clock tree, routing and the full
 sign-off run are the next stage. Figures below come from commit FIGURES_COMMIT and
-the runs listed in [runs/index.rst](runs/index.rst).
+the runs listed in [runs/index.rst](runs/index.rst). The top outline is an L in a
+414.7 x 276.5 um box; each slice is 130.3 x 93.0 um.
 
 ## Targets and results
 
@@ -25,15 +26,15 @@ the runs listed in [runs/index.rst](runs/index.rst).
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
 | Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
 | One-beat store groups | one group every two cycles | 0.515 groups a cycle | bench test=onebeat |
-| Slice placed setup slack, func, SS | within 45 ps of closing | SLICE_WNS | slice placement |
-| Top placed setup slack, func, SS | within 45 ps of closing | TOP_WNS | top placement |
-| SLVT share | at most 28% of cells | SLICE_SLVT (slice) | slice placement |
-| Slice starting utilization | 52% | SLICE_UTIL | slice placement |
-| Cells, slice | about 26,000 (ceiling 52,000) | SLICE_CELLS | slice placement |
-| Cells, top | about 16,000 (ceiling 32,000) | TOP_CELLS | top synthesis |
+| Slice placed setup slack, func, SS | no worse than -45 ps | +11.1 ps (hold +7.5 ps SS, +0.3 ps FF) | slice placement, final |
+| Top placed setup slack, func, SS | no worse than -45 ps | **-365.8 ps**, TNS -283 ns (open) | top placement, final |
+| SLVT share | at most 28% of cells | 5.8% (slice) | slice placement, final |
+| Slice starting utilization | 52% | 52% at the floorplan, 50% placed (130.3 x 93.0 um) | slice placement, final |
+| Cells, slice | about 26,000 (ceiling 52,000) | 28,773 synthesized, 31,876 placed | slice placement, final |
+| Cells, top | about 16,000 (ceiling 32,000) | **45,634** mapped (Yosys, SS libraries), 15,699 flops (open) | top synthesis |
 | Clock insertion, skew | at most 595 ps, 100 ps | not measured (no clock tree yet) | |
 | Static IR drop | 1.2% slice, 0.8% top | not measured | |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean on the placed slice; trunks not judged before routing | slice-rules |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean on the placed slice; trunks not judged before routing | slice-rules, trial |
 | Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; early PARTIAL at both | CI |
 
 ## Using the repository
@@ -70,4 +71,23 @@ pytest, and rumur (Debian package) for `make model`.
 
 ## Open items
 
-OPEN_ITEMS
+Each is also a row of signoff/pending.
+
+- Top timing after placement: func WNS -365.8 ps at SS. The worst paths run from the
+  slices' written reports (`rep_*`, from S2 and S3 over about 300 um) straight into the
+  group table's one-hot select logic, then slice outputs to the hub and the west
+  registers, and the spine link FIFO. The report inputs need a register at the hub.
+- The hub-to-S2 cut: about 1,900 nets below S2 against about 1,460 free M4 and M6
+  tracks; global routing has not been run at the top.
+- Cell counts above the plan: top 45,634 mapped cells against 16,000 (within the size
+  bar of 48,000 logic cells), slice 28,773 against 26,000.
+- Clock trunk rule: the router holds every clock net to the trunk layers, and a trial
+  global route of the slice overflowed; the trunk report has not yet judged a routed tree.
+- Not yet built: clock trees, routing, GDS and views, the full sign-off run, the scan
+  shift simulation, flat timing, IR drop, clock insertion and skew measurement.
+- Four surviving mutants (a builder group bit, a ring synchronizer stage, two reset
+  stuck-at faults) need better tests.
+- A slice skid holding two waiting words of squashed groups before the squash mark is
+  on its port can still deadlock (found by reasoning, not reached by any run).
+- Figures rest on typical-only SRAM models and, at the top, on a boundary model of the
+  slice written from its port budgets, so top slack through a slice is an estimate.
