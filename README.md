@@ -14,7 +14,9 @@ outline whose north-east third belongs to the core's scalar unit.
 
 The design is **not signed off**. The RTL, testbench, models and the flow through
 placement exist at full size for both levels; clock tree, routing and the full
-sign-off run are the next stage. Figures below come from commit FIGURES_COMMIT and
+sign-off run are the next stage. Placement figures come from commit b503d37 (the top was placed from the RTL of
+efca2cc, which differs only by a drain rewrite of equal function), bench figures
+from b503d37, and
 the runs listed in [runs/index.rst](runs/index.rst). The top outline is an L in a
 414.7 x 276.5 um box; each slice is 130.3 x 93.0 um.
 
