@@ -87,6 +87,8 @@ Each is also a row of signoff/pending.
   global route of the slice overflowed; the trunk report has not yet judged a routed tree.
 - Not yet built: clock trees, routing, GDS and views, the full sign-off run, the scan
   shift simulation, flat timing, IR drop, clock insertion and skew measurement.
+- ENTRIES is still the planned 24 (slice 28,773 cells); setting it to come nearest
+  26,000 cells has not been done.
 - Four surviving mutants (a builder group bit, a ring synchronizer stage, two reset
   stuck-at faults) need better tests.
 - A slice skid holding two waiting words of squashed groups before the squash mark is
