@@ -329,7 +329,7 @@ module stlf_tb;
     return value;
   endfunction
 
-  // helpers on the group list
+  // group list functions
 
   function automatic int group_index(store_group group);
     foreach (groups[i]) if (groups[i] == group) return i;
@@ -1279,7 +1279,7 @@ module stlf_tb;
     end
   end
 
-  // test helpers
+  // test tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
