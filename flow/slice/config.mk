@@ -32,16 +32,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline comes from the first synthesis (make slice-outline). The cells take
-# 5,209 um2 once the flops are scan flops and the listed cells carry their padding, and
-# the banks 817 um2, so 52% utilization asks for 11,589 um2 of core. A core 128 um wide
-# keeps the slice near square for the top, and the height follows at 90.72 um (336 rows).
-# That holds the bank stack (4 x 16.8 um plus halos, 69.4 um) and the 1,126 south pins
-# at two M5 tracks each (108 um of the 128 um edge). Width and height are 0.032 um over a
+# The outline comes from synthesis (make slice-outline). The placed cells, with scan
+# flops and the padding of the listed cells, and the banks (817 um2) filled 49.7% of a
+# 128.1 x 90.7 um core after the one-hot drain select and the squash cut shrank the
+# slice, so the core is 128.1 um wide and 320 rows (86.4 um) tall for 52%. That holds
+# the bank stack (4 x 16.8 um plus halos, 69.4 um) and the 1,126 south pins at two M5
+# tracks each (108 um of the 128 um edge). Width and height are 0.032 um over a
 # multiple of 0.256 um, so the reserved M6 and M7 tracks line up with the top's in R0
 # and in either mirror.
-export DIE_AREA ?= 0 0 130.336 92.960
-export CORE_AREA ?= 1.080 1.080 129.222 91.800
+export DIE_AREA ?= 0 0 130.336 88.864
+export CORE_AREA ?= 1.080 1.080 129.222 87.704
 export FASTROUTE_TCL = $(STLF_ROOT)/flow/common/fastroute.tcl
 export FOOTPRINT_TCL = $(STLF_ROOT)/flow/slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(STLF_ROOT)/flow/slice/floorplan.tcl
