@@ -47,3 +47,9 @@ the top.
 From ``place_func.txt``::
 
     u_group_table.g_report[2].next_select[0]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)  851.24 1211.92 -360.68 (VIOLATED)
+
+After this run the slice started global placement at 49.7% (the one-hot drain select
+and the squash cut had shrunk it), below the floorplan check's window of 50% to 55%.
+The core was cut from 336 to 320 rows (die 130.336 x 88.864 um); global placement in
+a clean checkout then started at 52.0% and the floorplan check was clean. Neither
+level was placed to completion on the new outline in this session.

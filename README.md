@@ -18,7 +18,9 @@ sign-off run are the next stage. Placement figures come from commit b503d37 (the
 efca2cc, which differs only by a drain rewrite of equal function), bench figures
 from b503d37, and
 the runs listed in [runs/index.rst](runs/index.rst). The top outline is an L in a
-414.7 x 276.5 um box; each slice is 130.3 x 93.0 um.
+414.7 x 276.5 um box. The slices were placed at 130.3 x 93.0 um; after the last RTL
+changes shrank the slice, its core was cut to 320 rows (130.3 x 88.9 um) to start
+placement at 52% again, and the placement figures below predate that cut.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ the runs listed in [runs/index.rst](runs/index.rst). The top outline is an L in 
 | Slice placed setup slack, func, SS | no worse than -45 ps | +11.1 ps (hold +7.5 ps SS, +0.3 ps FF) | slice placement, final |
 | Top placed setup slack, func, SS | no worse than -45 ps | **-365.8 ps**, TNS -283 ns (open) | top placement, final |
 | SLVT share | at most 28% of cells | 5.8% (slice) | slice placement, final |
-| Slice starting utilization | 52% | 52% at the floorplan, 50% placed (130.3 x 93.0 um) | slice placement, final |
+| Slice starting utilization | 52% | 49.7% at the start of placement on 130.3 x 93.0 um, so the core was cut to 320 rows for 52% (CI global placement) | slice placement, final |
 | Cells, slice | about 26,000 (ceiling 52,000) | 28,773 synthesized, 31,876 placed | slice placement, final |
 | Cells, top | about 16,000 (ceiling 32,000) | **45,634** mapped (Yosys, SS libraries), 15,699 flops (open) | top synthesis |
 | Clock insertion, skew | at most 595 ps, 100 ps | not measured (no clock tree yet) | |
