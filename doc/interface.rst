@@ -688,7 +688,7 @@ Slice partition
 ===============
 
 ``stlf_slice`` is the hardened partition, instantiated four times with
-``node_id`` tied to 0, 1, 3 and 4. Its parameter ``ENTRIES`` is 24. Its
+``node_id`` tied to 0, 1, 3 and 4. Its parameter ``ENTRIES`` is 19. Its
 ``rst_n`` and ``ring_rst_n`` are synchronous active-low resets already
 synchronized and pipelined by the top. ``frag_ready``, ``ld_ready`` and the
 ``fw_`` and ``drd_`` outputs are register outputs.

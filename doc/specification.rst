@@ -70,7 +70,7 @@ Units
    * - Unit
      - Function
    * - entry array
-     - ``ENTRIES`` entries in flops (parameter, 24 in this design, 16 to 32
+     - ``ENTRIES`` entries in flops (parameter, 19 in this design, 16 to 32
        allowed). Each holds valid, state, sector address [47:7], group age and
        a 32-bit byte mask. The array is a circular queue in age order,
        allocated at the tail and freed at the head.
@@ -685,26 +685,29 @@ Measured size
    * - Level and step
      - Cells
      - Detail
-   * - slice, synthesis
+   * - slice, first synthesis (ENTRIES 24)
      - 30,989
      - 7,084 flops, 77 clock gates, 8 banks
-   * - slice, after placement
-     - 33,249
-     - SLVT 5.2% of the cells
+   * - slice, synthesis after the size changes (ENTRIES 24)
+     - 28,773
+     - 
+   * - slice, synthesis with ENTRIES 18 to 22
+     - 25,487, 25,990, 26,575, 27,047, 27,608
+     - about 540 cells an entry
    * - top, Yosys mapping
      - 44,854
      - 15,586 flops
-   * - top, flow synthesis
-     - 72,733
-     - 24,740 buffers
    * - plan, for comparison
      - 26,000 per slice, 16,000 at the top
      - 
 
-Both levels exceed the plan. In the slice the load data travels through nine
-256-bit registers, which the plan did not count. At the top the excess comes
-from the fragment queues, the two fragment builders, the drain answer buffers
-and the port registers.
+``ENTRIES`` is set to 19, the value whose slice comes nearest the planned
+26,000 cells (25,990 at synthesis). It sets the store capacity of a slice
+(19 sectors of one group, see Capacity rule), not the load throughput. At the top
+the excess over the plan comes from the fragment queues, the two fragment
+builders, the drain answer buffers and the port registers. In the slice the
+load data travels through nine 256-bit registers, which the plan did not
+count.
 
 Gaps between slices, or between a slice and the hub, that hold no logic are at
 most 12 um wide. S0 and S1 are stacked without a channel. In the arm the 19.8 um that S2 and S3 leave

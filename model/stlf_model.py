@@ -7,7 +7,7 @@ events are applied in the order in which the calls are made.
 
 from dataclasses import dataclass, field
 
-ENTRIES = 24
+ENTRIES = 19
 SLICES = 4
 SECTOR_BYTES = 32
 ADDRESS_MASK = (1 << 48) - 1

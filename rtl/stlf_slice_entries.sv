@@ -1,5 +1,5 @@
 module stlf_slice_entries #(
-  parameter  int ENTRIES = 24,
+  parameter  int ENTRIES = 19,
   localparam int PW      = $clog2(ENTRIES)
 ) (
   input  logic                       clk,

@@ -1,5 +1,5 @@
 module stlf_slice_pick #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 19
 ) (
   input  logic [ENTRIES-1:0] candidate,
   input  logic [ENTRIES-1:0] below_tail,

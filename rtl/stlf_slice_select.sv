@@ -1,5 +1,5 @@
 module stlf_slice_select #(
-  parameter  int ENTRIES = 24,
+  parameter  int ENTRIES = 19,
   localparam int PW      = $clog2(ENTRIES)
 ) (
   input  logic [ENTRIES-1:0]       match,

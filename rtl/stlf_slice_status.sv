@@ -1,5 +1,5 @@
 module stlf_slice_status #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 19
 ) (
   input  logic               clk,
   input  logic               rst_n,

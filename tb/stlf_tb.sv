@@ -1626,7 +1626,7 @@ module stlf_tb;
     if (stat_multipass < 1200) fail($sformatf("only %0d multi-pass loads", stat_multipass));
 
     // full slice 0, four-pass loads on the oldest entry while it is acknowledged and a fragment waits
-    for (int i = 0; i < 8; i++) filler.push_back(byte_group(sectors_of(window_sector(64 + 4 * i)), 9, 4'(i)));
+    for (int i = 0; i < ENTRIES - 16; i++) filler.push_back(byte_group(sectors_of(window_sector(64 + 4 * i)), 9, 4'(i)));
     send_groups(filler);
     wait_written(4000);
     waiting = byte_group(sectors_of(window_sector(200), window_sector(204), 1'b1), 3, 4'd5);

@@ -1,6 +1,6 @@
 package stlf_tb_pkg;
 
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 19;
 
   typedef bit [42:0] sector_t;
 

@@ -32,16 +32,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline comes from synthesis (make slice-outline). The placed cells, with scan
-# flops and the padding of the listed cells, and the banks (817 um2) filled 49.7% of a
-# 128.1 x 90.7 um core after the one-hot drain select and the squash cut shrank the
-# slice, so the core is 128.1 um wide and 320 rows (86.4 um) tall for 52%. That holds
-# the bank stack (4 x 16.8 um plus halos, 69.4 um) and the 1,126 south pins at two M5
-# tracks each (108 um of the 128 um edge). Width and height are 0.032 um over a
-# multiple of 0.256 um, so the reserved M6 and M7 tracks line up with the top's in R0
-# and in either mirror.
-export DIE_AREA ?= 0 0 130.336 88.864
-export CORE_AREA ?= 1.080 1.080 129.222 87.704
+# The outline comes from synthesis (make slice-outline). With ENTRIES at 19 the cells,
+# with scan flops and the padding of the listed cells, and the banks (817 um2) need
+# a core 128.1 um wide and 82.1 um tall at 52% by that estimate. At ENTRIES 24 the
+# estimate asked for 88.8 um and 320 rows (86.4 um) gave 52.0% at global placement,
+# so the core here is the estimate scaled by the same 0.973: 296 rows (79.92 um). That
+# holds the bank stack (4 x 16.8 um plus halos, 69.4 um) and the 1,126 south pins at two M5 tracks
+# each (108 um of the 128 um edge). Width and height are 0.032 um over a multiple of
+# 0.256 um, so the reserved M6 and M7 tracks line up with the top's in R0 and in
+# either mirror.
+export DIE_AREA ?= 0 0 130.336 82.208
+export CORE_AREA ?= 1.080 1.080 129.222 81.000
 export FASTROUTE_TCL = $(STLF_ROOT)/flow/common/fastroute.tcl
 export FOOTPRINT_TCL = $(STLF_ROOT)/flow/slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(STLF_ROOT)/flow/slice/floorplan.tcl
@@ -74,6 +75,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
+
+# routing
+# Trunks are routed on M5 and M6 first and their guides kept, then every net with the
+# leaves free (flow/common/grt_before.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_after.tcl
+export SKIP_REPORT_METRICS = 1
 
 # scan: every scan port is the slice's own, the last chain in ring_clk
 export STLF_BLOCK_CHAINS = 0
