@@ -9,10 +9,21 @@ module stlf_slice_counter #(
 );
 
   logic count_clk;
+  logic counted;
+
+  // Events are registered before they count, because some arrive late in the cycle
+  // (the parity check of bank data) and a clock gate enable must settle early.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted <= 1'b0;
+    end else begin
+      counted <= increment;
+    end
+  end
 
   stlf_icg u_icg_count (
     .clk     (clk),
-    .enable  (increment || !rst_n),
+    .enable  (counted || !rst_n),
     .scan_en (scan_en),
     .gclk    (count_clk)
   );

@@ -29,7 +29,10 @@ module stlf_slice_skid #(
   assign head_valid_next = (head_valid && !head_pop) || spare_valid || take;
   assign spare_valid_next = spare_valid ? (!head_pop || take) : (take && head_valid && !head_pop);
   assign head_load = (!head_valid || head_pop) && (spare_valid || take);
-  assign spare_load = take && (spare_valid ? head_pop : (head_valid && !head_pop));
+  // A word taken is accepted only with the spare empty. It is loaded into the spare
+  // whenever the head is full, and kept there only if the head stays, so the spare's
+  // clock gate does not wait for the fragment writer's decision.
+  assign spare_load = take && head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

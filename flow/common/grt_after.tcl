@@ -1,0 +1,24 @@
+# trunk guides from the route that held the clock range to the trunk layers
+foreach entry $::trunk_guides {
+  lassign $entry net guides
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach saved $guides {
+    lassign $saved layer via_layer x1 y1 x2 y2 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+foreach inst $::trunk_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# later incremental routes keep clock nets on the trunk layers
+lassign [rules_trunk_layers] trunk_low trunk_high
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $trunk_low-$trunk_high
+puts "trunks: guides of [llength $::trunk_guides] trunk nets restored"
+
+# the guide file that detailed routing reads must hold the trunk guides too
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,0 +1,51 @@
+source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
+source $::env(STLF_ROOT)/flow/common/fastroute.tcl
+
+# The router takes one layer range for every clock net, leaves included, and leaves
+# held to the trunk layers overflowed them. So the trunks are routed first with the
+# clock range on the trunk layers and their guides kept, and every net is then routed
+# with the leaves free. The hook after global routing puts the trunk guides back.
+lassign [rules_trunk_layers] trunk_low trunk_high
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set ::trunk_nets {}
+dict for {name entry} [clock_nets] {
+  lassign $entry net sinks
+  if {$sinks == 0} {
+    lappend ::trunk_nets $net
+  }
+}
+if {![llength $::trunk_nets]} {
+  error "trunks: no clock net drives only tree buffers"
+}
+
+# the tree's buffers keep their places, so that the kept guides stay on their pins
+set ::trunk_cells {}
+foreach net $::trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::trunk_cells $inst
+    }
+  }
+}
+
+set_routing_layers -signal $signal_layers -clock $trunk_low-$trunk_high
+global_route -congestion_iterations 10 -allow_congestion
+
+set ::trunk_guides {}
+foreach net $::trunk_nets {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set via_layer [$guide getViaLayer]
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] $via_layer \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  lappend ::trunk_guides [list $net $guides]
+}
+puts "trunks: [llength $::trunk_nets] trunk nets routed on $trunk_low and $trunk_high, [llength $::trunk_cells] tree cells held in place"
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
