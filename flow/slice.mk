@@ -11,6 +11,7 @@ SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 SLICE_OPENROAD = env $(SLICE_ENV) taskset -c 0-5 openroad -threads 6 -no_init -exit
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-gpl slice-place slice-abstract \
+	slice-route slice-final slice-views \
 	check-floorplan-slice slice-rules slice-faults slice-image slice-timing slice-cts
 
 slice-synth:
@@ -34,6 +35,23 @@ slice-place: slice-floorplan
 
 slice-cts: slice-place
 	TMPDIR=/tmp $(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	TMPDIR=/tmp $(SLICE_FLOW) grt
+	TMPDIR=/tmp $(SLICE_FLOW) route
+
+slice-final: slice-route
+	TMPDIR=/tmp $(SLICE_FLOW) finish
+
+# timing views one corner a session, then the abstract of the final layout
+SLICE_VIEWS := $(SLICE_BUILD)/views
+slice-views: slice-final
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow fast; do \
+		env $(SLICE_ENV) STLF_VIEWS=$(SLICE_VIEWS) $(SLICE_FLOW) CORNERS=$$corner run \
+			RUN_SCRIPT=$(CURDIR)/flow/slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice.lef $(SLICE_OPENROAD) flow/common/write_abstract.tcl
 
 # LEF of the most advanced of the placed or floorplanned databases
 slice-abstract:

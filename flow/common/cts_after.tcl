@@ -41,12 +41,23 @@ foreach entry $::bank_clock_pins {
 }
 puts "clock: [llength $::bank_clock_pins] bank clock pins on the register tree"
 
+set_propagated_clock [all_clocks]
+source $::env(STLF_ROOT)/flow/common/clock_balance.tcl
+
+# chains again, leaf by leaf
+set ::scan_by_leaf 1
+source $::env(STLF_ROOT)/flow/common/scan_stitch.tcl
+
+# The delay cells are barred with the other weak cells, but they fix a hold miss in
+# one cell where a buffer takes two or three.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
 # Port budgets count from the mean clock arrival once the tree stands, so the SDC
 # is read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(STLF_ROOT)/flow/sdc/$::env(DESIGN_NAME)_func.sdc
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

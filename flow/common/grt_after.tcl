@@ -6,7 +6,7 @@ foreach entry $::trunk_guides {
   }
   foreach saved $guides {
     lassign $saved layer via_layer x1 y1 x2 y2 congested jumper term
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
     $guide setIsJumper $jumper
     $guide setIsConnectedToTerm $term
   }

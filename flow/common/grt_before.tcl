@@ -32,7 +32,7 @@ foreach net $::trunk_nets {
 }
 
 set_routing_layers -signal $signal_layers -clock $trunk_low-$trunk_high
-global_route -congestion_iterations 10 -allow_congestion
+global_route -congestion_iterations 3 -allow_congestion
 
 set ::trunk_guides {}
 foreach net $::trunk_nets {

@@ -30,8 +30,8 @@ proc via_shapes {via x y {origin_x 0} {origin_y 0}} {
   return $shapes
 }
 
-# routed shapes of a signal net, via pads included
-proc wire_shapes {net} {
+# routed shapes of a signal net, via pads included unless vias is 0
+proc wire_shapes {net {vias 1}} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
@@ -45,6 +45,9 @@ proc wire_shapes {net} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
       if {[$shape isVia]} {
+        if {!$vias} {
+          continue
+        }
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
@@ -243,10 +246,16 @@ proc clock_nets {} {
 # Trunk nets drive only tree buffers. Their routed segments, or their global-route
 # guides before detailed routing, must lie on the trunk layers. Vias down to pins
 # are not segments, and neither is a guide of a single routing cell, which holds
-# only the via stack to a pin.
+# only the via stack to a pin. A routed wire below the trunk layers that lies
+# within the access reach of one of the net's cell pins joins that pin to its via
+# stack and is not counted either.
+set ::rules_pin_reach 0.5
+
 proc report_trunks {} {
   set lowest [tcl::mathfunc::min {*}[lmap name [rules_trunk_layers] {layer_order $name}]]
+  set reach [rules_dbu $::rules_pin_reach]
   set trunks 0
+  set access 0
   set misses {}
   dict for {name entry} [clock_nets] {
     lassign $entry net sinks
@@ -254,12 +263,29 @@ proc report_trunks {} {
       continue
     }
     incr trunks
-    set shapes [wire_shapes $net]
-    if {[llength $shapes]} {
-      foreach shape $shapes {
+    if {[$net getWire] ne "NULL"} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+      foreach shape [wire_shapes $net 0] {
         lassign $shape layer x1 y1 x2 y2
-        set length [expr {max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)}]
-        if {[layer_order $layer] < $lowest && $length > 0} {
+        if {[layer_order $layer] >= $lowest} {
+          continue
+        }
+        set near 0
+        foreach pin $pins {
+          lassign $pin px1 py1 px2 py2
+          if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          incr access
+        } else {
           lappend misses [format "%s segment of %s on %s from (%.3f %.3f) to (%.3f %.3f)" \
             trunk $name $layer [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
         }
@@ -282,6 +308,6 @@ proc report_trunks {} {
   if {!$trunks} {
     error "trunks: no clock net drives only tree buffers, so no tree has been built"
   }
-  puts "trunks: $trunks trunk nets on [join [rules_trunk_layers] { and }]"
+  puts "trunks: $trunks trunk nets on [join [rules_trunk_layers] { and }], $access pin access wires below them"
   return $misses
 }

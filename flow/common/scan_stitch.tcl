@@ -1,7 +1,15 @@
 # Chains are stitched by location once the cells have places. Chains 0 up to the ring
 # chain take the clk flops in vertical strips of equal count, each walked row band by
 # row band in alternate directions. The last chain takes every ring_clk flop.
+#
+# Once the clock tree stands, the chains are stitched again leaf by leaf
+# (::scan_by_leaf), so that a scan input takes its data from a flop on the same leaf
+# net almost everywhere. Between leaves the gated and free branches can differ by 60
+# ps or more, which took one hold buffer for nearly every flop.
 set block [ord::get_db_block]
+if {![info exists ::scan_by_leaf]} {
+  set ::scan_by_leaf 0
+}
 # The level's own chains are the scan ports that are not passed on to hardened blocks,
 # counted from the ports so that the stitch follows a change of the port width.
 set ports 0
@@ -94,15 +102,43 @@ proc walk_bands {flops band} {
   return $order
 }
 
+# leaves in bands of four flop bands by their centre, the flops of each leaf in bands
+proc walk_leaves {flops band} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[[lindex $flop 2] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $leaves {
+    set x [tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]]
+    set y [tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]]
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
+  }
+  set order {}
+  foreach net [walk_bands $centres [expr {4 * $band}]] {
+    lappend order {*}[walk_bands [dict get $leaves $net] $band]
+  }
+  return $order
+}
+
 set strips $ring_chain
-set core_flops [lsort -integer -index 0 $core_flops]
 set per_strip [expr {([llength $core_flops] + $strips - 1) / $strips}]
 set order {}
-for {set chain 0} {$chain < $strips} {incr chain} {
-  set strip [lrange $core_flops [expr {$chain * $per_strip}] [expr {($chain + 1) * $per_strip - 1}]]
-  lappend order [walk_bands $strip $band]
+if {$::scan_by_leaf} {
+  set walk [walk_leaves $core_flops $band]
+  for {set chain 0} {$chain < $strips} {incr chain} {
+    lappend order [lrange $walk [expr {$chain * $per_strip}] [expr {($chain + 1) * $per_strip - 1}]]
+  }
+  lappend order [walk_leaves $ring_flops $band]
+} else {
+  set core_flops [lsort -integer -index 0 $core_flops]
+  for {set chain 0} {$chain < $strips} {incr chain} {
+    set strip [lrange $core_flops [expr {$chain * $per_strip}] [expr {($chain + 1) * $per_strip - 1}]]
+    lappend order [walk_bands $strip $band]
+  }
+  lappend order [walk_bands $ring_flops $band]
 }
-lappend order [walk_bands $ring_flops $band]
 if {[llength $order] != $chains} {
   error "scan: built [llength $order] chains for $chains scan ports"
 }
@@ -159,10 +195,16 @@ proc remove_unloaded {net} {
   }
 }
 
+set old_nets {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach flop [lindex $order $chain] {
-    [$flop findITerm SI] connect $previous
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL" && [$scan_input getNet] ne $previous} {
+      lappend old_nets [[$scan_input getNet] getName]
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "[$flop getName]_scan"]
@@ -179,4 +221,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $bterm connect $previous
   puts "scan: chain $chain, [llength [lindex $order $chain]] flops"
+}
+
+# buffers left without a load by a second stitch go
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
 }

@@ -1,7 +1,7 @@
 source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 
-# the most advanced database of the level, placed or floorplanned
-foreach stage {3_6_place_repair_timing 3_place 2_floorplan} {
+# the most advanced database of the level, final, placed or floorplanned
+foreach stage {6_final 3_6_place_repair_timing 3_place 2_floorplan} {
   set source $::env(STLF_RESULTS)/$stage.odb
   if {[file exists $source]} {
     break

@@ -18,7 +18,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, which write_timing_model would
+# count into every arc.
+if {![info exists ::stlf_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Every slice port is registered at the top. The top's share of a path is a register

@@ -1,0 +1,58 @@
+# One corner a session: with several loaded, the fast view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "views: one corner a session, got '$corner'"
+}
+set views $::env(STLF_VIEWS)
+file mkdir $views
+
+# write_timing_model would count an input driver into every arc, so the constraints
+# are read without one
+set ::stlf_views 1
+set ::clock_tree_built 1
+read_sdc $::env(STLF_ROOT)/flow/sdc/stlf_slice_func.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+
+# mean clock arrival at the registers from each clock pin, which the top's tree
+# allows for when it drives the slice clock pins
+source $::env(STLF_ROOT)/flow/common/clock_trace.tcl
+set latency [open $views/stlf_slice_latency_$corner.tcl w]
+foreach clock {clk ring_clk} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lindex [balance_trace [[$inst findITerm CLK] getNet]] 2] ne $clock} {
+      continue
+    }
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "views: no register clocked by $clock"
+  }
+  puts $latency [format "set ::slice_latency(%s) %.1f" $clock [expr {$sum / $count}]]
+}
+close $latency
+write_timing_model -library_name stlf_slice_$corner $views/stlf_slice_$corner.lib
+puts "views: $views/stlf_slice_$corner.lib"
+
+# netlist, parasitics and layout go with the slow corner's session
+if {$corner eq "slow"} {
+  write_verilog $views/stlf_slice.v
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/stlf_slice.spef
+  file copy -force $::env(RESULTS_DIR)/6_final.gds $views/stlf_slice.gds
+}
