@@ -15,7 +15,7 @@ TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
-	check-floorplan-top-fault top-image
+	check-floorplan-top-fault top-image top-final
 
 # boundary model of the slice from its abstract, until the slice writes timing views
 $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) flow/top/slice_view.tcl
@@ -60,3 +60,17 @@ check-floorplan-top-fault:
 top-image:
 	$(TOP_ENV) STLF_DB=$(TOP_RESULTS)/3_place.odb STLF_IMAGE=$(CURDIR)/runs/top_place.png \
 		QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/save_image.tcl
+
+# the full pass: every stage with the slice's final abstract and its timing views
+TOP_VIEWS_ARGS = STLF_SLICE_LEF=$(SLICE_VIEWS)/stlf_slice.lef \
+	STLF_SLICE_LIB=$(SLICE_VIEWS)/stlf_slice_slow.lib STLF_SLICE_TIMING=views
+top-final: slice-views
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) synth
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) floorplan
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) cts
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) grt
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) route
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) finish

@@ -12,6 +12,19 @@ STLF_SLICE_LIB ?= $(STLF_ROOT)/build/top/views/stlf_slice.lib
 export STLF_SLICE_LEF STLF_SLICE_LIB
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(STLF_SLICE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(STLF_SLICE_LIB)
+
+# With STLF_SLICE_TIMING = views the slice is timed by the views that its own flow
+# wrote, one for each corner; else by the boundary model of its abstract.
+STLF_SLICE_VIEWS ?= $(STLF_ROOT)/build/slice/views
+ifeq ($(STLF_SLICE_TIMING),views)
+STLF_CORNER_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_SLICE_LIB = $(STLF_SLICE_VIEWS)/stlf_slice_slow.lib
+export FAST_SLICE_LIB = $(STLF_SLICE_VIEWS)/stlf_slice_fast.lib
+else
+STLF_CORNER_LIBS = $(ADDITIONAL_LIBS)
+export SLOW_SLICE_LIB =
+export FAST_SLICE_LIB =
+endif
 export GDS_ALLOW_EMPTY = fake.* stlf_slice
 
 # synthesis
@@ -30,8 +43,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STLF_CORNER_LIBS) $(SLOW_SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STLF_CORNER_LIBS) $(FAST_SLICE_LIB)
 
 # floorplan
 # The outline is a 3:2 box less its north-east third, the notch that the scalar unit
@@ -76,3 +89,18 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 # are not passed on to the slices
 export STLF_BLOCK_CHAINS = 64
 export STLF_SCAN_LIMIT = 500
+
+# clock tree
+# The slices stay on the tree, which allows for their insertion delay from the clock
+# tree path arcs of their views. The descriptor macros leave it and join the register
+# tree afterwards, as the banks do in the slice.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
+export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
+export STLF_TREE_BLOCKS = stlf_slice
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_after.tcl
+export SKIP_REPORT_METRICS = 1
