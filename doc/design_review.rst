@@ -91,7 +91,7 @@ First review
      - serious
      - Every group ends with an end mark in each slice's stream, and each
        slice reports its own entry count, which the descriptor keeps.
-     - test=random, ``make model`` (message)
+     - test=random, test=ring, ``make model`` (message)
    * - 9
      - The last fragment of a group waits on a pinned entry while the drain
        reads the group. Bytes 16 to 31 are then coalesced into an entry

@@ -250,6 +250,7 @@ module stlf_tb;
   bit squash_bogus = 1'b0;
   bit [7:0] squash_bogus_age;
   bit commit_bogus = 1'b0;
+  store_group squash_target;
 
   load_item outstanding[$];
   load_item expected[4][$];
@@ -260,6 +261,7 @@ module stlf_tb;
   bit [7:0] tag_next[4];
   sector_t recent[4][$];
   bit [7:0] memory[bit [47:0]];
+  bit [127:0] descriptors[int];
 
   // counter model
   int unsigned count_loads[4];
@@ -571,6 +573,7 @@ module stlf_tb;
     passes_exact = 1'b1;
     fragments_exact = 1'b1;
     parity_exact = 1'b1;
+    descriptors.delete();
     next_age = 8'(random32());
   endtask
 
@@ -636,6 +639,21 @@ module stlf_tb;
     if (measure_window) window_forwarded++;
   endtask
 
+  function automatic bit [127:0] descriptor_of(store_group group);
+    bit [127:0] value;
+    value = '0;
+    value[47:0] = group.beats[0].addr;
+    value[79:48] = group.beats[0].stride;
+    value[82:80] = group.beats[0].size;
+    value[84:83] = group.beats[0].count;
+    value[88:85] = group.attr;
+    for (int k = 0; k < 4; k++) begin
+      value[89+6*k+:6] = 6'(group.entries[k].size());
+      value[113+k] = group.dropped[k] != 0;
+    end
+    return value;
+  endfunction
+
   task automatic check_written();
     store_group group;
     if (written_order.size() == 0) begin
@@ -648,6 +666,7 @@ module stlf_tb;
     if (group.accepted != group.beats.size())
       fail($sformatf("st_written for group %0d after %0d of %0d beats", group.age, group.accepted, group.beats.size()));
     group.written = 1'b1;
+    descriptors[int'(group.age[6:0])] = descriptor_of(group);
     if (load_on_written) begin
       sector_t sector;
       int low;
@@ -778,7 +797,8 @@ module stlf_tb;
         else if (store_traffic) sending = random_group();
       end
       if (sending != null) begin
-        if (!squash_pending && !(sending.offered == 0 && groups.size() >= MAX_IN_FLIGHT) && !chance(beat_gap_percent)) begin
+        if (!squash_pending && !(sending.offered == 0 && groups.size() >= MAX_IN_FLIGHT) && !(sending.stop_after > 0 && sending.offered >= sending.stop_after)
+            && !chance(beat_gap_percent)) begin
           if (sending.offered == 0) sending.age = next_age;
           offered_beat = sending.beats[sending.offered];
           offered_age = sending.age + offered_beat.age;
@@ -830,6 +850,13 @@ module stlf_tb;
     if (squash_bogus) begin
       st_squash = 1'b1;
       st_squash_age = squash_bogus_age;
+    end else if (squash_target != null) begin
+      squash_index = group_index(squash_target);
+      if (squash_index < 0 || squash_target.committed) bench_bug("squash target not in flight or committed");
+      st_squash = 1'b1;
+      st_squash_age = squash_target.age;
+      squash_now = 1'b1;
+      squash_target = null;
     end else if (squash_percent > 0 && !squash_pending && !st_valid && chance(squash_percent)) begin
       int candidates[$];
       foreach (groups[i]) begin
@@ -985,6 +1012,7 @@ module stlf_tb;
         end
       end
       if (groups[i] == sending) sending = null;
+      descriptors.delete(int'(groups[i].age[6:0]));
       groups.delete(i);
     end
     foreach (outstanding[i]) begin
@@ -1009,7 +1037,8 @@ module stlf_tb;
     load = offered[port];
     offered[port] = null;
     load.accept_cycle = cycle;
-    predict(load);
+    if (load.breaks_r1) load.passes = 1;
+    else predict(load);
     if (load.tainted) begin
       load.timed = 1'b0;
       e4_exit[port] = cycle + 8;
@@ -1454,6 +1483,22 @@ module stlf_tb;
     expect_register(HUB_NODE, 3, 32'hffff_ffff, {8'd0, 8'd0, next_age, next_age}, {where, " group table"});
   endtask
 
+  // descriptor of one group number through the hub's config0 and status4 to status7
+  task automatic check_descriptor(int number, string where);
+    bit [127:0] value;
+    bit [31:0] data;
+    if (!descriptors.exists(number)) bench_bug($sformatf("no descriptor known for group %0d", number));
+    ring_write(HUB_NODE, 0, {25'(random32()), 7'(number)});
+    ring_flush();
+    wait_ring(2 * CONFIG_SETTLE);
+    for (int addr = 4; addr < 8; addr++) begin
+      ring_read(HUB_NODE, addr, data);
+      value[32*(addr-4)+:32] = data;
+    end
+    if (value != descriptors[number])
+      fail($sformatf("%s: descriptor of group %0d reads %h, expected %h", where, number, value, descriptors[number]));
+  endtask
+
   // group builders for the directed tests
 
   function automatic store_group byte_group(sector_t sectors[$], int offset, bit [3:0] attr);
@@ -1480,6 +1525,17 @@ module stlf_tb;
 
   task automatic send_groups(store_group list[$]);
     foreach (list[i]) directed_groups.push_back(list[i]);
+  endtask
+
+  // loads younger than a group that is not yet written break R1, so their data is not checked
+  task automatic r1_break_loads(sector_t sector, bit [7:0] age, int count);
+    passes_exact = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      load_item load;
+      load = new_load(int'(sector[1:0]), sector, age);
+      load.tainted = 1'b1;
+      load.breaks_r1 = 1'b1;
+    end
   endtask
 
   task automatic load_burst(int port, sector_t sectors[$], int count);
@@ -1696,6 +1752,25 @@ module stlf_tb;
       hold_offers_over_reset();
       wait_cycles(reset_hold + 2);
     end
+
+    // reset in each cycle of a committed group's way from the intake to st_done
+    default_traffic();
+    for (int offset = 0; offset < 48; offset++) begin
+      store_group group;
+      bit [47:0] addr;
+      addr = window_address();
+      group = group_of(make_beat(addr, 32'd8, 8, 4, 4'hc), make_beat(addr + 48'd32, 32'd8, 8, 4, 4'hc),
+        make_beat(addr + 48'd64, 32'd8, 8, 4, 4'hc), make_beat(addr + 48'd96, 32'd8, 8, 4, 4'hc));
+      send_groups(groups_of(group));
+      while (group.accepted == 0) wait_cycles(1);
+      commit_force = 1'b1;
+      wait_cycles(offset);
+      commit_force = 1'b0;
+      @(posedge clk);
+      reset_hold = 16;
+      wait_cycles(30);
+    end
+    random_traffic();
     wait_cycles(500);
     drain_all(20000);
 
@@ -1907,14 +1982,16 @@ module stlf_tb;
     check_counters("single parity error");
     if (count_fw_err[0] != 1 || count_dr_err[0] != 1) fail("single parity error not seen");
 
-    // random traffic with inject on two slices
-    set_inject(1, 1'b1);
-    set_inject(3, 1'b1);
-    random_traffic();
-    wait_cycles(3000);
-    drain_all(10000);
-    set_inject(1, 1'b0);
-    set_inject(3, 1'b0);
+    // random traffic with inject on two slices, then on the other two
+    for (int pair = 0; pair < 2; pair++) begin
+      set_inject(1 - pair, 1'b1);
+      set_inject(3 - pair, 1'b1);
+      random_traffic();
+      wait_cycles(pair == 0 ? 3000 : 1500);
+      drain_all(10000);
+      set_inject(1 - pair, 1'b0);
+      set_inject(3 - pair, 1'b0);
+    end
     random_traffic();
     wait_cycles(1500);
     drain_all(10000);
@@ -1941,6 +2018,7 @@ module stlf_tb;
       void'(issue_load(1, window_sector(128 * round + 1), 1'b1));
       wait_loads(500);
       drain_all(4000);
+      check_descriptor(int'(group.age[6:0]), "capacity");
     end
     group = byte_group(sectors_of(window_sector(300), window_sector(301), 1'b1), 0, 4'h4);
     send_groups(groups_of(group));
@@ -1984,6 +2062,25 @@ module stlf_tb;
     squash_percent = 0;
     wait_loads(3000);
     drain_all(4000);
+
+    // a fragment that waits for a tail held by older groups is squashed, first alone and then
+    // together with the younger half of the older groups
+    for (int round = 0; round < 2; round++) begin
+      store_group filler[$];
+      store_group waiting;
+      for (int i = 0; i < ENTRIES; i++) filler.push_back(byte_group(sectors_of(window_sector(64 + 4 * i)), 5, 4'(i)));
+      send_groups(filler);
+      wait_written(4000);
+      waiting = group_of(make_beat({window_sector(300), 5'd3}, 32'd0, 4, 1, 4'h6), make_beat({window_sector(301), 5'd0}, 32'd8, 8, 4, 4'h6));
+      waiting.stop_after = 1;
+      send_groups(groups_of(waiting));
+      while (waiting.accepted == 0) wait_cycles(1);
+      wait_cycles(20);
+      squash_target = round == 0 ? waiting : filler[ENTRIES/2];
+      wait_cycles(40);
+      if (squash_pending) fail("squash behind a waiting fragment did not finish");
+      drain_all(4000);
+    end
 
     // random traffic with frequent squashes
     random_traffic();
@@ -2126,6 +2223,44 @@ module stlf_tb;
     wait_loads(4000);
     drain_all(4000);
 
+    // Loads that break R1 keep the open group's entry pinned, so its coalesce waits for the pin
+    // limit. In the second round the group is squashed while the fragment waits, which leaves the
+    // squash mark in the slice's skid behind it.
+    commit_traffic = 1'b0;
+    l2_delay_min = 1;
+    l2_delay_max = 1;
+    offer_gap_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      store_group open;
+      sector_t sector;
+      sector = window_sector(500 + 4 * round);
+      open = group_of(make_beat({sector, 5'd0}, 32'd8, 8, 4, 4'h3), make_beat({sector, 5'd4}, 32'd8, 8, 2, 4'h3),
+        make_beat({window_sector(501), 5'd0}, 32'd8, 8, 4, 4'h3));
+      open.stop_after = 1;
+      send_groups(groups_of(open));
+      while (open.accepted == 0) wait_cycles(1);
+      wait_cycles(10);
+      r1_break_loads(sector, open.age + 8'd1, 160);
+      wait_cycles(12);
+      open.stop_after = 2 * round;
+      while (open.accepted < 2) wait_cycles(1);
+      if (round == 0) begin
+        waited = 0;
+        while (!open.written && waited < 60) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (!open.written) fail("coalesce held by loads that break R1 not written within 60 cycles");
+      end else begin
+        wait_cycles(6);
+        squash_target = open;
+        wait_cycles(80);
+        if (squash_pending) fail("squash behind a coalesce waiting for a pin did not finish");
+      end
+      wait_loads(2000);
+      drain_all(4000);
+    end
+
     // acknowledge before loads read after the write are offered
     default_traffic();
     for (int round = 0; round < 10; round++) begin
@@ -2194,6 +2329,14 @@ module stlf_tb;
         data = config_regs[node][addr];
         expect_register(node, addr, 32'hffff_ffff, data, "config after traffic");
       end
+    end
+
+    // descriptors of drained groups, selected through the hub's config0
+    begin
+      int numbers[$];
+      foreach (descriptors[number]) numbers.push_back(number);
+      if (numbers.size() < 8) fail($sformatf("only %0d descriptors to check", numbers.size()));
+      for (int i = 0; i < 4; i++) check_descriptor(numbers[random_below(numbers.size())], "ring");
     end
   endtask
 

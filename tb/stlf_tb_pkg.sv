@@ -58,6 +58,7 @@ package stlf_tb_pkg;
     store_beat beats[$];
     int offered;
     int accepted;
+    int stop_after;
     bit [31:0] mask[sector_t];
     bit [255:0] data[sector_t];
     bit [31:0] bad[sector_t];
@@ -137,6 +138,7 @@ package stlf_tb_pkg;
     bit err_known;
     int passes;
     bit tainted;
+    bit breaks_r1;
     bit timed;
   endclass
 

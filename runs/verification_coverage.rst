@@ -1,0 +1,141 @@
+Coverage and mutant survivors
+=============================
+
+Line and branch coverage and the mutant draw were taken at both levels with the
+twelve runs of the top-level testbench (``signoff run signoff/stlf.toml --only
+coverage``, ``--only mutants``, and the same for ``signoff/stlf_slice.toml``, where the
+slice is measured inside the top). Coverage was above the bar of 90% before any
+change. The one branch that no run reached and one of the four survivors at the top
+led to new stimulus and checks in existing runs. No run was added, and no coverage
+exclusion was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top, before
+     - 100% (876 of 876)
+     - 99.7% (349 of 350)
+     - 28 of 30
+     - 18 of 20
+   * - top, after
+     - 100% (876 of 876)
+     - 100% (350 of 350)
+     - 29 of 30
+     - 18 of 20
+   * - slice, before
+     - 100% (327 of 327)
+     - 99.3% (147 of 148)
+     - 30 of 30
+     - 19 of 20
+   * - slice, after
+     - 100% (327 of 327)
+     - 100% (148 of 148)
+     - 30 of 30
+     - 19 of 20
+
+The branch not reached was the first arm of ``mark_age`` (``rtl/stlf_slice.sv:97``),
+a squash mark in the second word of the slice's input skid. A mark that arrives while
+the head fragment waits for a valid tail cuts that fragment from the port in the
+same cycle, so the mark only stops in the skid while the head waits for a pin. Under
+R1 no coalesce waits for a pin, and a pinned tail is released a few cycles after its
+acknowledge. The specification lists loads that break R1 in test=order, but the run
+had none. They are now there, and the branch is reached.
+
+Bench additions
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Added
+   * - test=order
+     - 160 loads that break R1 on the sector of the open group, one a cycle, so that
+       the group's next coalesce waits for the pin. The group must be written within
+       60 cycles of its second beat, and it is written after 25. With the pin wait
+       limit removed from a scratch copy of the RTL the run fails. In a second round
+       the group is squashed while its fragment waits. The data of these loads is not
+       checked, since they break R1.
+   * - test=squash
+     - Slice 0 filled with 24 entries of older uncommitted groups and a fragment of a
+       younger open group waiting for the tail, squashed alone and then together with
+       the younger half of the older groups. With the slice's cut of a waiting
+       fragment removed from a scratch copy of the RTL this part hangs, while
+       test=random still passes.
+   * - test=ring
+     - Descriptors of four drained groups, selected through hub config0 and read in
+       status4 to status7, against the layout of the specification, Descriptor.
+   * - test=capacity
+     - The descriptor of each group above the capacity rule (24 entries and the error
+       flag in slice 0, one entry in slice 1).
+   * - test=reset_clk
+     - ``rst_n`` for 16 cycles at each of 48 offsets from the first beat of a
+       committed four-beat group. The group is written about 15 cycles and done about
+       38 cycles after its first beat, so every stage from the intake to ``st_done``
+       meets a reset.
+   * - test=parity
+     - Parity inject under random traffic on slices 0 and 2 as well as 1 and 3.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Mutant
+     - Change
+     - Result
+   * - top 24, ``rtl/stlf_sync.sv:12``
+     - first stage of the hub's ``u_sync_config_answer`` stuck at 1
+     - The ``clk`` side of the hub's configuration crossing copies once, 64 cycles
+       after reset, and never again, so hub config0 no longer selects the descriptor
+       that status4 to status7 return. Caught by test=capacity and test=ring.
+   * - top 7, ``rtl/stlf_frag_builder.sv:167``
+     - bit 0 of ``group`` stuck at 1 in the spine builder
+     - No output changes. The bit is masked with ``candidate[j][0]``. When that bit is
+       set, piece 0 is the first piece and ``group`` already holds
+       ``beat_same[0][0]``, which is 1 because ``beat_same`` is loaded from
+       ``prep_same`` (diagonal 1) at every take that loads ``remaining``.
+   * - top 96, ``rtl/stlf_slice_entries.sv:251``
+     - ``rep_valid`` of slice 2 without reset
+     - No output changes with a reset of the minimum length. The slice enters and
+       leaves reset two cycles after the group table. In its first reset cycle
+       ``rep_valid`` can still take a report, which the group table ignores in reset,
+       and from the second the skid is empty.
+   * - top 100, ``rtl/stlf_group_table.sv:296``
+     - ``written_held`` without reset
+     - No output changes with a reset of two cycles or more. ``written_held`` can be
+       set in the first reset cycle, while ``st_written`` is held at 0, and is
+       cleared in the next, because ``info_count`` is then 0 and no group completes.
+   * - slice 103, ``rtl/stlf_slice_entries.sv:144``
+     - ``occupancy != 0`` stuck at 1 in ``free_now``
+     - No output changes. An acknowledge reaches a slice only for an outstanding
+       write, whose entry stays valid until that acknowledge frees it. A squash
+       removes only entries of uncommitted groups, and a stray ``dr_ack`` is counted
+       at the hub and not passed on.
+
+The equivalence proof of the mutant check did not finish for 7, 96, 100 and 103, so
+they stay survivors and count against the bars. With 7, 96 or 100 switched on alone,
+all twelve runs still pass.
+
+Bench time
+----------
+
+The twelve runs simulate 132,484 ``clk`` cycles, against 121,188 before. The bench
+checks of the two levels report 13.7 s and 19.0 s of RTL simulation for all twelve
+runs (the figure follows the load of the machine), within the limit of 40 s. Every
+run passes at both levels, and ``make fourstate`` passes.
+
+Open
+----
+
+* The four survivors above that change no output.
+* The run descriptions in the specification, Verification, do not yet mention the
+  descriptor checks, the reset sweep and the squash of a waiting fragment.
