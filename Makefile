@@ -11,6 +11,7 @@ all: ci
 
 include flow/slice.mk
 -include flow/top.mk
+include flow/verify.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := macros/fakeregfile_32x46.sv macros/fakeram7_128x64.sv

@@ -1,0 +1,2 @@
+read_db $::env(STLF_DB)
+write_verilog $::env(STLF_NETLIST)
