@@ -64,7 +64,7 @@ top-image:
 # the full pass: every stage with the slice's final abstract and its timing views
 TOP_VIEWS_ARGS = STLF_SLICE_LEF=$(SLICE_VIEWS)/stlf_slice.lef \
 	STLF_SLICE_LIB=$(SLICE_VIEWS)/stlf_slice_slow.lib STLF_SLICE_TIMING=views
-top-final: slice-views
+top-final:
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) synth
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) floorplan
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place

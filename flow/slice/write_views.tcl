@@ -1,7 +1,8 @@
 # One corner a session: with several loaded, the fast view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage [expr {[info exists ::env(STLF_VIEW_STAGE)] ? $::env(STLF_VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -17,7 +18,13 @@ file mkdir $views
 set ::stlf_views 1
 set ::clock_tree_built 1
 read_sdc $::env(STLF_ROOT)/flow/sdc/stlf_slice_func.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Views from a stage before routing, which let the top start early, rest on
+# global-route parasitics.
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -51,7 +58,7 @@ write_timing_model -library_name stlf_slice_$corner $views/stlf_slice_$corner.li
 puts "views: $views/stlf_slice_$corner.lib"
 
 # netlist, parasitics and layout go with the slow corner's session
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $stage eq "6_final"} {
   write_verilog $views/stlf_slice.v
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/stlf_slice.spef
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/stlf_slice.gds
