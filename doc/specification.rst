@@ -35,8 +35,8 @@ Units
      - Skid register with a registered ``st_ready``. Computes the element
        addresses, splits elements that cross a sector boundary, rotates the
        bytes into sector position and merges pieces that fall in one sector.
-       Sends at most one fragment a cycle to each slice through a two-entry
-       queue per slice. The fragments of S0 and S1 are built here.
+       Sends at most one fragment a cycle to each slice through a queue per
+       slice. The fragments of S0 and S1 are built here.
    * - spine fragment builder
      - A second copy of the split, rotation and merge stages, placed in the
        spine. It builds the fragments of S2 and S3 from the beat, which the
@@ -62,6 +62,33 @@ Units
    * - ring node, reset synchronizers
      - The hub node of the ring with its counters, and one synchronizer with
        its reset pipeline for each reset.
+
+Every slice port is registered at the top beside the slice, because the slice
+leaves about 180 ps of the cycle to its outputs and needs its inputs 210 ps
+after the edge. The wire between a slice and the hub logic then runs from
+register to register.
+
+.. list-table:: Top registers at the slice ports
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Ports
+     - Register beside the slice
+   * - ``rep_``
+     - Report register of the group table. A report enters the group table's
+       FIFO one cycle after the slice sends it.
+   * - ``frag_``
+     - Head of the fragment queue. The queues of S2 and S3, whose builder
+       stands up to 150 um from their pins, first register each fragment in a
+       stage beside the builder. They hold three fragments and keep one a
+       cycle with a registered room signal, and their fragments reach the
+       slice one cycle later than those of S0 and S1.
+   * - ``drd_``
+     - For S2 and S3 a landing register, the younger place of the two-answer
+       buffer. S0 and S1 have no rows beside their drain pins, so their
+       answers are written straight into the buffer.
+   * - ``ld_``, ``ld_ack``, ``drd_req``
+     - Load port register, drain acknowledge and request registers.
 
 .. list-table:: Slice units (``stlf_slice``)
    :header-rows: 1
@@ -223,7 +250,7 @@ memory has one port, and a group costs one write (on completion) and one read
 stream of one-beat groups with the drain running is therefore taken at one
 group every two cycles at best. The drain reads descriptors into a four-group
 prefetch buffer, so its reads can wait for the write cycles without starving
-the ``dr_`` port. test=onebeat measures 0.515 groups a cycle (figure
+the ``dr_`` port. test=onebeat measures 0.514 groups a cycle (figure
 ``onebeat_groups_per_cycle``, limit 0.5).
 
 Descriptor
@@ -312,10 +339,11 @@ The drain takes the oldest committed group whose four written reports are in,
 with its descriptor from the prefetch buffer. It requests the group's entries
 from all four slices in parallel, by the entry counts in the descriptor, with
 at most two reads outstanding to each slice and a two-entry answer buffer for
-each slice. The slice itself accepts up to four outstanding reads. Each entry
-leaves as one ``dr_`` write, the slices in the order 0, 1, 2, 3 and the
-entries of a slice in allocation order, so the answers of later slices wait in
-their buffers. A group spread over the slices drains at about one write a
+each slice. The younger place of the buffers of S2 and S3 is the landing
+register beside the slice (see Units). The slice itself accepts up to four
+outstanding reads. Each entry leaves as one ``dr_`` write, the slices in the
+order 0, 1, 2, 3 and the entries of a slice in allocation order, so the answers
+of later slices wait in their buffers. A group spread over the slices drains at about one write a
 cycle. A group held in one slice drains at about two writes in six cycles,
 because only two reads to that slice are outstanding at a time.
 
@@ -695,8 +723,8 @@ Measured size
      - 25,487, 25,990, 26,575, 27,047, 27,608
      - about 540 cells an entry
    * - top, Yosys mapping
-     - 44,854
-     - 15,586 flops
+     - 46,553
+     - 16,285 flops
    * - plan, for comparison
      - 26,000 per slice, 16,000 at the top
      - 
@@ -932,7 +960,7 @@ R1 to R5. The slice is tested where it stands, inside the top.
      - ``st_written_age`` and ``st_squash_done`` order
    * - test=onebeat
      - A stream of one-beat groups with the drain running.
-     - ``onebeat_groups_per_cycle`` (at least 0.5, measured 0.515), drain
+     - ``onebeat_groups_per_cycle`` (at least 0.5, measured 0.514), drain
        progress
    * - test=order
      - A younger load in the cycle after ``st_written``, an acknowledge

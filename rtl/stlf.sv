@@ -218,7 +218,7 @@ module stlf (
   );
 
   // fragments for S0 and S1 in the hub
-  stlf_frag_builder #(.PAIR(1'b0)) u_builder_west (
+  stlf_frag_builder #(.PAIR(1'b0), .STAGE(2'b00)) u_builder_west (
     .clk           (clk),
     .rst_n         (top_rst_n),
     .scan_en       (scan_en),
@@ -277,7 +277,8 @@ module stlf (
     .out_data      (spine_data)
   );
 
-  stlf_frag_builder #(.PAIR(1'b1)) u_builder_spine (
+  // the spine builder stands between S2 and S3, up to 150 um from either, so both queues are staged
+  stlf_frag_builder #(.PAIR(1'b1), .STAGE(2'b11)) u_builder_spine (
     .clk           (clk),
     .rst_n         (top_rst_n),
     .scan_en       (scan_en),

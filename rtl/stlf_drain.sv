@@ -86,15 +86,13 @@ module stlf_drain (
   // entry requests run ahead of the writes, two per slice
   logic [3:0]   answer_pop;
   logic [3:0]   answer_nonempty;
-  logic [329:0] answer_entry [4][2];
-  logic [3:0]   answer_read_pointer;
+  logic [3:0]   answer_first;
+  logic [329:0] answer_place [4][2];
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic [6:0] budget;
     logic [1:0] credit;
     logic       issue;
-    logic       write_pointer;
-    logic [1:0] count;
 
     assign issue = (budget != 7'd0) && (credit != 2'd2);
 
@@ -103,43 +101,115 @@ module stlf_drain (
         budget <= '0;
         credit <= '0;
         drd_req[s] <= 1'b0;
-        write_pointer <= 1'b0;
-        answer_read_pointer[s] <= 1'b0;
-        count <= '0;
       end else begin
         budget <= budget + (read_valid ? {1'b0, read_fields[4 + 6*s +: 6]} : 7'd0) - {6'd0, issue};
         credit <= credit + {1'b0, issue} - {1'b0, answer_pop[s]};
         drd_req[s] <= issue;
-        if (drd_valid[s]) begin
-          write_pointer <= !write_pointer;
-        end
-        if (answer_pop[s]) begin
-          answer_read_pointer[s] <= !answer_read_pointer[s];
-        end
-        count <= count + {1'b0, drd_valid[s]} - {1'b0, answer_pop[s]};
       end
     end
 
-    // answers land straight from the slice outputs
-    for (genvar k = 0; k < 2; k++) begin : g_entry
-      logic         entry_clk;
-      logic [329:0] value;
+    if (s >= 2) begin : g_landing
+      logic         landing_clk;
+      logic [329:0] landing;
+      logic         arrival_toggle;
+      logic         taken_toggle;
+      logic         landed;
+      logic         landing_out;
+      logic         held;
+      logic         older_load;
+      logic         older_clk;
+      logic [329:0] older;
 
-      stlf_icg u_icg_entry (
+      // The spine slices are far from the hub and leave little of the cycle to their outputs,
+      // so each answer lands in a register beside the slice, which is also the younger place
+      // of the buffer. Whether it holds an answer is kept as two toggles, one beside the slice
+      // and one at the hub, so the pop never has to reach the slice.
+      stlf_icg u_icg_landing (
         .clk     (clk),
-        .enable  (drd_valid[s] && (write_pointer == 1'(k))),
+        .enable  (drd_valid[s]),
         .scan_en (scan_en),
-        .gclk    (entry_clk)
+        .gclk    (landing_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        value <= {drd_err[s], drd_addr[41*s +: 41], drd_mask[32*s +: 32], drd_data[256*s +: 256]};
+      always_ff @(posedge landing_clk) begin
+        landing <= {drd_err[s], drd_addr[41*s +: 41], drd_mask[32*s +: 32], drd_data[256*s +: 256]};
       end
 
-      assign answer_entry[s][k] = value;
-    end
+      assign landed = arrival_toggle ^ taken_toggle;
+      assign older_load = landed && (held == answer_pop[s]);
+      assign landing_out = landed && (!held || answer_pop[s]);
 
-    assign answer_nonempty[s] = count != 2'd0;
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          arrival_toggle <= 1'b0;
+          taken_toggle <= 1'b0;
+          held <= 1'b0;
+        end else begin
+          arrival_toggle <= arrival_toggle ^ drd_valid[s];
+          taken_toggle <= taken_toggle ^ landing_out;
+          held <= older_load || (held && !answer_pop[s]);
+        end
+      end
+
+      // older place, filled from the landing register
+      stlf_icg u_icg_older (
+        .clk     (clk),
+        .enable  (older_load),
+        .scan_en (scan_en),
+        .gclk    (older_clk)
+      );
+
+      always_ff @(posedge older_clk) begin
+        older <= landing;
+      end
+
+      assign answer_place[s][0] = older;
+      assign answer_place[s][1] = landing;
+      assign answer_first[s] = held;
+      assign answer_nonempty[s] = held || landed;
+    end else begin : g_direct
+      logic       write_pointer;
+      logic       read_pointer;
+      logic [1:0] count;
+
+      // S0 and S1 have no rows beside their pins, so their answers land straight in the buffer
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+          count <= '0;
+        end else begin
+          if (drd_valid[s]) begin
+            write_pointer <= !write_pointer;
+          end
+          if (answer_pop[s]) begin
+            read_pointer <= !read_pointer;
+          end
+          count <= count + {1'b0, drd_valid[s]} - {1'b0, answer_pop[s]};
+        end
+      end
+
+      for (genvar k = 0; k < 2; k++) begin : g_entry
+        logic         entry_clk;
+        logic [329:0] value;
+
+        stlf_icg u_icg_entry (
+          .clk     (clk),
+          .enable  (drd_valid[s] && (write_pointer == 1'(k))),
+          .scan_en (scan_en),
+          .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          value <= {drd_err[s], drd_addr[41*s +: 41], drd_mask[32*s +: 32], drd_data[256*s +: 256]};
+        end
+
+        assign answer_place[s][k] = value;
+      end
+
+      assign answer_first[s] = !read_pointer;
+      assign answer_nonempty[s] = count != 2'd0;
+    end
   end
 
   // walk the active group slice by slice
@@ -215,11 +285,8 @@ module stlf_drain (
   always_comb begin
     answer = '0;
     for (int s = 0; s < 4; s++) begin
-      for (int k = 0; k < 2; k++) begin
-        if ((current == 2'(s)) && (answer_read_pointer[s] == 1'(k))) begin
-          answer = answer | answer_entry[s][k];
-        end
-      end
+      answer = answer | ({330{(current == 2'(s)) && answer_first[s]}} & answer_place[s][0])
+                      | ({330{(current == 2'(s)) && !answer_first[s]}} & answer_place[s][1]);
     end
   end
 

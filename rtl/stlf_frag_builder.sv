@@ -1,5 +1,6 @@
 module stlf_frag_builder #(
-  parameter logic PAIR = 1'b0
+  parameter logic       PAIR  = 1'b0,
+  parameter logic [1:0] STAGE = 2'b00
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -95,7 +96,9 @@ module stlf_frag_builder #(
   logic        beat_valid;
   logic        beat_squash;
   logic [7:0]  beat_age;
-  logic [40:0] beat_addr [8];
+  logic [40:0] beat_sector [4];
+  logic [40:0] beat_spill [4];
+  logic [3:0]  beat_wrap;
   logic [31:0] beat_lanes [8];
   logic [7:0]  beat_slot;
   logic [7:0]  beat_same [8];
@@ -120,8 +123,12 @@ module stlf_frag_builder #(
     beat_age <= cmd_age;
     beat_slot <= prep_slot;
     beat_data <= cmd_data;
+    for (int i = 0; i < 4; i++) begin
+      beat_sector[i] <= prep_sector[2*i][42:2];
+      beat_spill[i] <= prep_sector[2*i+1][42:2];
+      beat_wrap[i] <= prep_sector[2*i][1:0] == 2'b11;
+    end
     for (int p = 0; p < 8; p++) begin
-      beat_addr[p] <= prep_sector[p][42:2];
       beat_lanes[p] <= prep_lanes[p];
       beat_same[p] <= prep_same[p];
     end
@@ -196,6 +203,18 @@ module stlf_frag_builder #(
     end
   end
 
+  // The spine copy increments the spill sector here and not before the beat register, where
+  // the incrementer would follow the link FIFO's read mux. The west copy needs the
+  // incremented sectors for its compares anyway and registers them.
+  logic [40:0] piece_addr [8];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      piece_addr[2*i] = beat_sector[i];
+      piece_addr[2*i+1] = PAIR ? beat_sector[i] + 41'(beat_wrap[i]) : beat_spill[i];
+    end
+  end
+
   // fragment contents, the youngest element wins each lane
   logic [40:0]  push_addr [2];
   logic [31:0]  push_mask [2];
@@ -206,7 +225,7 @@ module stlf_frag_builder #(
       push_addr[j] = '0;
       for (int p = 0; p < 8; p++) begin
         if (first[j][p]) begin
-          push_addr[j] = push_addr[j] | beat_addr[p];
+          push_addr[j] = push_addr[j] | piece_addr[p];
         end
       end
       for (int b = 0; b < 32; b++) begin
@@ -235,7 +254,9 @@ module stlf_frag_builder #(
     assign frag_full[j] = !room;
     assign push_kind = issue_data[j] ? KIND_DATA : (beat_squash ? KIND_SQUASH : KIND_END);
 
-    stlf_frag_queue u_queue (
+    stlf_frag_queue #(
+      .STAGE (STAGE[j])
+    ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),

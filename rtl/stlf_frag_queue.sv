@@ -1,4 +1,6 @@
-module stlf_frag_queue (
+module stlf_frag_queue #(
+  parameter logic STAGE = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -20,17 +22,51 @@ module stlf_frag_queue (
   output logic [255:0] frag_data
 );
 
-  // the head register drives the slice port directly, the second entry only catches a stalled push
-  logic         spare_valid;
-  logic [1:0]   spare_kind;
-  logic [47:7]  spare_addr;
-  logic [7:0]   spare_age;
-  logic [31:0]  spare_mask;
-  logic [255:0] spare_data;
+  localparam int WIDTH = 2 + 41 + 8 + 32 + 256;
 
-  logic head_free;
-  logic head_load;
-  logic spare_load;
+  // The head register drives the slice port directly, and the spare catches a word while the
+  // head stalls. With STAGE set, a push first lands in a stage register beside the builder,
+  // so the head beside the slice is loaded from registers only. The third place keeps one
+  // push a cycle with a registered room.
+  logic             stage_valid;
+  logic [WIDTH-1:0] stage_word;
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_word;
+  logic             head_free;
+  logic             head_load;
+  logic             spare_load;
+
+  if (STAGE) begin : g_stage
+    logic stage_clk;
+    logic stage_hold;
+
+    assign stage_hold = stage_valid && !head_free && spare_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid <= 1'b0;
+      end else begin
+        stage_valid <= push || stage_hold;
+      end
+    end
+
+    stlf_icg u_icg_stage (
+      .clk     (clk),
+      .enable  (push),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_word <= {push_kind, push_addr, push_age, push_mask, push_data};
+    end
+
+    assign room = !(stage_valid && spare_valid && frag_valid);
+  end else begin : g_direct
+    assign stage_valid = push;
+    assign stage_word = {push_kind, push_addr, push_age, push_mask, push_data};
+    assign room = !spare_valid;
+  end
 
   // words of squashed groups are dropped at the head, so the squash mark reaches the slice
   logic [7:0] cut_distance;
@@ -39,10 +75,9 @@ module stlf_frag_queue (
   assign cut_distance = frag_age - cut_age;
   assign head_cut = frag_valid && !frag_kind[1] && cut_valid && !cut_distance[7];
 
-  assign room = !spare_valid;
   assign head_free = !frag_valid || frag_ready || head_cut;
-  assign head_load = head_free && (spare_valid || push);
-  assign spare_load = push && !head_free;
+  assign head_load = head_free && (spare_valid || stage_valid);
+  assign spare_load = stage_valid && (head_free ? spare_valid : !spare_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,13 +85,9 @@ module stlf_frag_queue (
       spare_valid <= 1'b0;
     end else begin
       if (head_free) begin
-        frag_valid <= spare_valid || push;
+        frag_valid <= spare_valid || stage_valid;
       end
-      if (head_free) begin
-        spare_valid <= 1'b0;
-      end else if (push) begin
-        spare_valid <= 1'b1;
-      end
+      spare_valid <= head_free ? (spare_valid && stage_valid) : (spare_valid || stage_valid);
     end
   end
 
@@ -78,27 +109,11 @@ module stlf_frag_queue (
   );
 
   always_ff @(posedge head_clk) begin
-    if (spare_valid) begin
-      frag_kind <= spare_kind;
-      frag_addr <= spare_addr;
-      frag_age <= spare_age;
-      frag_mask <= spare_mask;
-      frag_data <= spare_data;
-    end else begin
-      frag_kind <= push_kind;
-      frag_addr <= push_addr;
-      frag_age <= push_age;
-      frag_mask <= push_mask;
-      frag_data <= push_data;
-    end
+    {frag_kind, frag_addr, frag_age, frag_mask, frag_data} <= spare_valid ? spare_word : stage_word;
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_kind <= push_kind;
-    spare_addr <= push_addr;
-    spare_age <= push_age;
-    spare_mask <= push_mask;
-    spare_data <= push_data;
+    spare_word <= stage_word;
   end
 
 endmodule

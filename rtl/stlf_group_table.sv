@@ -61,7 +61,7 @@ module stlf_group_table (
     assign info[k] = value;
   end
 
-  // written reports, one FIFO per slice, written straight from the slice outputs
+  // written reports, one FIFO per slice
   logic [15:0] report_head [4];
   logic [3:0]  report_nonempty;
   logic [3:0]  report_pop;
@@ -69,11 +69,25 @@ module stlf_group_table (
   for (genvar s = 0; s < 4; s++) begin : g_report
     logic [15:0] entry [8];
     logic [15:0] incoming;
+    logic        arrived;
     logic [7:0]  write_select;
     logic [7:0]  next_select;
     logic [3:0]  count;
 
-    assign incoming = {rep_squash[s], rep_age[8*s +: 8], rep_count[6*s +: 6], rep_err[s]};
+    // The slice leaves little of the cycle to its outputs, so each report is registered beside
+    // the slice before the FIFO. The slice rewrites its report fields every cycle, so this copy
+    // needs no enable.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrived <= 1'b0;
+      end else begin
+        arrived <= rep_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      incoming <= {rep_squash[s], rep_age[8*s +: 8], rep_count[6*s +: 6], rep_err[s]};
+    end
 
     for (genvar k = 0; k < 8; k++) begin : g_entry
       logic        entry_clk;
@@ -81,7 +95,7 @@ module stlf_group_table (
 
       stlf_icg u_icg_entry (
         .clk     (clk),
-        .enable  (rep_valid[s] && write_select[k]),
+        .enable  (arrived && write_select[k]),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -100,13 +114,13 @@ module stlf_group_table (
         next_select <= 8'd2;
         count <= '0;
       end else begin
-        if (rep_valid[s]) begin
+        if (arrived) begin
           write_select <= {write_select[6:0], write_select[7]};
         end
         if (report_pop[s]) begin
           next_select <= {next_select[6:0], next_select[7]};
         end
-        count <= count + {3'd0, rep_valid[s]} - {3'd0, report_pop[s]};
+        count <= count + {3'd0, arrived} - {3'd0, report_pop[s]};
       end
     end
 

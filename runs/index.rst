@@ -98,3 +98,13 @@ the stage was not reached.
      -
      - 414.7 x 276.5 um
      - final_trial.rst
+   * - top timing by RTL changes
+     - stlf
+     - detailed placement (wider window)
+     - -190.7
+     - -34.2
+     - +11.8 (SS)
+     -
+     -
+     - 414.7 x 276.5 um, hub 58%
+     - top_timing_rtl.rst

@@ -79,6 +79,9 @@ export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# Global placement leaves a few cells on S0's fragment path in the notch, which has
+# no rows, and they are more than the stock 100 rows from the nearest free site.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 500}
 export PRE_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
