@@ -230,3 +230,4 @@ foreach name [lsort -unique $old_nets] {
     remove_unloaded $net
   }
 }
+source $::env(STLF_ROOT)/flow/common/stale_nets.tcl
