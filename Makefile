@@ -50,5 +50,21 @@ fourstate:
 
 ci: pytest fourstate bench mutants early check-floorplan-slice
 
+# Both levels from a clean checkout to GDS, then the sign-off command and the
+# project's own checks on each. A failing step does not stop the later ones; the
+# target fails at the end if any did.
+signoff:
+	failed=0; \
+	$(MAKE) slice-views || failed=1; \
+	signoff run signoff/stlf_slice.toml || failed=1; \
+	$(MAKE) slice-rules scan-shift-slice scan-shift-fault || failed=1; \
+	$(MAKE) top-final || failed=1; \
+	signoff run signoff/stlf.toml || failed=1; \
+	$(MAKE) top-rules scan-shift-top || failed=1; \
+	for corner in slow fast; do \
+		$(MAKE) flat-timing FLAT_CORNER=$$corner FLAT_CLOCK_LIMITS=1 || failed=1; \
+	done; \
+	exit $$failed
+
 clean:
 	rm -rf build/*

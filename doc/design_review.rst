@@ -212,7 +212,7 @@ specification state the result.
        reads fall behind, so the block takes 0.366 groups a cycle against
        the required 0.5.
      - serious
-     - Four-group prefetch buffer. The block takes 0.515 groups a cycle.
+     - Four-group prefetch buffer. The block takes 0.514 groups a cycle.
      - test=onebeat
    * - 4
      - A squash while a slice is full of entries of the squashed groups. A

@@ -492,7 +492,21 @@ reaches the ``clk`` side, and a status value reaches the ring side, within 20
 
 Clock gates are ICGx1_ASAP7_75t_R behind ``stlf_icg`` with the test enable on
 ``scan_en``. Every register bank of 16 or more bits that has a load enable is
-gated, one gate per enable.
+gated, one gate per enable in the RTL. Before the clock tree is built, the flow
+copies every gate that drives more than 32 registers, once for each group of up
+to 32 nearby registers, so that each copy has at most one buffer level below it.
+A gate with a large subtree would see its clock about 190 ps ahead of its
+registers at SS, and its enable would lose that time. For the same reason the
+status counters register their events before the gate, so a count appears one
+cycle after its event.
+
+The tree is built from the clock pin of each level. Its trunk, from the root to
+the last buffer level ahead of the leaf clusters, is routed on M5 and M6 in the
+slice and on M6 and M7 at the top. The flow routes the trunks first with the
+clock layer range held to those layers and keeps their routes, then routes every
+other net with the leaves free. The bank and descriptor macro clock pins join the
+register tree after it is built. The slices stay on the top's tree, which reads
+their insertion delay from the clock tree path arcs of the slice timing views.
 
 Resets
 ------
@@ -541,11 +555,13 @@ during and after a reset is given in the interface specification, Reset.
 Scan
 ----
 
-Every register is a scan flop. Chains hold at most 500 flops and are stitched
-by the flow after placement. The ``ring_clk`` domain has chains of its own, and
-no chain ends on the first stage of a synchronizer. In the trial placement the
-slice's ``clk`` chains hold about 454 flops each and its ``ring_clk`` chain
-282. The top's 15,586 flops do not fit in the 23 ``clk`` chains of the plan
+Every register is a scan flop. Chains hold at most 500 flops. The flow
+stitches them by location after global placement and again after the clock
+tree, then leaf by leaf, so that a scan input almost always takes its data from
+a register on the same leaf net and needs no hold buffer. The ``ring_clk``
+domain has chains of its own, and no chain ends on the first stage of a
+synchronizer. With ``ENTRIES`` at 19 the slice's ``clk`` chains hold 427 flops
+each and its ``ring_clk`` chain 282. The top's 15,586 flops do not fit in the 23 ``clk`` chains of the plan
 (11,500 flops at most), so the top has 39 ``clk`` chains and 104 scan ports.
 
 .. list-table::

@@ -62,9 +62,11 @@ check-floorplan-slice:
 	mkdir -p $(SLICE_BUILD)/checks
 	STLF_DB=$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_OPENROAD) flow/common/check_floorplan.tcl
 
+# rules reports on the final layout, or on another database given by SLICE_RULES_DB
+SLICE_RULES_DB ?= $(SLICE_RESULTS)/6_final.odb
 slice-rules:
 	mkdir -p $(SLICE_BUILD)/checks
-	STLF_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_OPENROAD) flow/common/report_rules.tcl
+	STLF_DB=$(SLICE_RULES_DB) $(SLICE_OPENROAD) flow/common/report_rules.tcl
 
 slice-timing:
 	mkdir -p $(SLICE_BUILD)/checks

@@ -15,7 +15,7 @@ TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
-	check-floorplan-top-fault top-image top-final
+	check-floorplan-top-fault top-image top-final top-rules
 
 # boundary model of the slice from its abstract, until the slice writes timing views
 $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) flow/top/slice_view.tcl
@@ -74,3 +74,8 @@ top-final:
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) grt
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) route
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) finish
+
+TOP_RULES_DB ?= $(TOP_RESULTS)/6_final.odb
+top-rules:
+	mkdir -p $(TOP_BUILD)/checks
+	$(TOP_ENV) STLF_DB=$(TOP_RULES_DB) $(TOP_OPENROAD) flow/common/report_rules.tcl
