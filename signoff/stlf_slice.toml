@@ -38,3 +38,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after placement"
+
+# configuration and status cross between clk and ring_clk by toggle handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_answer", "u_ring_node.config_request", "u_ring_node.status_answer", "u_ring_node.status_request"]
+reason = "request and answer toggles of the configuration and status transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_hold"]
+to = ["u_ring_node.status_copy"]
+reason = "the status words stand still in status_hold from the request toggle to its answer, and status_copy loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_hold[0]"]
+to = ["u_ring_node.config_out"]
+reason = "the configuration word stands still in config_hold while its toggle crosses, and config_out loads on the synchronized toggle"
