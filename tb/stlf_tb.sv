@@ -2088,6 +2088,9 @@ module stlf_tb;
     group_beats_max = 3;
     window_sectors = 64;
     wait_cycles(8000);
+    // the squash count follows the store latency, so the traffic runs on until the
+    // run has seen enough squashes
+    for (int extra = 0; extra < 16000 && stat_squashes < 40; extra += 100) wait_cycles(100);
     drain_all(20000);
     check_counters("squash");
     if (stat_squashes < 40) fail($sformatf("only %0d squashes", stat_squashes));
