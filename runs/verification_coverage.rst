@@ -133,6 +133,19 @@ checks of the two levels report 13.7 s and 19.0 s of RTL simulation for all twel
 runs (the figure follows the load of the machine), within the limit of 40 s. Every
 run passes at both levels, and ``make fourstate`` passes.
 
+With the later RTL
+------------------
+
+The figures above were taken on the RTL before ``ENTRIES`` went to 19 and before the
+top's hub-end registers. With both, and these bench changes merged, all twelve runs
+pass at both levels, and the top's mutant check draws a new survivor while the one
+in the hub's synchronizer stays caught (28 of 30 and 18 of 20, bars 26 and 14):
+
+* 11, ``stlf_slice_drain.sv:83``: the drain read error of slice 3 stuck at 0. An
+  entry's error flag reaches ``dr_err`` only when a group that broke the capacity
+  rule in slice 3 is drained, and no run drains such a group through slice 3. It
+  needs a better test.
+
 Open
 ----
 

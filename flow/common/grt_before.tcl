@@ -2,9 +2,10 @@ source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 source $::env(STLF_ROOT)/flow/common/fastroute.tcl
 
 # The router takes one layer range for every clock net, leaves included, and leaves
-# held to the trunk layers overflowed them. So the trunks are routed first with the
-# clock range on the trunk layers and their guides kept, and every net is then routed
-# with the leaves free. The hook after global routing puts the trunk guides back.
+# held to the trunk layers overflowed them. So the trunks are routed first, alone,
+# with the clock range on the trunk layers and their guides kept, and every net is
+# then routed with the leaves free. The hook after global routing puts the trunk
+# guides back.
 lassign [rules_trunk_layers] trunk_low trunk_high
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -31,8 +32,24 @@ foreach net $::trunk_nets {
   }
 }
 
+# Every other net is marked special for that route, which the router skips. With the
+# leaves in it, the top's leaves held to M6 and M7 overran the router's edge counts.
+set trunk_names [dict create]
+foreach net $::trunk_nets {
+  dict set trunk_names [$net getName] 1
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && ![dict exists $trunk_names [$net getName]]} {
+    $net setSpecial
+    lappend held $net
+  }
+}
 set_routing_layers -signal $signal_layers -clock $trunk_low-$trunk_high
 global_route -congestion_iterations 3 -allow_congestion
+foreach net $held {
+  $net clearSpecial
+}
 
 set ::trunk_guides {}
 foreach net $::trunk_nets {
