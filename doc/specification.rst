@@ -80,13 +80,18 @@ register to register.
    * - ``frag_``
      - Head of the fragment queue. The queues of S2 and S3, whose builder
        stands up to 150 um from their pins, first register each fragment in a
-       stage beside the builder. They hold three fragments and keep one a
-       cycle with a registered room signal, and their fragments reach the
-       slice one cycle later than those of S0 and S1.
+       stage beside the builder, which passes it on in the next cycle. Beside
+       the slice they hold three fragments, the head and two behind it, which
+       the builder fills against three credits. A credit returns one cycle
+       after its fragment leaves the head, so the slice's ``frag_ready`` only
+       acts on registers beside the slice, and one fragment a cycle is kept.
+       Their fragments reach the slice one cycle later than those of S0 and
+       S1.
    * - ``drd_``
      - For S2 and S3 a landing register, the younger place of the two-answer
        buffer. S0 and S1 have no rows beside their drain pins, so their
-       answers are written straight into the buffer.
+       answers are written straight into the buffer. Its free place loads
+       ``drd_`` in every cycle, and ``drd_valid`` only steps a counter.
    * - ``ld_``, ``ld_ack``, ``drd_req``
      - Load port register, drain acknowledge and request registers.
 

@@ -168,26 +168,25 @@ module stlf_drain (
       assign answer_first[s] = held;
       assign answer_nonempty[s] = held || landed;
     end else begin : g_direct
-      logic       write_pointer;
-      logic       read_pointer;
+      logic [1:0] write_count;
+      logic [1:0] read_count;
       logic [1:0] count;
 
-      // S0 and S1 have no rows beside their pins, so their answers land straight in the buffer
+      // S0 and S1 have no rows beside their pins, so their answers land straight in the buffer.
+      // Their valid reaches the hub late in the cycle, so it only steps a counter, and the free
+      // entry loads the answer bus in every cycle. The entry is free while the buffer holds
+      // fewer than two answers.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          write_pointer <= 1'b0;
-          read_pointer <= 1'b0;
-          count <= '0;
+          write_count <= '0;
+          read_count <= '0;
         end else begin
-          if (drd_valid[s]) begin
-            write_pointer <= !write_pointer;
-          end
-          if (answer_pop[s]) begin
-            read_pointer <= !read_pointer;
-          end
-          count <= count + {1'b0, drd_valid[s]} - {1'b0, answer_pop[s]};
+          write_count <= write_count + {1'b0, drd_valid[s]};
+          read_count <= read_count + {1'b0, answer_pop[s]};
         end
       end
+
+      assign count = write_count - read_count;
 
       for (genvar k = 0; k < 2; k++) begin : g_entry
         logic         entry_clk;
@@ -195,7 +194,7 @@ module stlf_drain (
 
         stlf_icg u_icg_entry (
           .clk     (clk),
-          .enable  (drd_valid[s] && (write_pointer == 1'(k))),
+          .enable  ((write_count[0] == 1'(k)) && (count != 2'd2)),
           .scan_en (scan_en),
           .gclk    (entry_clk)
         );
@@ -207,7 +206,7 @@ module stlf_drain (
         assign answer_place[s][k] = value;
       end
 
-      assign answer_first[s] = !read_pointer;
+      assign answer_first[s] = !read_count[0];
       assign answer_nonempty[s] = count != 2'd0;
     end
   end

@@ -206,12 +206,28 @@ module stlf_frag_builder #(
   // The spine copy increments the spill sector here and not before the beat register, where
   // the incrementer would follow the link FIFO's read mux. The west copy needs the
   // incremented sectors for its compares anyway and registers them.
+  // The carry into each bit is the wrap flag and all bits below it, taken through a prefix
+  // tree, since the adder that synthesis maps here ripples through all 41 bits.
+  function automatic logic [40:0] step_up(input logic [40:0] value, input logic wrap);
+    logic [40:0] below;
+    logic [40:0] widened;
+    below = {value[39:0], 1'b1};
+    for (int span = 1; span < 41; span *= 2) begin
+      widened = below;
+      for (int k = span; k < 41; k++) begin
+        widened[k] = below[k] & below[k-span];
+      end
+      below = widened;
+    end
+    return value ^ ({41{wrap}} & below);
+  endfunction
+
   logic [40:0] piece_addr [8];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       piece_addr[2*i] = beat_sector[i];
-      piece_addr[2*i+1] = PAIR ? beat_sector[i] + 41'(beat_wrap[i]) : beat_spill[i];
+      piece_addr[2*i+1] = PAIR ? step_up(beat_sector[i], beat_wrap[i]) : beat_spill[i];
     end
   end
 

@@ -65,6 +65,22 @@ module stlf_group_table (
   logic [15:0] report_head [4];
   logic [3:0]  report_nonempty;
   logic [3:0]  report_pop;
+  logic [3:0]  head_ready;
+  logic [3:0]  head_mark;
+  logic [3:0]  head_stale;
+
+  // squash state, declared ahead of the FIFOs that classify their heads against it
+  logic       squash_active;
+  logic [7:0] squash_point;
+  logic       squash_active_next;
+
+  // A report is older than the squash point when the point lies 1 to 128 groups after it, that
+  // is when point - age - 1, which is point + ~age, has its top bit clear.
+  function automatic logic older(input logic [7:0] point, input logic [7:0] age);
+    logic [7:0] distance;
+    distance = point + ~age;
+    return !distance[7];
+  endfunction
 
   for (genvar s = 0; s < 4; s++) begin : g_report
     logic [15:0] entry [8];
@@ -124,11 +140,11 @@ module stlf_group_table (
       end
     end
 
-    // The oldest report is kept in its own register, so the classification below starts from a
-    // flop. It takes the entry behind the head on a pop, or the arriving report when the queue
-    // is about to be empty.
+    // The oldest report is kept in its own register. It takes the entry behind the head on a
+    // pop, or the arriving report when the queue is about to be empty.
     logic [15:0] head;
     logic [15:0] behind;
+    logic [15:0] candidate;
     logic        head_load;
     logic        head_clk;
 
@@ -139,6 +155,7 @@ module stlf_group_table (
       end
     end
 
+    assign candidate = (count[3:1] != 3'd0) ? behind : incoming;
     assign head_load = report_pop[s] || !report_nonempty[s];
 
     stlf_icg u_icg_head (
@@ -149,17 +166,50 @@ module stlf_group_table (
     );
 
     always_ff @(posedge head_clk) begin
-      head <= (count[3:1] != 3'd0) ? behind : incoming;
+      head <= candidate;
     end
 
     assign report_head[s] = head;
 
     assign report_nonempty[s] = count != 4'd0;
+
+    // The pop decides between two heads and two squash points that are all known from
+    // registers, so the head's class for the next cycle is computed for each pairing and
+    // registered. The pop then starts from flops and not from the squash distance.
+    logic       filled;
+    logic       next_squash;
+    logic [3:0] older_pair;
+    logic       next_older;
+
+    assign filled = (count[3:1] != 3'd0) || arrived || (count[0] && !report_pop[s]);
+    assign next_squash = head_load ? candidate[15] : head[15];
+    assign older_pair = {older(squash_age, candidate[14:7]), older(squash_age, head[14:7]),
+                         older(squash_point, candidate[14:7]), older(squash_point, head[14:7])};
+    assign next_older = !squash_active_next || older_pair[{squash_start, head_load}];
+
+    logic ready;
+    logic mark;
+    logic stale;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready <= 1'b0;
+        mark <= 1'b0;
+        stale <= 1'b0;
+      end else begin
+        ready <= filled && !next_squash && next_older;
+        mark <= filled && next_squash;
+        stale <= filled && !next_squash && !next_older;
+      end
+    end
+
+    assign head_ready[s] = ready;
+    assign head_mark[s] = mark;
+    assign head_stale[s] = stale;
   end
 
   // squash state
-  logic       squash_active;
-  logic [7:0] squash_point;
+  assign squash_active_next = squash_start || (squash_active && !squash_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,32 +239,18 @@ module stlf_group_table (
   end
 
   // head classification
-  logic [3:0] head_squash;
-  logic [3:0] head_older;
-  logic [3:0] head_discard;
-  logic       all_normal;
-  logic       all_squash;
+  logic all_normal;
+  logic all_squash;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [7:0] distance;
-      distance = squash_point - report_head[s][14:7];
-      head_squash[s] = report_head[s][15];
-      head_older[s] = !squash_active || (distance != 8'd0 && distance <= 8'd128);
-      head_discard[s] = squash_active && report_nonempty[s] && !head_squash[s] && !head_older[s];
-    end
-  end
-
-  assign all_normal = (report_nonempty == 4'hf) && (head_squash == 4'h0) && (head_older == 4'hf)
-                      && (info_count != 4'd0);
-  assign all_squash = squash_active && (report_nonempty == 4'hf) && (head_squash == 4'hf);
+  assign all_normal = (head_ready == 4'hf) && (info_count != 4'd0);
+  assign all_squash = squash_active && (head_mark == 4'hf);
   // a group held back from st_written keeps the next one waiting for a cycle
   logic written_held;
 
   assign desc_write_request = all_normal && !written_held;
   assign consume = all_normal && desc_write_grant;
   assign squash_done = all_squash;
-  assign report_pop = head_discard | {4{consume || all_squash}};
+  assign report_pop = head_stale | {4{consume || all_squash}};
 
   // descriptor of the group being completed
   logic [88:0] info_head;

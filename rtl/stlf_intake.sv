@@ -127,19 +127,31 @@ module stlf_intake (
   assign age_error = track_beat && beat_first && any_group && (track_age != next_age);
   assign attr_error = track_beat && !beat_first && (track_attr != open_attr);
 
+  // A beat always leaves the end one past its own age, whether it closes its group or not.
+  // The increments are taken from the registers before the age is selected.
+  logic [7:0] beat_age_next;
+
+  assign beat_age_next = open ? open_age + 8'd1 : (any_group ? next_age + 8'd1 : track_age + 8'd1);
+
   assign any_after_beat = any_group || track_beat;
   assign open_after_beat = track_beat ? !track_last : open;
   assign open_age_after_beat = track_beat ? beat_age : open_age;
-  assign next_age_after_beat = (track_beat && track_last) ? beat_age + 8'd1 : next_age;
-  assign end_after_beat = open_after_beat ? open_age_after_beat + 8'd1 : next_age_after_beat;
+  assign next_age_after_beat = (track_beat && track_last) ? beat_age_next : next_age;
+  assign end_after_beat = track_beat ? beat_age_next : opened_end;
 
   logic [7:0] base_after_beat;
+  logic       squash_window;
 
   assign base_after_beat = any_group ? commit_age : beat_age;
   assign commit_ok = track_commit && any_after_beat && (base_after_beat != end_after_beat);
-  assign commit_after = commit_ok ? base_after_beat + 8'd1 : base_after_beat;
-  assign squash_ok = track_squash && any_after_beat
-                     && ((track_squash_age - commit_after) < (end_after_beat - commit_after));
+  assign commit_after = commit_ok ? (any_group ? commit_age + 8'd1 : beat_age_next) : base_after_beat;
+
+  // The squash must fall in the uncommitted window. The window is measured from the base
+  // before this cycle's commit, which then only excludes the base itself, so the window
+  // compare does not wait for the commit decision.
+  assign squash_window = (track_squash_age - base_after_beat) < (end_after_beat - base_after_beat);
+  assign squash_ok = track_squash && any_after_beat && squash_window
+                     && !(commit_ok && track_squash_age == base_after_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,30 +245,41 @@ module stlf_intake (
   logic        head_first;
   logic [7:0]  head_age;
   logic [3:0]  head_attr;
-  logic [47:0] stride_wide;
-  logic [47:0] triple_sum;
-  logic [47:0] triple_carry;
+  logic [191:0] entry_elem_addr [2];
   logic [191:0] elem_addr;
 
-  // The read pointer selects 337 bits. The address and stride feed the element adders, so they
-  // take a private copy of it, kept apart from the original by the keep attribute.
+  // The read pointer selects 337 bits. The element addresses take a private copy of it, kept
+  // apart from the original by the keep attribute.
   (* keep *) logic address_read_pointer;
 
-  assign {head_addr, head_stride} = skid[address_read_pointer][BEAT_WIDTH-1 -: 80];
+  assign {head_addr, head_stride} = skid[skid_read_pointer][BEAT_WIDTH-1 -: 80];
   assign {head_size, head_count, head_last, head_data} = skid[skid_read_pointer][BEAT_WIDTH-81:0];
   assign {head_first, head_age, head_attr} = side[skid_read_pointer];
-  assign stride_wide = {{16{head_stride[31]}}, head_stride};
 
-  // base + 3 * stride through one carry-save level
-  assign triple_sum = head_addr ^ stride_wide ^ {stride_wide[46:0], 1'b0};
-  assign triple_carry = {((head_addr[46:0] & stride_wide[46:0])
-                          | (head_addr[46:0] & {stride_wide[45:0], 1'b0})
-                          | (stride_wide[46:0] & {stride_wide[45:0], 1'b0})), 1'b0};
+  // The element adders run on both skid entries, so the read pointer selects their sums and
+  // does not sit in front of the carry chains.
+  for (genvar k = 0; k < 2; k++) begin : g_elem
+    logic [47:0] base;
+    logic [47:0] stride_wide;
+    logic [47:0] triple_sum;
+    logic [47:0] triple_carry;
 
-  assign elem_addr[47:0] = head_addr;
-  assign elem_addr[95:48] = head_addr + stride_wide;
-  assign elem_addr[143:96] = head_addr + {stride_wide[46:0], 1'b0};
-  assign elem_addr[191:144] = triple_sum + triple_carry;
+    assign base = skid[k][BEAT_WIDTH-1 -: 48];
+    assign stride_wide = {{16{skid[k][BEAT_WIDTH-49]}}, skid[k][BEAT_WIDTH-49 -: 32]};
+
+    // base + 3 * stride through one carry-save level
+    assign triple_sum = base ^ stride_wide ^ {stride_wide[46:0], 1'b0};
+    assign triple_carry = {((base[46:0] & stride_wide[46:0])
+                            | (base[46:0] & {stride_wide[45:0], 1'b0})
+                            | (stride_wide[46:0] & {stride_wide[45:0], 1'b0})), 1'b0};
+
+    assign entry_elem_addr[k][47:0] = base;
+    assign entry_elem_addr[k][95:48] = base + stride_wide;
+    assign entry_elem_addr[k][143:96] = base + {stride_wide[46:0], 1'b0};
+    assign entry_elem_addr[k][191:144] = triple_sum + triple_carry;
+  end
+
+  assign elem_addr = entry_elem_addr[address_read_pointer];
 
   // command register, shared by the west builder and the spine link
   logic [2:0] spine_credit;

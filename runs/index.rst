@@ -108,3 +108,13 @@ the stage was not reached.
      -
      - 414.7 x 276.5 um, hub 58%
      - top_timing_rtl.rst
+   * - top timing by RTL changes, second round
+     - stlf
+     - detailed placement
+     - -104.9
+     - -18.6
+     - +11.8 (SS)
+     -
+     -
+     - 414.7 x 276.5 um, hub 51%
+     - top_timing_rtl.rst

@@ -127,3 +127,170 @@ of the third run, with the queue of S0 staged, passed the bench (51 squashes) an
 mutants (27 of 30, 18 of 20) but could not be placed. The one-beat rate is 0.514
 groups a cycle and the load latency 8 cycles. The cell count grew by 919 to 46,553,
 above the locked ceiling of 32,000 and within the size bar of 48,000.
+
+Second round
+------------
+
+The slice abstract is now 130.3 x 82.2 um with ``ENTRIES`` at 19, and the top was
+placed again from the committed RTL with it (``make top-place top-timing``, slice LEF
+from the slice views). The func setup WNS at SS was -132.6 ps with a TNS of -49.9 ns.
+With the shorter slices the worst paths were no longer the crossings to S2 but
+long logic chains inside single units:
+
+* The intake's group tracker ran from ``open`` through the beat age, the end of the
+  uncommitted window, the commit decision, a second subtract from the committed
+  point and the window compare to ``next_age`` and the squash guard, about 30
+  cells (-132.6 ps at ``next_age``, -130.8 ps at ``squash_cut_age``).
+* The spine builder's spill sector, ``beat_sector + beat_wrap``, was mapped as a
+  41-bit carry ripple of OR gates (-116.0 ps into the stage of S3's queue).
+* The group table's pop still began with the squash distance of each report head
+  (-100.3 ps at S2's FIFO count), and ``written_age`` and the descriptor address
+  followed it.
+* The skid read pointer stood in front of the intake's element adders (-90.3 ps).
+* ``drd_valid`` of S0, which reaches the hub late in the cycle, fed the count and the
+  clock gate enables of its answer buffer (-114.8 ps, -93.7 ps).
+* The control of the staged queue of S3 (valid flags and the gate enables behind
+  ``frag_ready``) was placed 145 um from S3's pins, between them and the builder,
+  because the stage's hold decision needed both the push and the slice's ready in
+  the same cycle (-93.5 ps).
+
+From ``place_func.txt`` of that run::
+
+    u_intake.next_age[5]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  857.84  990.48 -132.63 (VIOLATED)
+    u_group_table.squash_cut_age[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  845.19  975.95 -130.77 (VIOLATED)
+
+The changes kept are these, none of which moves a latency:
+
+* The group tracker takes the end of the window as one past the beat age, whether
+  the beat closes its group or not, with the increments taken from the registers
+  before the age is selected. The squash window is measured from the base before
+  the cycle's commit and excludes only the base when the commit is taken, so it no
+  longer waits for the commit decision. Both forms were checked against the old
+  equations for every value of the ages and flags involved.
+* The spill sector's carry is a prefix tree of the sector bits, six levels deep.
+* Each report FIFO keeps the class of its head (ready, squash mark, stale) in three
+  registers. The class for the next cycle is worked out for the head and for the
+  report that would replace it, each against the held and the starting squash
+  point, and the pop and the squash start only select among the four. The pop then
+  starts from flops. The older test is the top bit of point + ~age, which is clear
+  exactly for a distance of 1 to 128.
+* The element adders run on both skid entries, and the read pointer selects the
+  sums.
+* The answer buffers of S0 and S1 keep write and read counts, so ``drd_valid`` only
+  steps a counter, and the free place loads the answer bus in every cycle.
+* The staged queues of S2 and S3 never hold their stage. It passes its fragment on
+  in the next cycle to three places beside the slice (the head and two behind it),
+  and the builder pushes against three credits, each returned one cycle after its
+  fragment leaves the head. Everything that ``frag_ready`` decides sits beside the
+  slice, one push a cycle is kept, and the fragment latency is unchanged. It costs
+  339 flops for each queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Func WNS (ps)
+     - Func TNS (ns)
+     - Placed logic, flops, gates
+     - Synthesized cells
+   * - before
+     - committed RTL, new slice abstract
+     - -132.6
+     - -49.9
+     - 47,918
+     - 61,850
+   * - first
+     - tracker, spill prefix, head class, element adders, drain counts
+     - -240.7
+     - -24.2
+     - 50,164
+     - 64,387
+   * - second
+     - as first; older test as a top bit; older place and head choice of the S2
+       and S3 answer buffers beside the slice
+     - -346.8
+     - -150.8
+     - 49,996
+     - not kept
+   * - third
+     - as second, credit queues for S2 and S3
+     - -372.0
+     - -163.4
+     - 51,417
+     - 65,305
+   * - fourth
+     - as third without the answer buffer change (final)
+     - -104.9
+     - -18.6
+     - 50,756
+     - 65,212
+   * - fifth
+     - as fourth without the credit queues
+     - -403.5
+     - -151.2
+     - 50,193
+     - 63,747
+
+The logic chains left the lists in the first run, whose TNS halved. Its WNS came
+from the load register of port 0, placed 130 um below S0 and driving the slice pin
+through an INVx1 (``u_slice0/ld_data[161]``, -240.7 ps). In the second run the
+buffer's head choice beside S2 hung 330 selects on one flag, and a tree of 315 ps
+and weak mux cells on the 250 um to the hub gave -214 ps at ``dr_data``, while the
+landing register of S3 still moved towards the hub. In the same run and the third
+the spine builder itself was spread from x = 103 to 216 um, and its own control
+paths reached -280 to -347 ps. The answer buffer change was dropped. The placer
+moves the registers that only pass a slice signal on by tens of microns from run
+to run. The fifth run, whose RTL differs from the first only in the older test,
+gave -403.5 ps at ``dr_data`` (the answer path from S2 and S3 spread across the
+spine) against -240.7 ps, so one run's figures carry 100 ps or more of noise and
+the table ranks the changes only roughly. The credit queues are kept because the
+fourth run is the best of the five and because they take the queue control of S3
+off a path that needed the builder and the slice in the same cycle.
+
+.. list-table:: Fourth run, SS, placement parasitics, ideal clocks
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - func
+     - -104.9 ps
+     - -18.6 ns
+     - +11.8 ps
+   * - shift
+     - +688.6 ps
+     - 0
+     - +20.1 ps
+
+Placed cells: 20,949 buffers, 33,664 logic, 16,998 flops, 94 clock gates. The hub
+is 50.7% full, the spine 28.9% and the west strip 51.9%. From ``place_func.txt``::
+
+    u_drain.g_slice[3].g_landing.arrival_toggle$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  858.81  963.73 -104.92 (VIOLATED)
+    u_slice0/frag_data[128] (stlf_slice)  183.00  278.77  -95.77 (VIOLATED)
+    u_drain.g_slice[3].g_landing.landing[160]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  836.81  920.13  -83.32 (VIOLATED)
+    u_slice0/ld_data[216] (stlf_slice)    183.00  255.64  -72.64 (VIOLATED)
+
+The control of S3's queue now sits beside S3 (x = 311 um), and its worst path is
+-56.0 ps, against -93.5 ps before.
+
+The target of -45 ps is not met. All but one of the paths worse than -45 ps run
+between a slice pin and a register that the placer left far from it, not through
+logic. The exception is ``dr_ready`` into the drain's acknowledge count (-56.2 ps),
+where the count's adder follows the transfer, and both sums could be formed ahead
+of ``dr_ready``. The
+landing register and the arrival toggle of S3 were placed 110 um west of S3's drain
+pins (-104.9 ps). The fragment, load and reset inputs of S0 are driven from
+registers below S1 or in the west strip, about 90 um from pins that face the
+3.5 um channel (-95.8 ps and -72.6 ps), and the S0 queue control and answer count
+wait for S0's ``frag_ready`` and ``drd_valid`` across the same distance (-72 ps).
+These registers drive their long wires through x1 flops and inverters, which only
+the repair after placement sizes, and the flow's placement stage has none. The
+bench passes 12 of 12 runs at both levels (load latency 8 cycles, 4 sectors a
+cycle, 0.509 one-beat groups a cycle against 0.514 without the credit queues),
+the four-state check passes, and 28 of 30 mutants and 18 of 20 control mutants
+are caught, which meets the bars of 28 and 18 exactly. test=squash reaches its 40
+squashes after 11,029 cycles (16,040 without the credit queues). The synthesized
+cell count grew by 3,362 to 65,212 (the two copies of the element adders, the
+prefix trees and two more 339-bit places).
