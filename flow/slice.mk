@@ -31,7 +31,7 @@ slice-gpl: slice-floorplan
 slice-place: slice-floorplan
 	TMPDIR=/tmp $(SLICE_FLOW) place
 	TMPDIR=/tmp $(SLICE_FLOW) place_repair_timing
-	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+	cp -p $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
 
 slice-cts: slice-place
 	TMPDIR=/tmp $(SLICE_FLOW) cts

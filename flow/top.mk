@@ -69,7 +69,7 @@ top-final:
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) floorplan
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) cts
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) grt
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) route

@@ -1,4 +1,5 @@
 source $::env(STLF_ROOT)/flow/common/scan_trace.tcl
+source $::env(STLF_ROOT)/flow/common/clock_trace.tcl
 set block [ord::get_db_block]
 
 # leaf nets of the register tree: driven by a tree buffer, loaded by scan flops
@@ -14,7 +15,8 @@ foreach net [$block getNets] {
       incr flops
     }
   }
-  if {$driver ne "" && $flops > 0} {
+  # a leaf behind a clock gate would gate the bank's clock too
+  if {$driver ne "" && $flops > 0 && ![lindex [balance_trace $net] 0]} {
     lappend leaves [list $net {*}[$driver getLocation] [scan_clock_root $net]]
   }
 }

@@ -83,6 +83,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_after.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_FILLCELL_TCL = $(STLF_ROOT)/flow/common/stale_nets.tcl
+export PRE_FINAL_REPORT_TCL = $(STLF_ROOT)/flow/common/final_rc.tcl
 
 # scan: every scan port is the slice's own, the last chain in ring_clk
 export STLF_BLOCK_CHAINS = 0

@@ -108,3 +108,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_after.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_FILLCELL_TCL = $(STLF_ROOT)/flow/common/stale_nets.tcl
+export PRE_FINAL_REPORT_TCL = $(STLF_ROOT)/flow/common/final_rc.tcl
