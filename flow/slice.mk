@@ -88,3 +88,9 @@ slice-faults:
 	mkdir -p $(SLICE_BUILD)/faults
 	STLF_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb STLF_FAULTS=$(SLICE_BUILD)/faults \
 		env $(SLICE_ENV) sh tests/faults/slice_faults.sh
+
+# picture of the final layout with its wires
+slice-route-image:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STLF_DEF=$(SLICE_RESULTS)/6_final.def \
+		STLF_IMAGE_LAYERS='M2 M3 M4 M5 M6' \
+		STLF_IMAGE=$(CURDIR)/runs/slice_route.png klayout -zz -r flow/common/save_image.py

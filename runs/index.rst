@@ -118,3 +118,44 @@ the stage was not reached.
      -
      - 414.7 x 276.5 um, hub 51%
      - top_timing_rtl.rst
+   * - ENTRIES 19, tree and global route
+     - stlf_slice
+     - global route
+     - +0.1
+     - 0
+     - +10.0 (with margin)
+     - 0
+     -
+     - 130.3 x 82.2 um, 51.9% at placement
+     - slice_tree_route.rst, entries.rst
+   * - slice detailed route, uncapped
+     - stlf_slice
+     - detailed route, stopped after three iterations
+     -
+     -
+     -
+     - 0
+     - 10,074 router markers
+     - 130.3 x 82.2 um
+     - slice_tree_route.rst
+   * - slice first sign-off
+     - stlf_slice
+     - GDS, route capped at two iterations
+     - -37.8
+     - -0.7 (35 endpoints)
+     - +2.6 (FF)
+     - 0
+     - 10,195 router markers, 198 DRC
+     - 10,714.7 um2 die, 59.9%
+     - slice_tree_route.rst
+   * - top first pass
+     - stlf
+     - global route (overflow)
+     - -157.7 (after the tree)
+     -
+     - -35.2
+     - not cleared
+     -
+     - 414.7 x 276.5 um
+     - top_first_pass.rst
+

@@ -84,3 +84,83 @@ the leaves free (flow/common/grt_before.tcl and grt_after.tcl). The router takes
 layer range for every clock net, and with the leaves held to M5 and M6 a trial had
 overflowed by 242. Global routing now ends without overflow (M2 54%, M3 47%, M4 52%,
 M5 18%, M6 36% of the derated capacity).
+
+Detailed route
+--------------
+
+Detailed routing did not converge. The first attempt ran three iterations in 95
+minutes and stalled::
+
+    [INFO DRT-0199]   Number of violations = 23758.
+    [INFO DRT-0199]   Number of violations = 10530.
+    [INFO DRT-0199]   Number of violations = 10074.
+
+Most markers after the first iteration were end-of-line keep-out (M2 3,414, M5 2,451,
+M4 1,591), spacing (M3 1,204, M4 1,032, M5 1,278), M2 shorts (1,407) and M4
+rect-only jogs (1,396), spread over the core. It was stopped, and the route was run
+again from the same global route with ``DETAILED_ROUTE_END_ITERATION=1`` so that the
+layout, its GDS and the views exist for a first sign-off run: 23,678 and then 10,682
+markers. The final report then stopped on the platform's missing M8 and M9
+resistance (PSM-0021); flow/common/final_rc.tcl sets them before it.
+
+The cause of the stall is not settled. Global routing left every layer below 55% of
+its derated capacity. The sign-off router check of the capped route lists 10,195
+markers, mostly end-of-line keep-out (M5 2,394, M4 1,228, M2 621) and cut spacing and
+cut shorts on V4 (396 and 424, many between clock nets). 1,141 of them involve VDD
+or VSS, at the via stacks from the M5 straps down to the rails. Reading their places
+against pin access at the 1,126 south pins and the strap stacks is the next step.
+
+Final layout
+------------
+
+31,486 cells (no fill, tap or decap), 6.7% SLVT, 5,283 um2 of cells and 817 um2 of
+banks in a core of 10,241 um2 (59.6% after the tree, repair and hold buffers).
+Picture: runs/slice_route.png (wires of M2 to M6).
+
+First sign-off run
+------------------
+
+The checks ran by group with their own output folders (``--only layout``, ``timing``,
+``decks``, ``logic``, ``gatesim``), on the layout above with the bank clock fault
+below still in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, grid, macros, size, structure, crossings, corners, parasitics
+     - pass
+   * - slack
+     - setup func SS -37.8 ps (35 of 21,328 endpoints, all clock gate enables of
+       the skid head); hold passes at every corner
+   * - electrical
+     - slew 0.405 ns on the ``SE`` pins of the ring configuration registers (limit
+       0.32 ns, 101 pins at SS); 15 scan outputs without a port buffer
+   * - equiv, rtl
+     - 16 bank clock pins differ (see below); one register next state undecided
+       (``u_lookup.e4_done[3]``)
+   * - gatesim
+     - the synthesized netlist passes all twelve runs; the final netlist fails all
+       of them
+   * - lvs
+     - 330 shorts from the unfinished route
+
+The equivalence check and the gate-level runs found a fault of the flow. After the
+tree, the bank clock pins were joined to the nearest leaf of their clock, and that
+leaf could lie behind a clock gate::
+
+    bank 0 rclk on clknet_1_0__leaf_u_queue.g_slot\[2\].slot_clk: 1 {} clk
+
+so the banks were written only while that unrelated gate was open, and every
+forwarded byte from a bank was wrong in the final netlist. flow/common/cts_after.tcl
+now takes only leaves without a gate on their path. The layout of this landing still
+has the fault, so its gate-level, equivalence and timing figures at the bank pins
+are those of a faulty layout.
+
+The rules reports on the final layout (``make slice-rules``) gave: reserved tracks
+clean (322 M6 and 510 M7 tracks); 452 trunk segments below M5, most of them short
+jogs at the clock ports and at tree buffers beyond the 0.5 um pin reach; 312 padded
+cells with a cell within one site, most of them hold and repair buffers that the
+tree and global-route steps placed after the padding was set (their detailed
+placement applies the flow's global padding instead).

@@ -25,12 +25,14 @@ view.set_config("cell-box-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.set_config("background-color", "#ffffff")
 
-# cell outlines and the M8 supply straps only
+# cell outlines and the M8 supply straps, and the wires of a routed layout
+shown = os.environ.get("STLF_IMAGE_LAYERS", "OUTLINE M8").split()
+colors = {"M2": 0x6080ff, "M3": 0x60c060, "M4": 0xe0a040, "M5": 0xc060c0, "M6": 0x40c0c0, "M7": 0x909090}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
     name = properties.source.split()[0].split("@")[0]
-    properties.visible = name in ("OUTLINE", "M8")
+    properties.visible = name in shown
     if name == "OUTLINE":
         properties.lower_hier_level = 1
         properties.upper_hier_level = 2
@@ -40,6 +42,9 @@ while not layers.at_end():
     elif name == "M8":
         properties.fill_color = 0xc08040
         properties.frame_color = 0xc08040
+    elif name in colors:
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
     view.set_layer_properties(layers, properties)
     layers.next()
 

@@ -12,34 +12,42 @@ outline whose north-east third belongs to the core's scalar unit.
 
 ![top level after placement](runs/top_place.png)
 
-The design is **not signed off**. The RTL, testbench, models and the flow through
-placement exist at full size for both levels; clock tree, routing and the full
-sign-off run are the next stage. Placement figures come from commit b503d37 (the top was placed from the RTL of
-efca2cc, which differs only by a drain rewrite of equal function), bench figures
-from b503d37, and
-the runs listed in [runs/index.rst](runs/index.rst). The top outline is an L in a
-414.7 x 276.5 um box. The slices were placed at 130.3 x 93.0 um; after the last RTL
-changes shrank the slice, its core was cut to 320 rows (130.3 x 88.9 um) to start
-placement at 52% again, and the placement figures below predate that cut.
+The design is **not signed off**. The RTL,
+testbench, models and the flows of both levels exist at full size. This landing is
+the first full pass: the slice was taken through its clock tree, global routing and
+a detailed route capped at two iterations, to GDS and timing views, and the top
+through placement, its clock tree and global routing with those views. Neither level
+has a clean detailed route, so neither is signed off; signoff/pending lists every
+miss. The slice's layout comes from the RTL of commit 74a0621 and the flow as of
+commit f22797d (with the final-report hook of the commit after it), the top's first pass from the RTL of commit 8433562, and the bench,
+coverage and mutant figures from commits 5ea377c and 0edd69b. Each row names the
+record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
+
+![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) at SS 0.63 V 100 C | flows set to 0.909 ns | all |
+| Core clock | 1.1 GHz (0.909 ns) at SS 0.63 V 100 C | flows and sign-off set to 0.909 ns | all |
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
 | Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
-| One-beat store groups | one group every two cycles | 0.515 groups a cycle | bench test=onebeat |
-| Slice placed setup slack, func, SS | no worse than -45 ps | +11.1 ps (hold +7.5 ps SS, +0.3 ps FF) | slice placement, final |
-| Top placed setup slack, func, SS | no worse than -45 ps | **-365.8 ps**, TNS -283 ns (open) | top placement, final |
-| SLVT share | at most 28% of cells | 5.8% (slice) | slice placement, final |
-| Slice starting utilization | 52% | 49.7% at the start of placement on 130.3 x 93.0 um, so the core was cut to 320 rows for 52% (CI global placement) | slice placement, final |
-| Cells, slice | about 26,000 (ceiling 52,000) | 28,773 synthesized, 31,876 placed | slice placement, final |
-| Cells, top | about 16,000 (ceiling 32,000) | **45,634** mapped (Yosys, SS libraries), 15,699 flops (open) | top synthesis |
-| Clock insertion, skew | at most 595 ps, 100 ps | not measured (no clock tree yet) | |
-| Static IR drop | 1.2% slice, 0.8% top | not measured | |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean on the placed slice; trunks not judged before routing | slice-rules, trial |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; early PARTIAL at both | CI |
+| One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, 5ea377c |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20 | `signoff --only mutants`, 5ea377c and 0edd69b |
+| Slice setup slack, func, SS | not negative | +0.1 ps at global route; -37.8 ps signed off on the capped route (clock gate enables, open) | runs/slice_tree_route.rst |
+| Slice hold slack | not negative | +8.6 ps SS, +2.6 ps FF signed off | runs/slice_tree_route.rst |
+| Top setup slack, func, SS | not negative | -57.2 ps after placement with repair; -157.7 ps after the tree (open) | runs/top_first_pass.rst |
+| Top hold slack | not negative | -35.2 ps after the tree (open) | runs/top_first_pass.rst |
+| Global route overflow | none | slice 0; top did not clear its overflow in 30 iterations | runs/slice_tree_route.rst, runs/top_first_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice registers 224 to 295 ps after its pin; top registers at 659 ps (open) | runs/top_first_pass.rst |
+| SLVT share | at most 28% of cells | 6.7% of the slice's 31,486 cells | runs/slice_tree_route.rst |
+| Slice starting utilization | 52% | 51.9% at global placement (296-row core, 130.3 x 82.2 um) | runs/entries.rst |
+| Cells, slice | about 26,000 (ceiling 52,000) | 26,035 synthesized with ENTRIES 19 | runs/entries.rst |
+| Cells, top | about 16,000 (ceiling 32,000) | 65,212 in the flow's mapping, 50,730 without buffers and inverters (open) | runs/top_timing_rtl.rst |
+| Static IR drop | 1.2% slice, 0.8% top | not measured: the power workload fails on the slice's final netlist (bank clock fault, see below) | runs/slice_tree_route.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | slice: reserved tracks clean, 452 trunk segments below M5, 312 padding misses; top not routed | runs/slice_tree_route.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice FAIL (routing, drc, lvs, slack, electrical, clocks, equiv, rtl, gatesim, power, ir); top not run | runs/slice_tree_route.rst |
 
 ## Using the repository
 
@@ -48,11 +56,25 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the reference model's tests, the four-state check, `signoff run --only
-lock,design,bench` at both levels, the slice flow through global placement with its
-floorplan check, and `signoff run --early` on the placed slice and the synthesized top.
-Other targets: `make model` (Murphi models, outside CI), `make slice-place`,
-`make top-place`, `make slice-rules`, `make slice-faults`, `make check-floorplan-top`,
-`make top-timing`.
+lock,design,bench` at both levels, the mutants at the top, the slice flow through
+global placement with its floorplan check, and `signoff run --early` on the placed
+slice and the synthesized top.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off
+command on each, then the project's own checks (rules reports, scan shift
+simulation, flat timing). It takes hours and runs outside CI. The stages can be run
+one at a time:
+
+| Target | What it does |
+|---|---|
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | slice flow up to each stage |
+| `make slice-views` | slice timing views (one corner a session), abstract, netlist, SPEF and GDS in build/slice/views |
+| `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
+| `make top-final` | the top's full pass with the slice's views |
+| `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
+| `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
+| `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
+| `make model` | Murphi models (outside CI) |
 
 Tools the project needs, all installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
@@ -65,35 +87,44 @@ pytest, and rumur (Debian package) for `make model`.
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
 | macros/ | simulation models of fakeregfile_32x46 and fakeram7_128x64, written from their LEF pins |
-| tb/ | self-checking top-level testbench (twelve runs) and the four-state check |
+| tb/ | self-checking top-level testbench (twelve runs), the four-state check and the scan shift testbench |
 | model/ | Python reference model; Murphi models of the group protocol and the slice pipeline |
 | doc/ | specification, interface specification, integration notes, design review |
-| flow/ | constraints by mode, product-rule set-up and reports, ORFS configurations and hooks of both levels |
-| signoff/ | sign-off configurations and the locked limits |
+| flow/ | constraints by mode, product-rule set-up and reports, ORFS configurations and hooks of both levels, scan and timing scripts |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
 | runs/ | run table, run records and layout pictures |
 | tests/ | model test cases and the fault inputs that the project's own checks must fail on |
 
 ## Open items
 
-Each is also a row of signoff/pending.
+Each is also a row of signoff/pending, with its figure.
 
-- Top timing after placement: func WNS -365.8 ps at SS. The worst paths run from the
-  slices' written reports (`rep_*`, from S2 and S3 over about 300 um) straight into the
-  group table's one-hot select logic, then slice outputs to the hub and the west
-  registers, and the spine link FIFO. The report inputs need a register at the hub.
-- The hub-to-S2 cut: about 1,900 nets below S2 against about 1,460 free M4 and M6
-  tracks; global routing has not been run at the top.
-- Cell counts above the plan: top 45,634 mapped cells against 16,000 (within the size
-  bar of 48,000 logic cells), slice 28,773 against 26,000.
-- Clock trunk rule: the router holds every clock net to the trunk layers, and a trial
-  global route of the slice overflowed; the trunk report has not yet judged a routed tree.
-- Not yet built: clock trees, routing, GDS and views, the full sign-off run, the scan
-  shift simulation, flat timing, IR drop, clock insertion and skew measurement.
-- ENTRIES is still the planned 24 (slice 28,773 cells); setting it to come nearest
-  26,000 cells has not been done.
-- Four surviving mutants (a builder group bit, a ring synchronizer stage, two reset
-  stuck-at faults) need better tests.
+- Slice detailed routing does not converge: 23,758 markers after the first
+  iteration, 10,530 after the second and 10,074 after the third. The layout of this
+  landing comes from a route capped at two iterations, so routing, DRC and LVS of the
+  slice fail and every figure after routing is a first look. Finding the cause (the
+  markers are mostly end-of-line keep-out and spacing on M2 to M5) is the next work.
+- The slice's layout in this landing has its bank clock pins on gated leaves, a
+  fault of the tree step that the sign-off equivalence and gate-level runs found.
+  The flow is fixed (only ungated leaves now), and flow/slice/eco_bank_clocks.tcl
+  moves the pins on the routed layout; the sign-off figures of power, IR drop,
+  gate-level simulation and equivalence wait for a layout without the fault.
+- The slice misses setup by 37.8 ps at the skid head's clock gate enables, the ring
+  configuration registers' scan enables exceed the slew limit, three clock pins
+  exceed 60 ps of slew at TT, and 15 scan outputs have no port buffer.
+- Top timing: -57.2 ps after placement with repair, -157.7 ps setup and -35.2 ps hold
+  after the tree; the top's registers arrive at 659 ps at SS, over the 595 ps limit,
+  because the tree builder delays them to match the slices' insertion.
+- The top's global route fought overflow at the hub-to-S2 cut (finding 7), and the
+  top has no detailed route, GDS or sign-off run yet.
+- Top cells 65,212 (50,730 without buffers and inverters) against the plan's 16,000;
+  the size check of the top cannot read the slice views, which have no typical corner.
+- The slice's internal clock skew is 71 ps of the 100 ps budget of the hierarchy.
+- Scan shift simulation and flat timing pass or run on the placed databases only;
+  flat timing in mode shift loses the clock at gates held enabled by `scan_en`.
+- Two mutant survivors at the top change no output; one (slice 3 drain read error)
+  needs a better test.
 - A slice skid holding two waiting words of squashed groups before the squash mark is
   on its port can still deadlock (found by reasoning, not reached by any run).
-- Figures rest on typical-only SRAM models and, at the top, on a boundary model of the
-  slice written from its port budgets, so top slack through a slice is an estimate.
+- Figures rest on typical-only SRAM models, so they are estimates where a macro is on
+  the path.
