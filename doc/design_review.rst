@@ -83,7 +83,9 @@ First review
        the spine once and a second fragment builder makes the fragments of
        S2 and S3, which brings the cut to about 1,000 signals. S3's buses may
        use S2's reserved M6 tracks.
-     - top-level global route without overflow
+     - top-level global route without overflow; the first run with the slice
+       views did not clear its overflow in 30 iterations, so the cut is
+       still open
    * - 8
      - A misaligned unit-stride group gives two fragments in every slice but
        entries 2, 1, 1 and 1 after coalescing. Counts taken from the
@@ -170,7 +172,8 @@ Second review
        slice's M8 pins with that slice's measured power, banks included, and
        the slice analysis is to feed M8 only where the top's M9 straps cross
        it. The power grid is built in the trial pass, and IR analysis runs
-       in the full pass.
+       in the full pass. The slice's first sign-off run could not reach it,
+       since its power workload failed on a layout with a bank clock fault.
      - signoff IR drop at both levels in the full pass
 
 Review of changes after the plan

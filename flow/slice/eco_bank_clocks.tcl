@@ -76,7 +76,7 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 1 -verbose 1
+detailed_route -droute_end_iter 0 -verbose 1
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
