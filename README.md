@@ -10,18 +10,19 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![top level after placement](runs/top_place.png)
+![top level after placement, on the floorplan before ENTRIES was set to 19](runs/top_place.png)
 
-The design is **not signed off**. The RTL,
-testbench, models and the flows of both levels exist at full size. This landing is
-the first full pass: the slice was taken through its clock tree, global routing and
-a detailed route capped at two iterations, to GDS and timing views, and the top
-through placement, its clock tree and global routing with those views. Neither level
-has a clean detailed route, so neither is signed off; signoff/pending lists every
-miss. The slice's layout comes from the RTL of commit 74a0621 and the flow as of
-commit f22797d (with the final-report hook of the commit after it), the top's first pass from the RTL of commit 8433562, and the bench,
-coverage and mutant figures from commits 5ea377c and 0edd69b. Each row names the
-record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
+The design is **not signed off**. The RTL, testbench, models and the flows of both
+levels exist at full size. This landing is the first full pass: the slice was taken
+through its clock tree, global routing and a detailed route capped at two
+iterations, to GDS and timing views, and the top through placement, its clock tree
+and global routing with those views. Neither level has a clean detailed route, so
+neither is signed off; signoff/pending lists every miss. The slice's layout comes
+from the RTL of commit 74a0621 and the flow as of commit f22797d (with the
+final-report hook of the commit after it), the top's first pass from the RTL of
+commit 8433562, and the bench, coverage and mutant figures from commits 5ea377c and
+0edd69b. Each row names the record that gives its figure;
+[runs/index.rst](runs/index.rst) has the table of runs.
 
 ![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
 
