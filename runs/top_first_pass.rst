@@ -46,3 +46,10 @@ held to M6 and M7 as well, the router's edge count overran::
 
 The trunk route now takes the trunk nets alone (every other net is marked special for
 it, which the router skips): 1,674 trunk nets on M6 and M7 in about a second.
+
+The main route then ran its 30 extra iterations against overflow twice, about two
+hours at four threads, and was stopped in a third round before the landing. The
+router wrote no congestion report, since it did not finish, so where the overflow
+lies was not read; finding 7 of the review expects it at the hub-to-S2 cut.
+Detailed routing, GDS and the top's sign-off run were not reached.
+
