@@ -116,8 +116,9 @@ Each is also a row of signoff/pending, with its figure.
 - Top timing: -57.2 ps after placement with repair, -157.7 ps setup and -35.2 ps hold
   after the tree; the top's registers arrive at 659 ps at SS, over the 595 ps limit,
   because the tree builder delays them to match the slices' insertion.
-- The top's global route fought overflow at the hub-to-S2 cut (finding 7), and the
-  top has no detailed route, GDS or sign-off run yet.
+- The top's global route did not clear its overflow in two rounds of 30 extra
+  iterations and wrote no congestion report; finding 7 expects the hub-to-S2 cut.
+  The top has no detailed route, GDS or sign-off run yet.
 - Top cells 65,212 (50,730 without buffers and inverters) against the plan's 16,000;
   the size check of the top cannot read the slice views, which have no typical corner.
 - The slice's internal clock skew is 71 ps of the 100 ps budget of the hierarchy.
