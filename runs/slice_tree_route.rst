@@ -164,3 +164,38 @@ jogs at the clock ports and at tree buffers beyond the 0.5 um pin reach; 312 pad
 cells with a cell within one site, most of them hold and repair buffers that the
 tree and global-route steps placed after the padding was set (their detailed
 placement applies the flow's global padding instead).
+
+Bank clock ECO
+--------------
+
+flow/slice/eco_bank_clocks.tcl moved the 16 bank clock pins to the nearest ungated
+leaves on the filled layout, destroyed the wires of the touched nets and ran one
+detailed routing iteration (12,164 markers after it), then the final report and the
+GDS were made again. The sign-off checks that the fault had stopped were run on the
+new layout with their own output folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+     - After the ECO
+   * - gatesim
+     - final netlist fails all twelve runs
+     - pass, all runs on the synthesized and the final netlist
+   * - equiv, rtl
+     - 16 bank clock pins differ
+     - pass
+   * - power
+     - no workload
+     - 68.3 mW (macros 58.2 mW, clock 5.6 mW, leakage 1.1 mW) over a 4.5 us workload
+   * - ir
+     - no power figure
+     - 10.8% on VDD (75.4 mV) and 10.4% on VSS, worst at the bank supply pins,
+       against 1.2%
+
+The figures of routing, DRC, LVS and timing above are those of the layout before
+the ECO. The drop is worst at the bank supply pins at both edges of the slice. How the
+banks' supply pins join the grid was not read in this session and is the next power
+work.
+

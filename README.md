@@ -46,9 +46,9 @@ commit 8433562, and the bench, coverage and mutant figures from commits 5ea377c 
 | Slice starting utilization | 52% | 51.9% at global placement (296-row core, 130.3 x 82.2 um) | runs/entries.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,035 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 16,000 (ceiling 32,000) | 65,212 in the flow's mapping, 50,730 without buffers and inverters (open) | runs/top_timing_rtl.rst |
-| Static IR drop | 1.2% slice, 0.8% top | not measured: the power workload fails on the slice's final netlist (bank clock fault, see below) | runs/slice_tree_route.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 10.8% VDD, 10.4% VSS at the bank supply pins after the bank clock ECO, at 68.3 mW (open); top not run | runs/slice_tree_route.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | slice: reserved tracks clean, 452 trunk segments below M5, 312 padding misses; top not routed | runs/slice_tree_route.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice FAIL (routing, drc, lvs, slack, electrical, clocks, equiv, rtl, gatesim, power, ir); top not run | runs/slice_tree_route.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice FAIL (routing, drc, lvs, slack, electrical, clocks, ir; equiv, rtl, gatesim and power pass after the bank clock ECO); top not run | runs/slice_tree_route.rst |
 
 ## Using the repository
 
@@ -105,11 +105,11 @@ Each is also a row of signoff/pending, with its figure.
   landing comes from a route capped at two iterations, so routing, DRC and LVS of the
   slice fail and every figure after routing is a first look. Finding the cause (the
   markers are mostly end-of-line keep-out and spacing on M2 to M5) is the next work.
-- The slice's layout in this landing has its bank clock pins on gated leaves, a
-  fault of the tree step that the sign-off equivalence and gate-level runs found.
-  The flow is fixed (only ungated leaves now), and flow/slice/eco_bank_clocks.tcl
-  moves the pins on the routed layout; the sign-off figures of power, IR drop,
-  gate-level simulation and equivalence wait for a layout without the fault.
+- The slice's tree step joined the bank clock pins to gated leaves, a fault that
+  the sign-off equivalence and gate-level runs found. The flow is fixed (only
+  ungated leaves now), and flow/slice/eco_bank_clocks.tcl moved the pins on the
+  routed layout, after which gate-level simulation, equivalence and power pass.
+  Static IR drop is 10.8% on VDD at the bank supply pins against 1.2%.
 - The slice misses setup by 37.8 ps at the skid head's clock gate enables, the ring
   configuration registers' scan enables exceed the slew limit, three clock pins
   exceed 60 ps of slew at TT, and 15 scan outputs have no port buffer.
