@@ -194,8 +194,11 @@ new layout with their own output folders:
      - 10.8% on VDD (75.4 mV) and 10.4% on VSS, worst at the bank supply pins,
        against 1.2%
 
-The figures of routing, DRC, LVS and timing above are those of the layout before
-the ECO. The drop is worst at the bank supply pins at both edges of the slice. How the
+The ECO moved the bank clocks without a new timing repair, so timing on the new
+layout is worse at the bank pins: setup func SS -85.9 ps (41 endpoints, bank read
+data to the drain) and hold -137.1 ps at FF (407 endpoints, bank read addresses,
+whose hold buffers were sized against the gated clock). The figures of routing, DRC
+and LVS above are those of the layout before the ECO. The drop is worst at the bank supply pins at both edges of the slice. How the
 banks' supply pins join the grid was not read in this session and is the next power
 work.
 

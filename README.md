@@ -36,8 +36,8 @@ commit 8433562, and the bench, coverage and mutant figures from commits 5ea377c 
 | One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, 5ea377c |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20 | `signoff --only mutants`, 5ea377c and 0edd69b |
-| Slice setup slack, func, SS | not negative | +0.1 ps at global route; -37.8 ps signed off on the capped route (clock gate enables, open) | runs/slice_tree_route.rst |
-| Slice hold slack | not negative | +8.6 ps SS, +2.6 ps FF signed off | runs/slice_tree_route.rst |
+| Slice setup slack, func, SS | not negative | +0.1 ps at global route; -37.8 ps signed off on the capped route, -85.9 ps after the bank clock ECO (open) | runs/slice_tree_route.rst |
+| Slice hold slack | not negative | +2.6 ps FF before the bank clock ECO; -137.1 ps FF at the bank pins after it, which moved their clocks without a new repair (open) | runs/slice_tree_route.rst |
 | Top setup slack, func, SS | not negative | -57.2 ps after placement with repair; -157.7 ps after the tree (open) | runs/top_first_pass.rst |
 | Top hold slack | not negative | -35.2 ps after the tree (open) | runs/top_first_pass.rst |
 | Global route overflow | none | slice 0; top did not clear its overflow in 30 iterations | runs/slice_tree_route.rst, runs/top_first_pass.rst |
@@ -108,7 +108,8 @@ Each is also a row of signoff/pending, with its figure.
 - The slice's tree step joined the bank clock pins to gated leaves, a fault that
   the sign-off equivalence and gate-level runs found. The flow is fixed (only
   ungated leaves now), and flow/slice/eco_bank_clocks.tcl moved the pins on the
-  routed layout, after which gate-level simulation, equivalence and power pass.
+  routed layout, after which gate-level simulation, equivalence and power pass,
+  but hold at the bank pins fails (-137.1 ps at FF) until timing is repaired.
   Static IR drop is 10.8% on VDD at the bank supply pins against 1.2%.
 - The slice misses setup by 37.8 ps at the skid head's clock gate enables, the ring
   configuration registers' scan enables exceed the slew limit, three clock pins
