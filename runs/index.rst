@@ -158,4 +158,14 @@ the stage was not reached.
      -
      - 414.7 x 276.5 um
      - top_first_pass.rst
+   * - slice after the bank clock ECO
+     - stlf_slice
+     - GDS, one more route iteration
+     - -85.9
+     - -0.9 (41 endpoints)
+     - -137.1 (FF)
+     - 0
+     - 12,164 router markers
+     - 10,714.7 um2 die
+     - slice_tree_route.rst
 
