@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: all ci lint bench bench-top bench-slice mutants early model pytest fourstate signoff clean
+.PHONY: all ci lint bench bench-top bench-slice mutants early model pytest fourstate signoff clean macro-power
 
 all: ci
 
@@ -16,6 +16,14 @@ include flow/verify.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := macros/fakeregfile_32x46.sv macros/fakeram7_128x64.sv
 
+# Sign-off adds the specification's power of each memory to its Liberty's own, so it
+# reads the memories' timing from copies without power.
+MACRO_POWER := build/macros/fakeregfile_32x46.lib build/macros/fakeram7_128x64.lib
+macro-power: $(MACRO_POWER)
+
+build/macros/%.lib: flow/macros/power_free_lib.tcl
+	tclsh flow/macros/power_free_lib.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD \
 	  --top-module stlf $(MACRO_MODELS) $(RTL) \
@@ -24,18 +32,18 @@ lint:
 # function checks of both levels
 bench: bench-slice bench-top
 
-bench-slice:
+bench-slice: macro-power
 	signoff run signoff/stlf_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench
 
-bench-top:
+bench-top: macro-power
 	signoff run signoff/stlf.toml --only lock,design,bench --out build/signoff/ci_top_bench
 
-mutants:
+mutants: macro-power
 	signoff run signoff/stlf.toml --only mutants -j 4 --out build/signoff/ci_top_mutants
 
 # constraints of both levels before routing: the slice on its global placement,
 # the top on its netlist
-early: slice-gpl slice-abstract top-synth
+early: macro-power slice-gpl slice-abstract top-synth
 	signoff run signoff/stlf_slice.toml --early build/slice/placed_gpl.odb
 	signoff run signoff/stlf.toml --early build/top/results/asap7/stlf/base/1_2_yosys.v
 
@@ -53,7 +61,7 @@ ci: pytest fourstate bench mutants early check-floorplan-slice
 # Both levels from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on each. A failing step does not stop the later ones; the
 # target fails at the end if any did.
-signoff:
+signoff: macro-power
 	failed=0; \
 	$(MAKE) slice-views || failed=1; \
 	signoff run signoff/stlf_slice.toml || failed=1; \

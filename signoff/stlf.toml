@@ -38,10 +38,12 @@ sdc = ["flow/sdc/stlf_shift.sdc"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
+lib = { typical = "build/macros/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
+lib = { typical = "build/macros/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "stlf_slice"

@@ -27,11 +27,13 @@ sdc = ["flow/sdc/stlf_slice_shift.sdc"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
+lib = { typical = "build/macros/fakeregfile_32x46.lib" }
 
 # the top's descriptor memory, simulated only, since the slice is tested where it stands
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
+lib = { typical = "build/macros/fakeram7_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,11 @@
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
+# The slice's M5 holds supply straps and short jogs (under 20% used). At 25% the jogs
+# of the forward pins in the 1.08 um strip west of the banks overflowed by two.
+if {$::env(STLF_LEVEL) eq "slice"} {
+  set_global_routing_layer_adjustment M5 0.15
+}
+
 # Clock nets are held to the trunk layers from root to leaf. The leaves could use lower
 # layers, but the router takes one range for every clock net.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -1,6 +1,9 @@
 source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 source $::env(STLF_ROOT)/flow/common/fastroute.tcl
 
+# padding lives in the session, and this step's legalization places repair buffers
+rules_apply_padding
+
 # The router takes one layer range for every clock net, leaves included, and leaves
 # held to the trunk layers overflowed them. So the trunks are routed first, alone,
 # with the clock range on the trunk layers and their guides kept, and every net is

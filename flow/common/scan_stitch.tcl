@@ -24,6 +24,7 @@ if {$chains < 2} {
 }
 set ring_chain [expr {$chains - 1}]
 set limit $::env(STLF_SCAN_LIMIT)
+set ::scan_port_buffer BUFx2_ASAP7_75t_L
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # the clock port behind a clock pin, through buffers, inverters and clock gates
@@ -212,14 +213,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # the tied scan output leaves its tie cell and buffer, which go
+  # The tied scan output leaves its tie cell and buffer, which go, and gets a port
+  # buffer of its own. A later stitch keeps that buffer and moves its input.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$bterm getNet]
-  $bterm disconnect
-  if {$tie_net ne "NULL"} {
-    remove_unloaded $tie_net
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$buffer eq "NULL"} {
+    set tie_net [$bterm getNet]
+    $bterm disconnect
+    if {$tie_net ne "NULL"} {
+      remove_unloaded $tie_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
-  $bterm connect $previous
+  set buffer_input [$buffer findITerm A]
+  if {[$buffer_input getNet] ne "NULL" && [$buffer_input getNet] ne $previous} {
+    lappend old_nets [[$buffer_input getNet] getName]
+    $buffer_input disconnect
+  }
+  $buffer_input connect $previous
   puts "scan: chain $chain, [llength [lindex $order $chain]] flops"
 }
 
@@ -231,3 +251,6 @@ foreach name [lsort -unique $old_nets] {
   }
 }
 source $::env(STLF_ROOT)/flow/common/stale_nets.tcl
+
+# supplies of the port buffers
+global_connect

@@ -68,6 +68,10 @@ export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 
+# Slew is repaired with a margin, since the routed wires load long nets more than the
+# estimate does (0.405 ns on a scan enable net of 103 pins, against 0.32 ns).
+export SLEW_MARGIN = 20
+
 # clock tree
 # Timing repair after the tree runs in the hook, once the bank clock pins are back
 # and the port budgets follow the tree.

@@ -32,13 +32,51 @@ proc plan_bank_width {} {
   return [plan_microns [[[ord::get_db] findMaster $::bank_master] getWidth]]
 }
 
-# lower edge of the bank stack, centred in the core on the row grid
+# Lower edge of the bank stack, on the row grid near the centre of the core. The bank
+# pins stand 0.096 um apart, so the edge must also sit on the M4 track grid, or no
+# track passes through a pin and every pin is reached by a via from M5, which the
+# detailed router could not clear at the pin edges.
 proc plan_stack_bottom {} {
-  set core [[ord::get_db_block] getCoreArea]
-  set row 0.27
-  set core_bottom [plan_microns [$core yMin]]
-  set spare [expr {[plan_microns [$core dy]] - $::bank_rows * [plan_bank_height]}]
-  return [expr {$core_bottom + floor($spare / 2 / $row) * $row}]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set spare [expr {[$core dy] - $::bank_rows * [plan_dbu [plan_bank_height]]}]
+  set centre [expr {[$core yMin] + $spare / 2}]
+
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  if {$grid eq "NULL"} {
+    error "floorplan: no M4 track grid"
+  }
+  lassign [$grid getGridPatternY 0] origin count step
+  set pin_offset [plan_bank_pin_offset]
+
+  set best ""
+  for {set y [$core yMin]} {$y <= [$core yMin] + $spare} {incr y $row_height} {
+    if {($y + $pin_offset - $origin) % $step != 0} {
+      continue
+    }
+    if {$best eq "" || abs($y - $centre) < abs($best - $centre)} {
+      set best $y
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no row edge puts the bank pins on M4 tracks"
+  }
+  return [plan_microns $best]
+}
+
+# height of the first signal pin's centre above the bank's lower edge, in dbu
+proc plan_bank_pin_offset {} {
+  set master [[ord::get_db] findMaster $::bank_master]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  error "floorplan: $::bank_master has no signal pin"
 }
 
 # bank instances in bank order, found by master and numbered by their generate index

@@ -14,11 +14,13 @@ set track_m7 [expr {[rules_dbu $group_m7] / $::rules_track_step}]
 set half [expr {[$m7 getWidth] / 2}]
 set pad [rules_dbu 0.020]
 
-# M8 straps, the supply pins of the slice: pairs 0.768 um apart on a 10.752 um pitch
+# M8 straps, the supply pins of the slice: pairs 0.768 um apart on a 5.376 um pitch.
+# At 10.752 um a bank got one crossing of each net, and its current ran through one
+# M5 strap to it (10.8% of drop at the bank supply pins).
 set m8 [$tech findLayer M8]
 set core [$block getCoreArea]
 set width [rules_dbu 0.6]
-set pitch [rules_dbu 10.752]
+set pitch [rules_dbu 5.376]
 set offset [rules_dbu 2.0]
 foreach net_name {VDD VSS} shift [list 0 [rules_dbu 0.768]] {
   set net [$block findNet $net_name]
@@ -38,13 +40,122 @@ foreach net_name {VDD VSS} shift [list 0 [rules_dbu 0.768]] {
   }
 }
 
+# Banks get more M5 straps between the grid's own, in pairs 1.28 um apart over the
+# M4 supply bars, each joined to every bar of its net. They stay on free M7 tracks,
+# since 1.28 um is five groups of reserved tracks.
+set strap_width [rules_dbu 0.12]
+set strap_gap [rules_dbu 0.256]
+set bank_pitch [rules_dbu 1.28]
+set m5 [$tech findLayer M5]
+set bank_via ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M4"} {
+      set bank_via [$sbox getBlockVia]
+    }
+  }
+}
+if {$bank_via eq ""} {
+  error "power straps: the grid joins no bank bar from M5"
+}
+
+set centres {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5" && [$sbox getDX] == $strap_width} {
+        lappend centres [list $net_name [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+      }
+    }
+  }
+}
+
+set bank_straps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set bars {VDD {} VSS {}}
+  set bar_low ""
+  set bar_high ""
+  foreach mterm [$master getMTerms] {
+    set net_name [$mterm getName]
+    if {$net_name ni {VDD VSS}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        if {$mirrored} {
+          set low [expr {[$box xMin] + [$master getWidth] - [$shape xMax]}]
+          set high [expr {[$box xMin] + [$master getWidth] - [$shape xMin]}]
+        } else {
+          set low [expr {[$box xMin] + [$shape xMin]}]
+          set high [expr {[$box xMin] + [$shape xMax]}]
+        }
+        set bar_low [expr {$bar_low eq "" ? $low : max($bar_low, $low)}]
+        set bar_high [expr {$bar_high eq "" ? $high : min($bar_high, $high)}]
+        dict lappend bars $net_name [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+      }
+    }
+  }
+  if {$bar_low eq ""} {
+    continue
+  }
+
+  # each net steps from its last grid strap near the bank's west edge, so pairs stay pairs
+  set local $centres
+  foreach net_name {VDD VSS} {
+    set base ""
+    foreach entry $centres {
+      lassign $entry strap_net centre
+      if {$strap_net eq $net_name && $centre < $bar_low + $bank_pitch && ($base eq "" || $centre > $base)} {
+        set base $centre
+      }
+    }
+    if {$base eq ""} {
+      error "power straps: no $net_name strap near the west edge of [$inst getName]"
+    }
+    for {set x [expr {$base + $bank_pitch}]} {$x + $strap_width / 2 <= $bar_high} {incr x $bank_pitch} {
+      if {$x - $strap_width / 2 < $bar_low} {
+        continue
+      }
+      set clear 1
+      foreach other $local {
+        if {abs([lindex $other 1] - $x) < $strap_gap} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set swire [lindex [[$block findNet $net_name] getSWires] 0]
+      odb::dbSBox_create $swire $m5 [expr {$x - $strap_width / 2}] [$box yMin] \
+        [expr {$x + $strap_width / 2}] [$box yMax] STRIPE
+      foreach y [dict get $bars $net_name] {
+        odb::dbSBox_create $swire $bank_via $x $y STRIPE
+      }
+      lappend local [list $net_name $x]
+      incr bank_straps
+    }
+  }
+}
+if {!$bank_straps} {
+  error "power straps: no bank took an M5 strap"
+}
+puts "power straps: $bank_straps M5 straps over the banks"
+
 # Each crossing of an M5 strap and an M8 strap gets stacked single-cut vias on the
 # M7 track at the strap centre, at the first and third free M6 track of every group
 # of four. The reserved tracks stay clear, and cuts stand 0.128 um apart, well over
 # the V5, V6 and V7 spacing rules. An M6 bar across the M5 strap gives each stack
 # the M6 area that the single via pads lack, and an M7 bar joins a crossing's stacks.
 # Pieces of M5 that the grid trims at a bank edge take no stack.
-set strap_width [rules_dbu 0.12]
 set stacks 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
