@@ -974,11 +974,16 @@ R1 to R5. The slice is tested where it stands, inside the top.
        writes.
      - flags and counters
    * - test=capacity
-     - A group at exactly ``ENTRIES`` entries in one slice, and one above.
-     - ``dr_err``, counter, no hang
+     - Groups above the capacity rule in slice 0 and in slice 3, each with
+       entries in other slices, loads on their sectors and a drain of every
+       entry.
+     - ``dr_err`` on every write of the group, descriptor, counter, no hang
    * - test=squash
-     - Squashes with fragments, reports and loads in flight.
-     - ``st_written_age`` and ``st_squash_done`` order
+     - Squashes with fragments, reports and loads in flight. Squashes of a
+       fragment that waits for the tail of a full slice 0, and of a group
+       whose fragments fill the input skid of a full slice 0 or 3 and its
+       fragment queue ahead of the squash mark.
+     - ``st_written_age`` and ``st_squash_done`` order, no hang
    * - test=onebeat
      - A stream of one-beat groups with the drain running.
      - ``onebeat_groups_per_cycle`` (at least 0.5, measured 0.514), drain
@@ -1027,8 +1032,12 @@ Open items
      - State
    * - A slice input skid that holds two waiting data words of squashed
        groups while the squash mark is not yet on the fragment port.
-     - Can still deadlock, because the slice's cut only acts on a mark that
-       is in the skid or on the port. No fix yet.
+     - Does not occur inside ``stlf``. Each fragment stream is in age order,
+       so every word between the skid and the mark is squashed, and the top's
+       queue cut stays on until ``st_squash_done``, which needs this slice's
+       report, so the mark always reaches the port. test=squash reaches the
+       state in slices 0 and 3 and passes. A slice used without the top's
+       queue cut would need the cut inside the slice.
    * - Cell counts above the plan at both levels.
      - Measured under Floorplan, Measured size. The slice and top outlines
        are being reworked, and the figures of the trial placement will

@@ -146,9 +146,123 @@ in the hub's synchronizer stays caught (28 of 30 and 18 of 20, bars 26 and 14):
   rule in slice 3 is drained, and no run drains such a group through slice 3. It
   needs a better test.
 
+Slice 3 capacity and the two-word skid
+--------------------------------------
+
+test=capacity has a third group, which breaks the capacity rule in slice 3. It
+writes ``ENTRIES`` + 2 sectors of slice 3, coalesces into the first of them, writes
+once more into a dropped sector and holds one entry in each of slices 0 and 2, so
+three of its fragments are dropped in slice 3. Loads are issued on the coalesced
+sector, on both dropped sectors and on the two other entries, and the group is then
+committed and drained. The testbench expects what the specification gives for such a
+group: ``st_written``, a descriptor with 19 entries and the error flag in slice 3,
+21 drain writes in slice order with ``dr_err`` = 1 on every one, loads that take
+the dropped bytes from memory, three more drops in slice 3's status5[31:16], and no
+hang.
+
+Mutant 11 still survives, and no run can catch it. The top's drain sets ``dr_err``
+from the capacity flags of the group's descriptor as well as from ``drd_err``, and a
+slice sets the error flag of its entries only when it drops a fragment, which also
+sets its flag in the group's written report. The capacity term of slice 3's
+``drd_err`` therefore never decides ``dr_err``, and the mutant changes no output.
+Scratch copies of the RTL show both halves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Change in the scratch copy
+     - test=capacity
+   * - none
+     - passes
+   * - entry error term removed from ``drd_err`` in all four slices
+     - passes, and so do the other eleven runs
+   * - group flags removed from ``dr_err``
+     - fails on the writes outside the overflowing slice. The 19 writes of slice 3
+       keep ``dr_err`` ("slice 3 capacity group gave 19 drain writes with dr_err,
+       expected 21").
+   * - group flags removed and ``drd_err`` of slice 3 held at 0
+     - fails, also on the 19 writes of slice 3
+
+The equivalence proof of the mutant check gave no result for 11. The mutant check
+still draws the same 30 and 20 mutants and catches 28 of 30 and 18 of 20.
+
+test=squash has four more rounds, two in slice 0 (direct fragment queue) and two in
+slice 3 (staged queue). The slice is filled with 19 one-entry groups that are written
+and not committed, and a two-beat group of eight fragments for that slice follows.
+Its first fragment waits for the tail at the head of the slice's input skid, the
+second stands behind it, and the rest wait in the top's fragment queue and builder,
+ahead of the end mark. The first round of each slice squashes the waiting group
+alone. The second squashes the younger ten filler groups with it, so the tail is
+held by entries that only the squash mark frees. This is the case listed as open in
+the specification. Every round finishes. A probe in a scratch build traced the second
+round in slice 3 (cycles of the run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Slice 3 and its fragment queue
+   * - 2049
+     - ``st_squash`` with age 84. Skid head and spare hold fragments of group 94
+       that wait for a valid tail, the port holds its third fragment, 19 entries
+       are valid.
+   * - 2051 to 2059
+     - The queue's squash cut is on from 2051 and drops the word at the queue head
+       in every cycle, except 2054 and 2058, in which the staged queue's head is
+       empty. The end mark of group 94 is dropped in 2059.
+   * - 2060
+     - The squash mark is on the port, and the slice drops the skid head.
+   * - 2061
+     - The spare is at the head and is dropped, and the mark enters the skid.
+   * - 2062 to 2071
+     - The mark removes ten entries, one a cycle.
+   * - 2072, 2076
+     - Squash report, then ``st_squash_done``.
+
+The state is reached for 11 cycles and ends through the queue cut. Each stream is in
+age order and a squash covers its age and every younger group, so every word between
+the skid and the mark belongs to the squashed range. The queue cut stays on until
+``st_squash_done``, which waits for this slice's squash report, so the mark always
+reaches the port. In a scratch copy without the queue cut, with every new round
+squashing the younger filler groups, slice 0 stays in the state from ``st_squash`` in
+cycle 1441 (skid head and spare of group 47 waiting, its third fragment on the port,
+19 entries valid, ten of them squashed) and the run fails at cycle 1500 ("squash
+behind two waiting words in slice 0 did not finish"). The older rounds with one
+waiting word pass there. The deadlock therefore needs a slice without the top's
+fragment queues in front of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs passed
+     - ``clk`` cycles, all runs
+     - RTL simulation, all runs
+   * - top, before
+     - 12 of 12
+     - 131,890
+     - 18.9 s
+   * - top, after
+     - 12 of 12
+     - 133,736
+     - 15.0 s
+   * - slice, after
+     - 12 of 12
+     - 133,736
+     - 14.2 s
+
+test=capacity grew from 8,615 to 9,736 cycles and test=squash from 11,029 to 11,754.
+The simulation time follows the load of the machine, and both levels stay within
+the limit of 40 s.
+
 Open
 ----
 
-* The four survivors above that change no output.
-* The run descriptions in the specification, Verification, do not yet mention the
-  descriptor checks, the reset sweep and the squash of a waiting fragment.
+* The survivors that change no output: top 7, 11, 97 and 102 in the current draw (97
+  and 102 are 96 and 100 of the table above) and slice 103.
+* The specification, Verification, does not yet mention the descriptor reads of
+  test=ring and the reset sweep of test=reset_clk.
+* The specification's open item on the two-word skid describes the slice alone.
+  Inside ``stlf`` the queue cut closes it.

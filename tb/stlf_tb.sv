@@ -288,6 +288,7 @@ module stlf_tb;
   int stat_writes = 0;
   int stat_early_acks = 0;
   int stat_loads = 0;
+  int capacity_writes = 0;
   longint groups_accepted = 0;
 
   // latency model per port
@@ -736,6 +737,7 @@ module stlf_tb;
     expect_err = group.overflow || (group.bad[sector] & group.mask[sector]) != 0;
     unknown = (group.unknown[sector] & group.mask[sector]) != 0;
     if ((!unknown || expect_err) && dr_err != expect_err) fail($sformatf("drain %h err %0d, expected %0d", sector, dr_err, expect_err));
+    if (group.overflow && dr_err) capacity_writes++;
     if ((group.bad[sector] & group.mask[sector]) != 0) count_dr_err[slice]++;
     else if (unknown && !group.overflow && dr_err) count_dr_err[slice]++;
     else if (unknown && group.overflow) parity_exact = 1'b0;
@@ -2020,6 +2022,29 @@ module stlf_tb;
       drain_all(4000);
       check_descriptor(int'(group.age[6:0]), "capacity");
     end
+
+    // above the rule in slice 3, with one entry each in slices 0 and 2
+    beats.delete();
+    for (int i = 0; i < ENTRIES + 2; i++) beats.push_back(make_beat({window_sector(4 * i + 259), 5'(i)}, 32'd0, 1, 1, 4'h6));
+    beats.push_back(make_beat({window_sector(259), 5'd31}, 32'd0, 1, 1, 4'h6));
+    beats.push_back(make_beat({window_sector(4 * ENTRIES + 259), 5'd7}, 32'd0, 1, 1, 4'h6));
+    beats.push_back(make_beat({window_sector(256), 5'd8}, 32'd0, 8, 1, 4'h6));
+    beats.push_back(make_beat({window_sector(258), 5'd16}, 32'd0, 2, 1, 4'h6));
+    group = make_group(beats);
+    send_groups(groups_of(group));
+    wait_written(3000);
+    if (group.dropped[3] != 3 || group.entries[3].size() != ENTRIES) bench_bug("slice 3 capacity group has the wrong shape");
+    void'(issue_load(3, window_sector(259), 1'b1));
+    void'(issue_load(3, window_sector(4 * ENTRIES + 259), 1'b1));
+    void'(issue_load(3, window_sector(4 * (ENTRIES + 1) + 259), 1'b1));
+    void'(issue_load(0, window_sector(256), 1'b1));
+    void'(issue_load(2, window_sector(258), 1'b1));
+    wait_loads(500);
+    capacity_writes = 0;
+    drain_all(4000);
+    if (capacity_writes != ENTRIES + 2) fail($sformatf("slice 3 capacity group gave %0d drain writes with dr_err, expected %0d", capacity_writes, ENTRIES + 2));
+    check_descriptor(int'(group.age[6:0]), "capacity in slice 3");
+
     group = byte_group(sectors_of(window_sector(300), window_sector(301), 1'b1), 0, 4'h4);
     send_groups(groups_of(group));
     drain_all(2000);
@@ -2079,6 +2104,35 @@ module stlf_tb;
       squash_target = round == 0 ? waiting : filler[ENTRIES/2];
       wait_cycles(40);
       if (squash_pending) fail("squash behind a waiting fragment did not finish");
+      drain_all(4000);
+    end
+
+    // A group of eight fragments for a full slice fills the slice's input skid with two waiting
+    // words and its fragment queue ahead of the squash mark. Slice 0 has the direct queue, slice 3
+    // the staged one.
+    for (int round = 0; round < 4; round++) begin
+      store_group filler[$];
+      store_group waiting;
+      int slice;
+      int waited;
+      slice = round < 2 ? 0 : 3;
+      for (int i = 0; i < ENTRIES; i++) filler.push_back(byte_group(sectors_of(window_sector(64 + 4 * i + slice)), 5, 4'(i)));
+      send_groups(filler);
+      wait_written(4000);
+      waiting = group_of(make_beat({window_sector(300 + slice), 5'd3}, 32'd128, 4, 4, 4'h6),
+        make_beat({window_sector(332 + slice), 5'd0}, 32'd128, 8, 4, 4'h6));
+      send_groups(groups_of(waiting));
+      waited = 0;
+      while (waiting.accepted < 2 && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waiting.accepted < 2) fail($sformatf("group for the full slice %0d took %0d of 2 beats", slice, waiting.accepted));
+      wait_cycles(20);
+      if (waiting.written) fail($sformatf("group written into the full slice %0d", slice));
+      squash_target = round % 2 == 0 ? waiting : filler[ENTRIES/2];
+      wait_cycles(60);
+      if (squash_pending) fail($sformatf("squash behind two waiting words in slice %0d did not finish", slice));
       drain_all(4000);
     end
 

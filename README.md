@@ -125,9 +125,8 @@ Each is also a row of signoff/pending, with its figure.
 - The slice's internal clock skew is 71 ps of the 100 ps budget of the hierarchy.
 - Scan shift simulation and flat timing pass or run on the placed databases only;
   flat timing in mode shift loses the clock at gates held enabled by `scan_en`.
-- Two mutant survivors at the top change no output; one (slice 3 drain read error)
-  needs a better test.
-- A slice skid holding two waiting words of squashed groups before the squash mark is
-  on its port can still deadlock (found by reasoning, not reached by any run).
+- Four mutant survivors at the top change no output (7, 11, 97, 102); for 11 (slice
+  3 drain read error) the top sets `dr_err` from the capacity flag that the same drop
+  always sets, and test=capacity now drains such a group through slice 3.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
   the path.
