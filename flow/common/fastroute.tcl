@@ -1,7 +1,8 @@
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 # The slice's M5 holds supply straps and short jogs (under 20% used). At 25% the jogs
-# of the forward pins in the 1.08 um strip west of the banks overflowed by two.
+# of the forward pins around the corners of the bank stack, in the margin west of the
+# core, overflowed it by two.
 if {$::env(STLF_LEVEL) eq "slice"} {
   set_global_routing_layer_adjustment M5 0.15
 }

@@ -64,7 +64,7 @@ for {set row 0} {$row < $::bank_rows} {incr row} {
 }
 set bottom [plan_stack_bottom]
 set top [expr {$bottom + $::bank_rows * [plan_bank_height]}]
-place_pin_row $forward M4 west [expr {$bottom - 2.0}] $top
+place_pin_row $forward M4 west [expr {$bottom - 2.0}] [expr {$top + 2.0}]
 
 # south edge, west to east: loads, fragments, clocks and control, reports, drain, ring
 set south [port_bits ld_valid ld_ready ld_ack ld_tag ld_age ld_addr ld_data]

@@ -14,13 +14,13 @@ set track_m7 [expr {[rules_dbu $group_m7] / $::rules_track_step}]
 set half [expr {[$m7 getWidth] / 2}]
 set pad [rules_dbu 0.020]
 
-# M8 straps, the supply pins of the slice: pairs 0.768 um apart on a 5.376 um pitch.
-# At 10.752 um a bank got one crossing of each net, and its current ran through one
-# M5 strap to it (10.8% of drop at the bank supply pins).
+# M8 straps, the supply pins of the slice: pairs 0.768 um apart on a 10.752 um pitch.
+# At 5.376 um their stacks took a fifth of the M6 tracks that the forward wires use to
+# cross the west bank column.
 set m8 [$tech findLayer M8]
 set core [$block getCoreArea]
 set width [rules_dbu 0.6]
-set pitch [rules_dbu 5.376]
+set pitch [rules_dbu 10.752]
 set offset [rules_dbu 2.0]
 foreach net_name {VDD VSS} shift [list 0 [rules_dbu 0.768]] {
   set net [$block findNet $net_name]
@@ -40,12 +40,14 @@ foreach net_name {VDD VSS} shift [list 0 [rules_dbu 0.768]] {
   }
 }
 
-# Banks get more M5 straps between the grid's own, in pairs 1.28 um apart over the
-# M4 supply bars, each joined to every bar of its net. They stay on free M7 tracks,
-# since 1.28 um is five groups of reserved tracks.
+# Each bank gets one more M5 strap pair between the grid's own, 2.56 um from them over
+# the M4 supply bars and joined to every bar of its net, so that its current has two
+# straps of each net to the M8 stacks. It stays on free M7 tracks, since 2.56 um is
+# ten groups of reserved tracks. Three pairs took too many of the M5 tracks that the
+# forward wires jog on over the bank column.
 set strap_width [rules_dbu 0.12]
 set strap_gap [rules_dbu 0.256]
-set bank_pitch [rules_dbu 1.28]
+set bank_pitch [rules_dbu 2.56]
 set m5 [$tech findLayer M5]
 set bank_via ""
 foreach swire [[$block findNet VDD] getSWires] {
