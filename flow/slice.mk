@@ -43,7 +43,8 @@ slice-route: slice-cts
 slice-final: slice-route
 	TMPDIR=/tmp $(SLICE_FLOW) finish
 
-# timing views one corner a session, then the abstract of the final layout
+# timing views one corner a session, then the abstracts of the final layout: one
+# for hand-off, and one with M5 and M6 as a keep-out file for the top's flow
 SLICE_VIEWS := $(SLICE_BUILD)/views
 slice-views: slice-final
 	mkdir -p $(SLICE_VIEWS)
@@ -52,11 +53,15 @@ slice-views: slice-final
 			RUN_SCRIPT=$(CURDIR)/flow/slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice.lef $(SLICE_OPENROAD) flow/common/write_abstract.tcl
+	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice_route.lef STLF_ABSTRACT_KEEPOUT=1 \
+		$(SLICE_OPENROAD) flow/common/write_abstract.tcl
 
 # LEF of the most advanced of the placed or floorplanned databases
 slice-abstract:
 	mkdir -p $(SLICE_BUILD)/abstract
 	STLF_ABSTRACT=$(SLICE_BUILD)/abstract/stlf_slice.lef $(SLICE_OPENROAD) flow/common/write_abstract.tcl
+	STLF_ABSTRACT=$(SLICE_BUILD)/abstract/stlf_slice_route.lef STLF_ABSTRACT_KEEPOUT=1 \
+		$(SLICE_OPENROAD) flow/common/write_abstract.tcl
 
 check-floorplan-slice:
 	mkdir -p $(SLICE_BUILD)/checks

@@ -11,11 +11,12 @@ TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(
 TOP_OPENROAD = TMPDIR=/tmp taskset -c $(TOP_CPUS) openroad -threads 4 -no_init -exit
 TOP_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	STLF_RESULTS=$(TOP_RESULTS) STLF_REPORTS=$(TOP_BUILD)/checks
-TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice.lef
+TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice_route.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
-	check-floorplan-top-fault top-image top-final top-rules
+	check-floorplan-top-fault top-image top-final top-rules \
+	top-final-synth top-final-place top-final-cts top-final-grt
 
 # boundary model of the slice from its abstract, until the slice writes timing views
 $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) flow/top/slice_view.tcl
@@ -62,16 +63,24 @@ top-image:
 		QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/save_image.tcl
 
 # the full pass: every stage with the slice's final abstract and its timing views
-TOP_VIEWS_ARGS = STLF_SLICE_LEF=$(SLICE_VIEWS)/stlf_slice.lef \
+TOP_VIEWS_ARGS = STLF_SLICE_LEF=$(SLICE_VIEWS)/stlf_slice_route.lef \
 	STLF_SLICE_LIB=$(SLICE_VIEWS)/stlf_slice_slow.lib STLF_SLICE_TIMING=views
-top-final:
+top-final-synth:
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) synth
+
+top-final-place: top-final-synth
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) floorplan
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) place_repair_timing
 	cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+
+top-final-cts: top-final-place
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) cts
+
+top-final-grt: top-final-cts
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) grt
+
+top-final: top-final-grt
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) route
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) finish
 

@@ -17,31 +17,66 @@ foreach net [$block getNets] {
   }
   # a leaf behind a clock gate would gate the bank's clock too
   if {$driver ne "" && $flops > 0 && ![lindex [balance_trace $net] 0]} {
-    lappend leaves [list $net {*}[$driver getLocation] [scan_clock_root $net]]
+    lappend leaves [list $driver {*}[$driver getLocation] [scan_clock_root $net]]
   }
 }
 
-# each bank clock pin joins the nearest leaf of its own clock
+# Each bank gets a copy of the nearest ungated leaf buffer beside its clock pins, fed
+# by the same net, so that it is clocked with the registers. Joined to the leaf
+# itself, a bank's pins hung a long wire on it (122 ps of wire delay and 277 ps of
+# slew at FF at one bank).
+set bank_pins {}
 foreach entry $::bank_clock_pins {
   lassign $entry iterm root
-  lassign [[$iterm getInst] getLocation] x y
+  dict lappend bank_pins [list [$iterm getInst] $root] $iterm
+}
+set bank_buffers 0
+# start 2 um off the pin edge, past the rows' halo, for legalization to take it in
+set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+dict for {key iterms} $bank_pins {
+  lassign $key bank root
+  set pin [[lindex $iterms 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_root
+    lassign $leaf driver leaf_x leaf_y leaf_root
     if {$leaf_root ne $root} {
       continue
     }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+      set best [list $driver $distance]
     }
   }
   if {$best eq ""} {
-    error "clock: no $root leaf for [[$iterm getInst] getName]"
+    error "clock: no $root leaf for [$bank getName]"
   }
-  $iterm connect [lindex $best 0]
+  set driver [lindex $best 0]
+  set feed [[$driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$driver getMaster] "bank_clock_buffer_$bank_buffers"]
+  set net [odb::dbNet_create $block "bank_clock_$bank_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  # beside the pin edge
+  set box [$bank getBBox]
+  if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+    set buffer_x [expr {[$box xMax] + $halo}]
+  } else {
+    set buffer_x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  incr bank_buffers
 }
-puts "clock: [llength $::bank_clock_pins] bank clock pins on the register tree"
+global_connect
+puts "clock: [llength $::bank_clock_pins] bank clock pins on $bank_buffers leaf buffers of the register tree"
 
 set_propagated_clock [all_clocks]
 source $::env(STLF_ROOT)/flow/common/clock_balance.tcl

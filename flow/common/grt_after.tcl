@@ -15,6 +15,12 @@ foreach inst $::trunk_cells {
   $inst setPlacementStatus PLACED
 }
 
+set block [ord::get_db_block]
+foreach entry $::reserved_blockages {
+  odb::dbObstruction_create $block {*}$entry
+}
+puts "product rules: [llength $::reserved_blockages] reserved track blockages restored"
+
 # later incremental routes keep clock nets on the trunk layers
 lassign [rules_trunk_layers] trunk_low trunk_high
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $trunk_low-$trunk_high

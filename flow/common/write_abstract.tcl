@@ -57,6 +57,21 @@ foreach bterm [$block getBTerms] {
 # tracks stay open, and M7 is blocked only where the supply stacks stand. The
 # obstructions count as wires of minimum width, so a wire on a reserved track may
 # pass at minimum spacing.
+#
+# The top's own flow reads a second abstract, whose M5 and M6 go to a keep-out file
+# that the top turns into routing blockages. The global router widens macro
+# obstructions by the wide-metal spacing, copies those of M6 onto its top layer M7
+# and halves M6 over those of M5, so as OBS they left the top no M6 or M7 over a
+# slice. The detailed router takes no design rule width from a blockage, hence one
+# wire-wide strip on each M6 track that is not reserved. The hand-off abstract keeps
+# every obstruction.
+set keepout_layers {}
+if {[info exists ::env(STLF_ABSTRACT_KEEPOUT)] && $::env(STLF_ABSTRACT_KEEPOUT)} {
+  set keepout_layers {M5 M6}
+  set keepout_path [file rootname $path].keepout
+  set keepout [open $keepout_path w]
+}
+
 puts $lef "  OBS"
 # M4 and M5 stop short of the west and south edges, where the signal pins stand
 set full [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -68,13 +83,28 @@ foreach layer_name {M1 M2 M3 M4 M5} {
   } elseif {$layer_name eq "M5"} {
     lset box 1 [expr {[$die yMin] + $clear}]
   }
-  puts $lef "    LAYER $layer_name ;\n      [rect $box]"
+  if {$layer_name in $keepout_layers} {
+    puts $keepout "$layer_name [lrange [rect $box] 1 4]"
+  } else {
+    puts $lef "    LAYER $layer_name ;\n      [rect $box]"
+  }
 }
 foreach layer_name [rules_reserved_layers] {
   set layer [$tech findLayer $layer_name]
   set width [$layer getWidth]
-  puts $lef "    LAYER $layer_name DESIGNRULEWIDTH [um $width] ;"
-  if {$layer_name eq "M6"} {
+  if {$layer_name eq "M6" && "M6" in $keepout_layers} {
+    set pitch [$layer getPitch]
+    foreach track [rules_reserved_tracks M6] {
+      for {set step 1} {$step < $::rules_track_step} {incr step} {
+        set center [expr {$track + $step * $pitch}]
+        if {$center + $width / 2 <= [$die yMax]} {
+          set box [list [$die xMin] [expr {$center - $width / 2}] [$die xMax] [expr {$center + $width / 2}]]
+          puts $keepout "M6 [lrange [rect $box] 1 4]"
+        }
+      }
+    }
+  } elseif {$layer_name eq "M6"} {
+    puts $lef "    LAYER $layer_name DESIGNRULEWIDTH [um $width] ;"
     set keep [expr {$width / 2 + [$layer getSpacing]}]
     set low [$die yMin]
     foreach track [rules_reserved_tracks M6] {
@@ -87,6 +117,7 @@ foreach layer_name [rules_reserved_layers] {
       puts $lef "      [rect [list [$die xMin] $low [$die xMax] [$die yMax]]]"
     }
   } else {
+    puts $lef "    LAYER $layer_name DESIGNRULEWIDTH [um $width] ;"
     foreach shape [own_shapes $layer_name] {
       puts $lef "      [rect [lrange $shape 1 end]]"
     }
@@ -95,3 +126,7 @@ foreach layer_name [rules_reserved_layers] {
 puts $lef "  END\nEND $design\n\nEND LIBRARY"
 close $lef
 puts "abstract: $path from [file tail $source]"
+if {[llength $keepout_layers]} {
+  close $keepout
+  puts "abstract: keep-outs of [join $keepout_layers " and "] in $keepout_path"
+}

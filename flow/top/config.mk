@@ -7,7 +7,7 @@ export PLATFORM = asap7
 export STLF_LEVEL = top
 
 # hardened slice and descriptor macros
-STLF_SLICE_LEF ?= $(STLF_ROOT)/build/slice/abstract/stlf_slice.lef
+STLF_SLICE_LEF ?= $(STLF_ROOT)/build/slice/abstract/stlf_slice_route.lef
 STLF_SLICE_LIB ?= $(STLF_ROOT)/build/top/views/stlf_slice.lib
 export STLF_SLICE_LEF STLF_SLICE_LIB
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(STLF_SLICE_LEF)

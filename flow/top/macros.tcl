@@ -9,7 +9,7 @@ dict for {number inst} [plan_slices] {
   $inst setPlacementStatus FIRM
 }
 
-# descriptor macros, pins (west edge, M4) towards the group table and the drain
+# descriptor macros, the low half mirrored so that both pin edges face the channel
 set descriptor_origins [plan_descriptor_origins]
 set found 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -19,7 +19,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {u_macro_(lo|hi)$} [$inst getName] -> half]} {
     error "macros: [$inst getName] is neither u_macro_lo nor u_macro_hi"
   }
-  place_macro -macro_name [$inst getName] -location [dict get $descriptor_origins $half] -orientation R0 -exact
+  set orientation [expr {$half eq "lo" ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [dict get $descriptor_origins $half] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   incr found
 }

@@ -19,3 +19,5 @@ foreach obstruction [$block getObstructions] {
 if {$removed != 4 * [llength $slice_boxes]} {
   error "pdn: removed $removed slice blockages, expected [expr {4 * [llength $slice_boxes]}]"
 }
+
+source $::env(STLF_ROOT)/flow/top/slice_keepouts.tcl

@@ -85,12 +85,19 @@ proc plan_spine {} {
   return [list $::plan_arm $::plan_margin [expr {$::plan_box_width - $::plan_margin}] [lindex [dict get $origins 2] 1]]
 }
 
-# The descriptor macros stand one above the other at the east end of the hub, 2 um
-# from its edge, on the site grid and on the M4 tracks (0.432 um).
+# The descriptor macros stand side by side in the upper half of the hub, the low half
+# mirrored, so that their pin edges face each other across a 12 um channel. They keep
+# clear of the spine's entry below S2, where stacked at the hub's east end they
+# blocked M1 to M4 over most of the cut (about 7,000 of its 9,877 overflow at global
+# route), and stay 22 um below S1's pin edge. Origins lie on the site grid and the M4
+# tracks (0.432 um across, 2.16 um up with the rows).
 proc plan_descriptor_origins {} {
   lassign [plan_master_size $::plan_descriptor_master] width height
-  set x [expr {floor(($::plan_arm - 2.0 - $width) / 0.432) * 0.432}]
-  return [list lo [list $x 4.32] hi [list $x [expr {4.32 + ceil(($height + 4.0) / 0.432) * 0.432}]]]
+  set spine_top [lindex [dict get [plan_slice_origins] 2] 1]
+  set y [expr {ceil(($spine_top + 6.0) / 2.16) * 2.16}]
+  set low_x [expr {floor(0.2 * $::plan_arm / 0.432) * 0.432}]
+  set high_x [expr {$low_x + ceil(($width + 12.0) / 0.432) * 0.432}]
+  return [list lo [list $low_x $y] hi [list $high_x $y]]
 }
 
 # notch as {x0 y0 x1 y1}
