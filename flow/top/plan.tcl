@@ -86,7 +86,7 @@ proc plan_spine {} {
 }
 
 # The descriptor macros stand side by side in the upper half of the hub, the low half
-# mirrored, so that their pin edges face each other across a 12 um channel. They keep
+# mirrored, so that their pin edges face each other across a 16 um channel. They keep
 # clear of the spine's entry below S2, where stacked at the hub's east end they
 # blocked M1 to M4 over most of the cut (about 7,000 of its 9,877 overflow at global
 # route), and stay 22 um below S1's pin edge. Origins lie on the site grid and the M4
@@ -96,7 +96,7 @@ proc plan_descriptor_origins {} {
   set spine_top [lindex [dict get [plan_slice_origins] 2] 1]
   set y [expr {ceil(($spine_top + 6.0) / 2.16) * 2.16}]
   set low_x [expr {floor(0.2 * $::plan_arm / 0.432) * 0.432}]
-  set high_x [expr {$low_x + ceil(($width + 12.0) / 0.432) * 0.432}]
+  set high_x [expr {$low_x + ceil(($width + 16.0) / 0.432) * 0.432}]
   return [list lo [list $low_x $y] hi [list $high_x $y]]
 }
 
