@@ -25,6 +25,27 @@ proc scan_trace {block chain} {
       }
     }
     if {$next eq ""} {
+      # through the port buffers to the scan output
+      set hops [list $net]
+      for {set step 0} {$step < 4 && [llength $hops]} {incr step} {
+        set next_hops {}
+        foreach hop $hops {
+          foreach iterm [$hop getITerms] {
+            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+              continue
+            }
+            set driven [[[$iterm getInst] findITerm Y] getNet]
+            if {$driven eq "NULL"} {
+              continue
+            }
+            if {[lsearch -exact [$driven getBTerms] $output] >= 0} {
+              return [list $flops $domains $last]
+            }
+            lappend next_hops $driven
+          }
+        }
+        set hops $next_hops
+      }
       error "ends at net [$net getName] without reaching scan_out\[$chain\]"
     }
     if {[dict exists $seen [$next getName]]} {

@@ -102,6 +102,11 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 export STLF_TREE_BLOCKS = stlf_slice
+# The tree builder clusters the clock gates and slices (its macro sinks) four at a
+# time within 261 um by default. Their leaf wires then averaged 305 um, the gated
+# registers arrived at 660 ps at SS and the free branch took a chain of 75 delay
+# buffers. They are clustered like the registers instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
