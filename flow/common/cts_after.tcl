@@ -80,6 +80,9 @@ puts "clock: [llength $::bank_clock_pins] bank clock pins on $bank_buffers leaf 
 
 set_propagated_clock [all_clocks]
 source $::env(STLF_ROOT)/flow/common/clock_balance.tcl
+if {[llength $::trunk_clock_pins]} {
+  source $::env(STLF_ROOT)/flow/top/slice_trunk.tcl
+}
 
 # chains again, leaf by leaf
 set ::scan_by_leaf 1

@@ -94,18 +94,19 @@ export STLF_BLOCK_CHAINS = 64
 export STLF_SCAN_LIMIT = 500
 
 # clock tree
-# The slices stay on the tree, which allows for their insertion delay from the clock
-# tree path arcs of their views. The descriptor macros leave it and join the register
-# tree afterwards, as the banks do in the slice.
+# The slices leave the tree and get trunks of their own from the clock ports after it
+# (flow/top/slice_trunk.tcl). On the tree, whose depth then had to cover their 262 ps
+# of internal insertion as well, every register arrived at 650 ps at SS. The
+# descriptor macros leave it too and join the register tree afterwards, as the banks
+# do in the slice.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
-export STLF_TREE_BLOCKS = stlf_slice
-# The tree builder clusters the clock gates and slices (its macro sinks) four at a
-# time within 261 um by default. Their leaf wires then averaged 305 um, the gated
-# registers arrived at 660 ps at SS and the free branch took a chain of 75 delay
-# buffers. They are clustered like the registers instead.
+export STLF_TRUNK_BLOCKS = stlf_slice
+# The tree builder clusters the clock gates (its macro sinks) four at a time within
+# 261 um by default, and their leaf wires averaged 305 um. They are clustered like
+# the registers instead.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50
 
 # routing
