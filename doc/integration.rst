@@ -154,7 +154,13 @@ The views are build output and are not kept in the repository.
        cells that the chip fills or checks as black boxes.
    * - LEF
      - An abstract of each routed level, with its pins, power straps and
-       obstructions.
+       obstructions. The slice also has a second abstract for the top's own
+       flow (``stlf_slice_route.lef``), whose M5 and M6 obstructions are in a
+       keep-out file beside it (``stlf_slice_route.keepout``, one rectangle a
+       line, layer and microns from the slice origin). The top makes them
+       routing blockages, which the global router reads as drawn, where as
+       macro obstructions it widened them and closed the reserved M6 tracks and
+       M7 over the slice. The first abstract is the one to integrate.
    * - Liberty
      - A timing model of each level written by OpenSTA from the routed and
        extracted database, at SS for setup and at FF for hold.

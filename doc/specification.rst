@@ -509,9 +509,15 @@ The tree is built from the clock pin of each level. Its trunk, from the root to
 the last buffer level ahead of the leaf clusters, is routed on M5 and M6 in the
 slice and on M6 and M7 at the top. The flow routes the trunks first with the
 clock layer range held to those layers and keeps their routes, then routes every
-other net with the leaves free. The bank and descriptor macro clock pins join the
-register tree after it is built. The slices stay on the top's tree, which reads
-their insertion delay from the clock tree path arcs of the slice timing views.
+other net with the leaves free. After the tree is built, each bank and descriptor
+macro gets a copy of the nearest ungated leaf buffer beside its clock pins, fed by
+the same net, so that it is clocked with the registers without a long wire on a
+leaf. At the top the slices are not on the tree. Each slice clock pin gets a trunk
+of its own from the clock port, one buffer every 60 um, and delay buffers at the
+root of the top's tree or of a trunk bring the mean register arrival of every slice
+(its pin arrival plus the mean insertion that its slow timing view states) within
+about 15 ps of the top's registers. On the tree the slices' insertion would be
+stacked on its full depth.
 
 Resets
 ------
@@ -665,6 +671,8 @@ change.
    * - hub
      - x 0 to 120, y 0 to 80
      - Intake, group table, both descriptor macros, drain, hub ring node.
+       The descriptor macros stand side by side in the upper half of the hub,
+       pin edges facing across a 16 um channel, clear of the spine's entry.
        ``st_``, ``fw2_`` and ``fw3_`` pins on the west edge, ``ld0_``,
        ``ld1_`` and ``dr_`` pins on the south edge.
    * - S1, S0
@@ -719,7 +727,9 @@ banks stand in two columns of four,
 the west column placed MY and the east column R0, so that the pin edges (the
 16.8 um sides, pins on M4) face the logic between them. A column is 6.08 um
 wide and 67.2 um high, which leaves 10.6 um of the core height for the bank
-halos. Banks are never rotated. The entry array and the per-byte select sit
+halos. Banks are never rotated. The lower edge of the stack lies on the row grid
+and on the M4 track grid, so that every bank pin (0.096 um apart) sits on an M4
+track and is reached by a plain M4 wire. The entry array and the per-byte select sit
 between the columns, towards the south pins. Lane order follows the ``fw`` pin
 order, and the ``fw`` wires cross the west column on M5 and M6, which the banks
 do not block.
@@ -835,8 +845,9 @@ full).
 Power grid
 ==========
 
-The slice grid has M1 and M2 rails, M5 straps and M8 straps, which are its
-power pins. The top adds M8 straps outside the slices and M9 straps over the
+The slice grid has M1 and M2 rails, M5 straps in pairs on a 5.376 um pitch and M8
+straps in pairs on a 10.752 um pitch, which are its power pins. Each bank also has a
+second M5 strap pair over its M4 supply bars, joined to every bar. The top adds M8 straps outside the slices and M9 straps over the
 whole block, which are the block's power pins. Power vias on M6 and M7 keep off
 the reserved tracks.
 

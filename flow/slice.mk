@@ -11,7 +11,7 @@ SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 SLICE_OPENROAD = env $(SLICE_ENV) taskset -c 0-5 openroad -threads 6 -no_init -exit
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-gpl slice-place slice-abstract \
-	slice-route slice-final slice-views \
+	slice-route slice-final slice-eco slice-views \
 	check-floorplan-slice slice-rules slice-faults slice-image slice-timing slice-cts
 
 slice-synth:
@@ -43,17 +43,29 @@ slice-route: slice-cts
 slice-final: slice-route
 	TMPDIR=/tmp $(SLICE_FLOW) finish
 
+# timing ECO on the filled layout, in the flow variant eco, whose final database is
+# the one that the views, the reports and sign-off read
+SLICE_FINAL := $(SLICE_BUILD)/results/asap7/stlf_slice/eco
+slice-eco: slice-final
+	$(MAKE) --no-print-directory $(SLICE_FINAL)/6_final.gds
+
+$(SLICE_FINAL)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_final.spef flow/slice/eco_timing.tcl
+	env $(SLICE_ENV) STLF_ECO_BASE=$(SLICE_RESULTS) $(SLICE_FLOW) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # timing views one corner a session, then the abstracts of the final layout: one
 # for hand-off, and one with M5 and M6 as a keep-out file for the top's flow
 SLICE_VIEWS := $(SLICE_BUILD)/views
-slice-views: slice-final
+slice-views: slice-eco
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow fast; do \
-		env $(SLICE_ENV) STLF_VIEWS=$(SLICE_VIEWS) $(SLICE_FLOW) CORNERS=$$corner run \
+		env $(SLICE_ENV) STLF_VIEWS=$(SLICE_VIEWS) $(SLICE_FLOW) FLOW_VARIANT=eco CORNERS=$$corner run \
 			RUN_SCRIPT=$(CURDIR)/flow/slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice.lef $(SLICE_OPENROAD) flow/common/write_abstract.tcl
-	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice_route.lef STLF_ABSTRACT_KEEPOUT=1 \
+	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice.lef STLF_ABSTRACT_DB=$(SLICE_FINAL)/6_final.odb \
+		$(SLICE_OPENROAD) flow/common/write_abstract.tcl
+	STLF_ABSTRACT=$(SLICE_VIEWS)/stlf_slice_route.lef STLF_ABSTRACT_KEEPOUT=1 STLF_ABSTRACT_DB=$(SLICE_FINAL)/6_final.odb \
 		$(SLICE_OPENROAD) flow/common/write_abstract.tcl
 
 # LEF of the most advanced of the placed or floorplanned databases
@@ -68,7 +80,7 @@ check-floorplan-slice:
 	STLF_DB=$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_OPENROAD) flow/common/check_floorplan.tcl
 
 # rules reports on the final layout, or on another database given by SLICE_RULES_DB
-SLICE_RULES_DB ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_RULES_DB ?= $(SLICE_FINAL)/6_final.odb
 slice-rules:
 	mkdir -p $(SLICE_BUILD)/checks
 	STLF_DB=$(SLICE_RULES_DB) $(SLICE_OPENROAD) flow/common/report_rules.tcl
@@ -96,6 +108,6 @@ slice-faults:
 
 # picture of the final layout with its wires
 slice-route-image:
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STLF_DEF=$(SLICE_RESULTS)/6_final.def \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STLF_DEF=$(SLICE_FINAL)/6_final.def \
 		STLF_IMAGE_LAYERS='M2 M3 M4 M5 M6' \
 		STLF_IMAGE=$(CURDIR)/runs/slice_route.png klayout -zz -r flow/common/save_image.py

@@ -169,3 +169,53 @@ the stage was not reached.
      - 10,714.7 um2 die
      - slice_tree_route.rst
 
+   * - slice, bank pins on tracks, first supply straps
+     - stlf_slice
+     - global route (overflow)
+     - 
+     -
+     -
+     - 2 to 3
+     -
+     - 130.3 x 82.2 um
+     - slice_pin_access.rst
+   * - slice, bank pins on tracks, routed
+     - stlf_slice
+     - GDS, detailed route converged in 9 iterations
+     - -42.4
+     - -0.9 (46 endpoints)
+     - +7.4 (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 10,714.7 um2 die, 60.6%
+     - slice_pin_access.rst
+   * - slice after the threshold-voltage ECO
+     - stlf_slice
+     - GDS, sign-off OPEN (setup)
+     - -16.5
+     - -0.1 (14 endpoints)
+     - +7.4 (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 10,714.7 um2 die, 60.6%
+     - slice_pin_access.rst
+   * - top second pass, slices on the tree
+     - stlf
+     - global route (overflow, stopped)
+     - -2.0 placed with repair; -104.1 after the tree
+     - -0.003 placed
+     - -19.0 (after the tree)
+     - 5,901 at iteration 25
+     -
+     - 414.7 x 276.5 um
+     - top_second_pass.rst
+   * - top second pass, slice trunks
+     - stlf
+     - global route (overflow, stopped)
+     - -47.5 (after the tree)
+     -
+     - -21.9
+     - 5,631 at iteration 15
+     -
+     - 414.7 x 276.5 um
+     - top_second_pass.rst

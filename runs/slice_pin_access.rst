@@ -114,3 +114,41 @@ and the M6 bars of the supply stacks.
      -
      -
      - 0 after 9 iterations (10,074 and stalling in the first pass)
+
+Sign-off and the ECO
+--------------------
+
+The first sign-off run of the routed slice (``signoff run signoff/stlf_slice.toml``)
+passed every check but setup: routing (0 markers), DRC, LVS, antenna (none in the
+kit), equivalence, gate-level simulation, electrical, clocks (latency 264 ps, skew
+36.6 ps, clock slew 37.8 ps), power (20.0 mW) and IR drop (1.06%, 7.4 mV, against
+1.2%). Hold was met at every corner (+7.4 ps at FF). Setup missed by 42.4 ps at SS on
+46 clock gate enables, from the skid head word through a compare tree to the enables
+of the bank stage and skid head gate copies::
+
+    fail setup/func/SS: -0.042382 ns (at least 0), u_skid.head_word[317]$_DFF_P_/QN
+      to u_banks.u_icg_stage.u_cell_copy7/ENA; 46 of 21328 endpoints miss
+
+The gate copies sit on the first leaves of the tree, 132 ps ahead of the gated head
+registers that launch the compare, so the enables see a short cycle.
+
+The resizer could not run on the routed database. With the incremental global route
+started it could not rebuild some routed nets as trees (RSZ-0074), and without it
+its first cell swap crashed in the global router's callbacks. The ECO stage
+(flow/slice/eco_timing.tcl, make slice-eco) therefore swaps cells on the failing
+paths to their SLVT flavours itself, worst paths first, which keeps every footprint
+and every wire. 136 cells were swapped in six rounds::
+
+    eco: round 0, 57 failing endpoints, 75 cells swapped
+    eco: round 5, 14 failing endpoints, 3 cells swapped
+    eco: round 6, 14 failing endpoints, 0 cells swapped
+
+Sign-off then read -16.5 ps on 14 endpoints (TNS -0.103 ns), enables of the skid
+head's gate copies, with every other check passing as before (power 20.2 mW). Every
+cell on those paths is SLVT now, so the rest needs sizing or buffering with a new
+route, or an enable that is ready earlier. The scan shift simulation passes through
+all 16 chains of the final layout.
+
+Rules reports on the final layout: reserved tracks clean, padding clean (312 misses
+in the first pass), and 467 trunk segments below M5, short pin access jogs on M2 to
+M4 at the clock ports and the tree buffers.

@@ -168,8 +168,9 @@ placement applies the flow's global padding instead).
 Bank clock ECO
 --------------
 
-flow/slice/eco_bank_clocks.tcl moved the 16 bank clock pins to the nearest ungated
-leaves on the filled layout, destroyed the wires of the touched nets and ran one
+An ECO script of that landing (flow/slice/eco_bank_clocks.tcl, removed once the
+flow gave each bank a leaf buffer of its own) moved the 16 bank clock pins to the
+nearest ungated leaves on the filled layout, destroyed the wires of the touched nets and ran one
 detailed routing iteration (12,164 markers after it), then the final report and the
 GDS were made again. The sign-off checks that the fault had stopped were run on the
 new layout with their own output folders:

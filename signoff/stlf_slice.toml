@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/slice/results/asap7/stlf_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/stlf_slice/base/6_final.odb"
-gds = "build/slice/results/asap7/stlf_slice/base/6_final.gds"
+odb = "build/slice/results/asap7/stlf_slice/eco/6_final.odb"
+gds = "build/slice/results/asap7/stlf_slice/eco/6_final.gds"
 
 # Every slice port meets a register of the top, so each gets the share of the cycle that
 # the top's register and wire take; the floor below covers the tightest of them.

@@ -1,11 +1,14 @@
 source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 
-# the most advanced database of the level, final, placed or floorplanned
+# the database given, or the most advanced of the level, final, placed or floorplanned
 foreach stage {6_final 3_6_place_repair_timing 3_place 2_floorplan} {
   set source $::env(STLF_RESULTS)/$stage.odb
   if {[file exists $source]} {
     break
   }
+}
+if {[info exists ::env(STLF_ABSTRACT_DB)]} {
+  set source $::env(STLF_ABSTRACT_DB)
 }
 if {![file exists $source]} {
   error "abstract: no floorplanned database in $::env(STLF_RESULTS)"
