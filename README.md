@@ -18,11 +18,11 @@ threshold-voltage ECO on the routed layout; every other check passes, DRC, LVS,
 router check, hold, clocks, electrical and IR included. The top has been taken
 through placement (setup met with timing repair) and its clock tree, but its global
 route does not yet clear its overflow, so it has no detailed route, GDS or sign-off
-run. signoff/pending lists every miss. The slice figures come from the flow of
-commit a44f609 with the ECO stage of the landing's last commit, the top figures from
-the flow of commit a44f609, on the RTL of commit 0edd69b at both levels, and the
-bench, coverage and mutant figures from the same RTL with the bench of commit
-131031b. Each row names the record that gives its figure;
+run. signoff/pending lists every miss. The slice layout comes from the flow of
+commit 7dfb303 (later commits change only the top's flow and global-route hooks that
+act at the top) with the ECO stage of commit 99f19fc, the top figures from the flow
+of commit a44f609, both on the RTL of commit 0edd69b, and the bench, coverage and
+mutant figures from the same RTL with the bench of commit 131031b. Each row names the record that gives its figure;
 [runs/index.rst](runs/index.rst) has the table of runs.
 
 ![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
