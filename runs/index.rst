@@ -199,6 +199,16 @@ the stage was not reached.
      - 0 router markers, DRC and LVS pass
      - 10,714.7 um2 die, 60.6%
      - slice_pin_access.rst
+   * - slice after the clock gate and data path ECO
+     - stlf_slice
+     - GDS, SIGNOFF PASS
+     - +1.3
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 10,714.7 um2 die, 60.6%
+     - slice_eco.rst
    * - top second pass, slices on the tree
      - stlf
      - global route (overflow, stopped)

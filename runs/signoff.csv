@@ -8,11 +8,11 @@ stlf_slice,core_area_um2,10241.1
 stlf_slice,die_area_um2,10714.7
 stlf_slice,excepted_endpoints,1290
 stlf_slice,exceptions,9
-stlf_slice,hold_slack_ns,0.007327
+stlf_slice,hold_slack_ns,0.003531
 stlf_slice,max_delays_ns,10.909
 stlf_slice,period_ns,0.909
-stlf_slice,power_mw,20.178
-stlf_slice,setup_slack_ns,-0.016473
+stlf_slice,power_mw,20.048
+stlf_slice,setup_slack_ns,0.001282
 stlf_slice,synth_cells,26027
 stlf_slice,timed_endpoints,37083
 stlf_slice,wire_length_um,293080

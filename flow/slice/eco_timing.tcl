@@ -50,15 +50,28 @@ for {set round 0} {$round < 20} {incr round} {
   }
   set moves 0
   foreach end $ends {
-    foreach pin [[$end path] pins] {
+    set pins [[$end path] pins]
+    # pins run from the endpoint back to the clock source
+    set last [sta::sta_to_db_pin [lindex $pins 0]]
+    set end_inst [expr {$last eq "NULL" || $last eq "" ? "" : [$last getInst]}]
+    foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
       set inst [$iterm getInst]
-      if { [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      if {$inst eq $end_inst && [regexp {^(SDF|DFF|DHL|DLL)} $master_name]} {
         continue
       }
+      # The launching register or memory ends the data path, and the pins behind it
+      # belong to its clock tree, which is left as built.
+      if {$inst ne $end_inst && ([regexp {^(SDF|DFF|DHL|DLL|ICG)} $master_name] || [[$inst getMaster] isBlock])} {
+        break
+      }
+      # A clock gate is swapped where it ends the path, for the setup time of its
+      # enable (76 ps in RVT, 50 in SLVT at SS). Its clock output then comes about 10
+      # ps earlier, which sign-off times at every corner.
       set faster [eco_faster [$inst getMaster]]
       if {$faster ne ""} {
         $inst swapMaster $faster
