@@ -29,14 +29,14 @@ lint:
 	  --top-module stlf $(MACRO_MODELS) $(RTL) \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | tee build/lint.log
 
-# function checks of both levels
+# function checks of both levels, with line and branch coverage since the RTL freeze
 bench: bench-slice bench-top
 
 bench-slice: macro-power
-	signoff run signoff/stlf_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench
+	signoff run signoff/stlf_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_bench
 
 bench-top: macro-power
-	signoff run signoff/stlf.toml --only lock,design,bench --out build/signoff/ci_top_bench
+	signoff run signoff/stlf.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
 
 mutants: macro-power
 	signoff run signoff/stlf.toml --only mutants -j 4 --out build/signoff/ci_top_mutants

@@ -76,6 +76,16 @@ set ::clock_tree_built 1
 read_sdc $root/flow/sdc/stlf_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a clock gate whose enable is held at 1, which
+# left 42,057 register clock pins without an arrival in mode shift. There scan_en is
+# left free, so setup and hold cover the functional paths at the shift clocks as well
+# as the scan paths.
+set scan_en_note ""
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_en_note ", scan_en left free so that the clock gates pass the clock"
+}
+
 set report_file $::env(STLF_REPORT)
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
@@ -84,7 +94,7 @@ proc line {text} {
   puts $text
 }
 
-line "flat timing, mode $mode, corner $corner ($tag), $wires, clocks propagated"
+line "flat timing, mode $mode, corner $corner ($tag), $wires, clocks propagated$scan_en_note"
 line "netlists: $::env(STLF_TOP_NETLIST), $::env(STLF_SLICE_NETLIST)"
 
 # slack
