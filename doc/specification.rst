@@ -652,47 +652,55 @@ Floorplan
 
 The outline is an L inside a 3:2 box whose north-east third, the notch, belongs
 to the core's scalar unit. The west column and the south arm have equal width
-u. The sizes in this section are the plan's, derived from the planned cell
-counts. The measured counts are larger (see Measured size), and the trial
-placement uses a slice outline of 164.896 x 71.712 um and a top box of
-525.3 x 350.2 um with u = 175.1 um. Both outlines are being reworked and will
-change.
+u. The slice (130.336 x 82.208 um) sets u, not the logic: the column holds the
+forward strip, a slice and a 12 um strip on the notch side, through which S0's
+south buses reach the hub. With the column only as wide as the slice (u =
+138.24 um) the top's global route overflowed in the 3.8 um channel between S0
+and S1 and at the notch's inner corner. Slices stand on a 0.768 um grid from
+the die origin, so their pins and reserved tracks fall on the top's tracks.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 32 46
 
    * - Region
-     - Planned extent (um)
+     - Extent (um)
      - Content
    * - box
-     - 360 x 240, u = 120
-     - L of 57,600 um2, notch x 120 to 360, y 120 to 240.
+     - 449.28 x 299.52, u = 149.76
+     - L of 89,700 um2, notch x 149.76 to 449.28, y 149.76 to 299.52. The
+       core keeps at least 1.08 um from the die.
    * - hub
-     - x 0 to 120, y 0 to 80
+     - x 1.08 to 148.5, y 1.08 to 123.6
      - Intake, group table, both descriptor macros, drain, hub ring node.
        The descriptor macros stand side by side in the upper half of the hub,
        pin edges facing across a 16 um channel, clear of the spine's entry.
        ``st_``, ``fw2_`` and ``fw3_`` pins on the west edge, ``ld0_``,
        ``ld1_`` and ``dr_`` pins on the south edge.
+   * - forward strip
+     - x 1.08 to 6.14, beside S1 and S0
+     - Forward registers of ``fw1_`` and ``fw0_``, whose pins stand beside
+       their slice on the west edge.
    * - S1, S0
-     - 110.1 x 80.0 each, y 80 to 160 and 160 to 240
-     - ``fw1_`` and ``fw0_`` pins beside them on the west edge.
+     - x 6.14 to 136.48, y 123.65 to 205.86 and 215.81 to 298.02
+     - The 9.95 um between them hold the via stacks of S0's south pins.
    * - strip beside S1 and S0
-     - 9.9 wide, notch side of the column
-     - Top logic that carries S0's buses past S1, with M7 over S1.
+     - x 136.48 to 148.5
+     - Top logic that carries S0's buses past S1, with M7 over S1; the
+       clock, reset and scan pins at its lower end.
    * - S2, S3
-     - 110.1 x 80.0 each, y 40 to 120
+     - x 148.22 to 278.56 and 288.0 to 418.34, y 66.05 to 148.26
      - ``ld2_`` and ``ld3_`` pins on the south edge below them. ``fw2_``
        leaves S2's west edge into the hub.
    * - spine
-     - x 120 to 360, y 0 to 40
+     - x 148.5 to 448.2, y 1.08 to 66.05, and east of S3
      - Beat east, ``fw3_`` and the drain data of S2 and S3 west, the spine
        fragment builder and the drain multiplexer stage of S2 and S3.
    * - notch inner edges
-     - y = 120 from x 120 to 360, x = 120 from y 120 to 240
-     - ``ring_in`` near S0, ``ring_out`` near S3, ``clk``, ``rst_n``,
-       ``ring_clk``, ``ring_rst_n`` and scan near the inner corner.
+     - x = 149.76 from y 149.76 up, y = 149.76 east of S3
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``scan_in`` and ``scan_out`` within 25 um of the inner corner on the
+       column's face, ``ring_in`` beside S0, ``ring_out`` east of S3.
 
 Slice size
 ----------
@@ -769,9 +777,8 @@ load data travels through nine 256-bit registers, which the plan did not
 count.
 
 Gaps between slices, or between a slice and the hub, that hold no logic are at
-most 12 um wide. S0 and S1 are stacked without a channel. In the arm the 19.8 um that S2 and S3 leave
-of the 240 um are split into three gaps of 6.6 um, west of S2, between the
-slices and east of S3.
+most 12 um wide. S0 and S1 stand 9.95 um apart, S2 11.74 um east of S1 and S3
+9.44 um east of S2. The 29.9 um left east of S3 hold rows of the spine.
 
 Buses and tracks
 ----------------

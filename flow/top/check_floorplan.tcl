@@ -197,9 +197,10 @@ set pin_rules [list \
   {^ld2_} south $s2_x0 $s2_x1 \
   {^ld3_} south $s3_x0 $s3_x1 \
   {^ring_in} notch_west $s0_y0 $s0_y1 \
-  {^ring_out} notch_south $s3_x0 $s3_x1 \
+  {^ring_out} notch_south $s3_x1 $::plan_box_width \
   {^(clk|rst_n|ring_clk|ring_rst_n|scan_)} corner $::plan_arm [expr {$::plan_arm + $corner_span}]]
 set pins 0
+set spots [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -223,6 +224,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [[lindex $bpins 0] getBBox]
+  set layer_name [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
+  set spot [list $layer_name [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+  if {[dict exists $spots $spot]} {
+    fail "pins: $name and [dict get $spots $spot] stand on one spot of $layer_name"
+  }
+  dict set spots $spot $name
   set x0 [plan_microns [$box xMin]]
   set y0 [plan_microns [$box yMin]]
   set x1 [plan_microns [$box xMax]]

@@ -49,16 +49,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STLF_CORNER_LIBS) $(FAST_SLICE_LI
 # floorplan
 # The outline is a 3:2 box less its north-east third, the notch that the scalar unit
 # occupies, so the west column and the south arm are both a third of the box width
-# (u) wide. u is the smallest multiple of the 0.768 um slice grid that holds the
-# slice (130.336 um), the 6.144 um strip for the forward registers on its west side
-# and the core margin: u = 138.24 um, a box of 414.72 by 276.48 um. The arm then holds
-# S2 and S3 with channels of 5.6 um (to S1) and 10.2 um (between them), and the spine
-# under them is 42.7 um tall. The rows outside the slices and the descriptor macros
-# come to about 22,700 um2 (hub 10,500, spine 11,500, west strip 750), so the top's
-# own cells of 11,000 to 14,800 um2 fill them to 48 to 65%. The slice width, not the
-# logic, sets u. The core keeps 1.08 um from the die on the row and site grid.
-export DIE_AREA = 0 0 414.72 0 414.72 138.24 138.24 138.24 138.24 276.48 0 276.48
-export CORE_AREA = 1.08 1.08 413.64 1.08 413.64 137.16 137.16 137.16 137.16 275.4 1.08 275.4
+# (u) wide. The column holds the 6.144 um forward strip, a slice (130.336 um) and a
+# strip of top logic on the notch side of S0 and S1, which S0's south buses take on
+# their way to the hub. With the column only as wide as the slice, the global route
+# overflowed there and at the notch's inner corner (5,600 to 7,300 at 138.24 um).
+# u = 149.76 um on the 0.768 um slice grid leaves that strip 12 um wide, and makes
+# the box 449.28 by 299.52 um and the spine under S2 and S3 65 um tall. The core keeps
+# at least 1.08 um from the die, its edges on the row and site grid.
+export DIE_AREA = 0 0 449.28 0 449.28 149.76 149.76 149.76 149.76 299.52 0 299.52
+export CORE_AREA = 1.08 1.08 448.2 1.08 448.2 148.5 148.5 148.5 148.5 298.35 1.08 298.35
 export FASTROUTE_TCL = $(STLF_ROOT)/flow/common/fastroute.tcl
 export FOOTPRINT_TCL = $(STLF_ROOT)/flow/top/pins.tcl
 export POST_FLOORPLAN_TCL = $(STLF_ROOT)/flow/top/floorplan.tcl

@@ -115,7 +115,8 @@ foreach port {0 1} {
   lappend south_hub {*}[slice_order [port_bits ld${port}_valid ld${port}_ready ld${port}_tag ld${port}_age ld${port}_addr ld${port}_data] ld${port}_ ld_ x]
 }
 lappend south_hub {*}[port_bits dr_valid dr_ready dr_ack dr_err dr_attr dr_addr dr_mask dr_data]
-incr placed [place_pin_row $south_hub M5 south 0 $hub_x0 $hub_x1]
+set south_hub_end [expr {min($hub_x1, [lindex [dict get $origins 2] 0]) - 0.5}]
+incr placed [place_pin_row $south_hub M5 south 0 $hub_x0 $south_hub_end]
 
 # south edge under S2 and S3
 foreach slice {2 3} {
@@ -124,19 +125,19 @@ foreach slice {2 3} {
   incr placed [place_pin_row $load M5 south 0 $x [expr {$x + $slice_width}]]
 }
 
-# Notch inner edge. Clocks, resets and scan inputs stand on the west-column face next to
-# the inner corner, scan outputs on the south-arm face, ring_in beside S0 and ring_out
-# beside S3. The clocks use M6, the trunk layer.
+# Notch inner edge. Clocks, resets and scan stand on the west-column face next to the
+# inner corner, above the strip beside S1, since the arm's face there lies on S2.
+# ring_in is beside S0, and ring_out east of S3, where the arm has rows. The clocks
+# use M6, the trunk layer.
 set corner [expr {$::plan_arm + 0.5}]
 incr placed [place_pin_row {clk ring_clk} M6 notch_west $::plan_arm $corner [expr {$corner + 1.0}]]
-set control [concat [port_bits rst_n ring_rst_n scan_en] [port_bits scan_in]]
-incr placed [place_pin_row $control M4 notch_west $::plan_arm [expr {$corner + 1.0}] [expr {$corner + 20.0}]]
-incr placed [place_pin_row [port_bits scan_out] M5 notch_south $::plan_arm $corner [expr {$corner + 20.0}]]
+set control [concat [port_bits rst_n ring_rst_n scan_en] [port_bits scan_in] [port_bits scan_out]]
+incr placed [place_pin_row $control {M4 M6} notch_west $::plan_arm [expr {$corner + 1.0}] [expr {$corner + 24.0}]]
 
 set s0_top [expr {[lindex [dict get $origins 0] 1] + $slice_height}]
 incr placed [place_pin_row [port_bits ring_in] M4 notch_west $::plan_arm [expr {$s0_top - 20.0}] $s0_top]
 set s3_east [expr {[lindex [dict get $origins 3] 0] + $slice_width}]
-incr placed [place_pin_row [port_bits ring_out] M5 notch_south $::plan_arm [expr {$s3_east - 20.0}] $s3_east]
+incr placed [place_pin_row [port_bits ring_out] M5 notch_south $::plan_arm [expr {$s3_east + 4.0}] [expr {$s3_east + 24.0}]]
 
 if {$placed != [llength [$block getBTerms]]} {
   error "pins: placed $placed of [llength [$block getBTerms]] ports"

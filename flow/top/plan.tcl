@@ -4,7 +4,8 @@
 set ::plan_grid 0.768
 set ::plan_margin 1.08
 set ::plan_west_strip 6.144
-set ::plan_column_channel 3.5
+set ::plan_column_channel 10.0
+set ::plan_corner_channel 12.0
 set ::plan_arm_channel 10.0
 set ::plan_slice_master stlf_slice
 set ::plan_descriptor_master fakeram7_128x64
@@ -35,20 +36,21 @@ proc plan_master_size {name} {
 }
 
 # Lower-left corners of S0 to S3: S0 at the top of the west column, S1 below it, S2 and
-# S3 along the notch edge of the south arm with S3 at the east end. Slices stay inside
+# S3 along the notch edge of the south arm. S2 stands within a plain channel's width of
+# S1's east edge, and S3 within one of S2, so the rows left over lie east of S3. The
+# 10 um between S0 and S1 hold the via stacks of S0's south pins. Slices stay inside
 # the core, whose edges lie on the row grid (0.27 um).
 proc plan_slice_origins {} {
   lassign [plan_master_size $::plan_slice_master] width height
   set core [[ord::get_db_block] getCoreArea]
   set core_bottom [plan_microns [$core yMin]]
   set top [plan_microns [$core yMax]]
-  set east [plan_microns [$core xMax]]
   set arm_top [expr {$core_bottom + floor(($::plan_arm - $::plan_margin - $core_bottom) / 0.27) * 0.27}]
   set s0_y [plan_snap_down [expr {$top - $height}]]
   set s1_y [plan_snap_down [expr {$s0_y - $::plan_column_channel - $height}]]
   set arm_y [plan_snap_down [expr {$arm_top - $height}]]
-  set s3_x [plan_snap_down [expr {$east - $width}]]
-  set s2_x [plan_snap_down [expr {$s3_x - $::plan_arm_channel - $width}]]
+  set s2_x [plan_snap_down [expr {$::plan_west_strip + $width + $::plan_corner_channel}]]
+  set s3_x [plan_snap_down [expr {$s2_x + $width + $::plan_arm_channel}]]
   return [list \
     0 [list $::plan_west_strip $s0_y] \
     1 [list $::plan_west_strip $s1_y] \
