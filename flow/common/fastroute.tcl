@@ -7,6 +7,14 @@ if {$::env(STLF_LEVEL) eq "slice"} {
   set_global_routing_layer_adjustment M5 0.15
 }
 
+# At the top, M7 is the only vertical layer over S1 for S0's south buses, and over
+# the slices it carries straight wires with no pins. At 25% the global route swung
+# between 110 and 240 overflow from iteration 10 to 25, at 10% it fell to 4 by
+# iteration 15.
+if {$::env(STLF_LEVEL) eq "top"} {
+  set_global_routing_layer_adjustment M7 0.1
+}
+
 # Clock nets are held to the trunk layers from root to leaf. The leaves could use lower
 # layers, but the router takes one range for every clock net.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
