@@ -11,8 +11,12 @@ if {$::env(STLF_LEVEL) eq "slice"} {
 # the slices it carries straight wires with no pins. At 25% the global route swung
 # between 110 and 240 overflow from iteration 10 to 25, at 10% it fell to 4 by
 # iteration 15.
+# M6 likewise carries the top's clock trunks and crosses the slices only on the
+# reserved tracks. At 25% the layer assignment left 1,186 overflow on M6 with 2 in
+# the two-dimensional route, at 10% none.
 if {$::env(STLF_LEVEL) eq "top"} {
   set_global_routing_layer_adjustment M7 0.1
+  set_global_routing_layer_adjustment M6 0.1
 }
 
 # Clock nets are held to the trunk layers from root to leaf. The leaves could use lower

@@ -93,20 +93,20 @@ export STLF_BLOCK_CHAINS = 64
 export STLF_SCAN_LIMIT = 500
 
 # clock tree
-# The slices leave the tree and get trunks of their own from the clock ports after it
-# (flow/top/slice_trunk.tcl). On the tree, whose depth then had to cover their 262 ps
-# of internal insertion as well, every register arrived at 650 ps at SS. The
-# descriptor macros leave it too and join the register tree afterwards, as the banks
-# do in the slice.
+# The top's tree of clk is built by the project's own hook (flow/top/clock_tree.tcl):
+# a root beside the port, buffer chains over the rows to nine regions, a tree of equal
+# depth in each, and a trunk to each slice clock pin, padded until every region's and
+# slice's mean register arrival meets the latest. The tree builder's H-tree over the
+# L put branch points on the slices and in the notch, and its registers spread from
+# 459 to 733 ps at SS (mean 619 ps); the own tree holds them within 452 to 495 ps. The
+# tree builder still builds ring_clk. The descriptor macros leave the tree and join
+# the register tree afterwards, as the banks do in the slice.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
+export PRE_CTS_TCL = $(STLF_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 export STLF_TRUNK_BLOCKS = stlf_slice
-# The tree builder clusters the clock gates (its macro sinks) four at a time within
-# 261 um by default, and their leaf wires averaged 305 um. They are clustered like
-# the registers instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50 -clk_nets ring_clk
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
