@@ -512,12 +512,20 @@ clock layer range held to those layers and keeps their routes, then routes every
 other net with the leaves free. After the tree is built, each bank and descriptor
 macro gets a copy of the nearest ungated leaf buffer beside its clock pins, fed by
 the same net, so that it is clocked with the registers without a long wire on a
-leaf. At the top the slices are not on the tree. Each slice clock pin gets a trunk
-of its own from the clock port, one buffer every 60 um, and delay buffers at the
-root of the top's tree or of a trunk bring the mean register arrival of every slice
-(its pin arrival plus the mean insertion that its slow timing view states) within
-about 15 ps of the top's registers. On the tree the slices' insertion would be
-stacked on its full depth.
+leaf.
+
+In the slice the tree builder makes the tree. At the top its H-tree over the L put
+branch points on the slices and in the notch, so the top builds its own tree of
+``clk``. A root buffer beside the clock pin feeds chains of BUFx24 cells, at most
+80 um apart and only over rows, to nine regions of the top's logic and to each
+slice clock pin. Each region has a tree of equal depth, four ways at each level,
+with one leaf buffer for each clock gate copy among its registers and one for each
+group of up to 24 free registers behind a cell that stands for the gate's delay.
+Delay buffers ahead of each region and each slice pin bring every region's mean
+register arrival, and every slice's (its pin arrival plus the mean insertion that
+its slow timing view states), to the latest one. The slices are never on a tree,
+since their insertion would be stacked on its depth. ``ring_clk`` is built by the
+tree builder, with a trunk to each slice the same way.
 
 Resets
 ------
