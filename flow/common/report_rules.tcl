@@ -1,7 +1,7 @@
 source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 read_db $::env(STLF_DB)
 
-set reports [expr {[info exists ::env(STLF_REPORTS_RUN)] ? $::env(STLF_REPORTS_RUN) : {trunks padding reserved_tracks}}]
+set reports [expr {[info exists ::env(STLF_REPORTS_RUN)] ? $::env(STLF_REPORTS_RUN) : {trunks padding reserved_tracks cells}}]
 file mkdir $::env(STLF_REPORTS)
 set failed 0
 foreach report $reports {

@@ -311,3 +311,47 @@ proc report_trunks {} {
   puts "trunks: $trunks trunk nets on [join [rules_trunk_layers] { and }], $access pin access wires below them"
   return $misses
 }
+
+# Threshold-voltage mix and utilization of the final layout. Tap, fill and decap
+# cells are not counted. SLVT may be at most 28% of the cells.
+proc report_cells {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set micron [$block getDbUnitsPerMicron]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+      continue
+    }
+    if {![$master isCore] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  if {!$cells} {
+    error "cells: no standard cell in the layout"
+  }
+  set core 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set core [expr {$core + double([$box dx]) * [$box dy] / $micron / $micron}]
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "cells: %d standard cells, %d SLVT (%.1f%%, at most 28%%)" $cells $slvt $share]
+  puts [format "cells: utilization %.1f%% (%.0f um2 of cells on %.0f um2 of rows)" [expr {100.0 * $area / $core}] $area $core]
+  set misses {}
+  if {$share > 28.0} {
+    lappend misses [format "SLVT share %.1f%% over 28%%" $share]
+  }
+  return $misses
+}

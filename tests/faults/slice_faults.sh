@@ -22,7 +22,7 @@ expect() {
   fi
 }
 
-for fault in padding reserved_tracks; do
+for fault in padding reserved_tracks cells; do
   $run $faults/$fault.tcl > "$STLF_FAULTS/make_$fault.log" 2>&1 || { echo "cannot make fault $fault"; exit 1; }
   name=$fault script=report_rules.tcl
   expect 1 STLF_DB="$STLF_FAULTS/$fault.odb" STLF_REPORTS="$STLF_FAULTS" STLF_REPORTS_RUN=$fault
