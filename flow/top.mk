@@ -8,12 +8,12 @@ TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(
 	WORK_HOME=$(TOP_BUILD) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
-# detailed routing takes eight threads, always the same number so that it repeats
-TOP_ROUTE_CPUS ?= 6-13
+# detailed routing takes fourteen threads, always the same number so that it repeats
+TOP_ROUTE_CPUS ?= 0-13
 TOP_ROUTE_FLOW = TMPDIR=/tmp taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_BUILD) \
-	NUM_CORES=8 \
+	NUM_CORES=14 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_OPENROAD = TMPDIR=/tmp taskset -c $(TOP_CPUS) openroad -threads 4 -no_init -exit
 TOP_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
