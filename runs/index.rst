@@ -229,3 +229,23 @@ the stage was not reached.
      -
      - 414.7 x 276.5 um
      - top_second_pass.rst
+   * - top third pass, wider column, tree builder
+     - stlf
+     - global route (overflow 1,191 on M6 after layer assignment)
+     - +15 placed with repair; -168.4 after the tree
+     - -14.4 (after the tree)
+     - -7.8 (after the tree, 3,021 hold buffers)
+     - 2 in two dimensions, 1,191 after layer assignment
+     -
+     - 449.3 x 299.5 um
+     - top_third_pass.rst
+   * - top third pass, own clock tree, M6 and M7 at 0.1
+     - stlf
+     - global route
+     - -25.4 (after the tree)
+     - -0.15 (after the tree)
+     - +9.0 (after the tree, 557 hold buffers)
+     - 0
+     -
+     - 449.3 x 299.5 um
+     - top_third_pass.rst

@@ -12,17 +12,16 @@ outline whose north-east third belongs to the core's scalar unit.
 
 ![top level after placement: slices, descriptor macros in the hub, the notch blocked](runs/top_place.png)
 
-The design is **not signed off**. The slice is routed clean and its sign-off run
-fails on setup alone: -16.5 ps at SS on 14 clock gate enables, after a
-threshold-voltage ECO on the routed layout; every other check passes, DRC, LVS,
-router check, hold, clocks, electrical and IR included. The top has been taken
-through placement (setup met with timing repair) and its clock tree, but its global
-route does not yet clear its overflow, so it has no detailed route, GDS or sign-off
-run. signoff/pending lists every miss. The slice layout comes from the flow of
-commit 7dfb303 (later commits change only the top's flow and global-route hooks that
-act at the top) with the ECO stage of commit 99f19fc, the top figures from the flow
-of commit a44f609, both on the RTL of commit 0edd69b, and the bench, coverage and
-mutant figures from the same RTL with the bench of commit 131031b. Each row names the record that gives its figure;
+The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
+stlf_slice, setup +1.3 ps at SS and hold +3.5 ps at FF after a timing ECO on the
+routed layout); its own trunk report still lists 467 segments below M5. The top has
+been taken through placement, its own clock tree and a global route without
+overflow on a wider floorplan; its detailed route, GDS and sign-off run are not yet
+done. signoff/pending lists every miss. The RTL is frozen at commit 0edd69b (see
+below). The slice layout comes from the flow of commit 7dfb303 with the ECO stage of
+commit de1a70f; the top figures come from the flow of commit 19a8f1e; the bench,
+coverage and mutant figures come from the frozen RTL with the bench of commit
+131031b. Each row names the record that gives its figure;
 [runs/index.rst](runs/index.rst) has the table of runs.
 
 ![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
@@ -35,22 +34,22 @@ mutant figures from the same RTL with the bench of commit 131031b. Each row name
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
 | Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
 | One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, 5ea377c |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20 | `signoff --only mutants`, 131031b |
-| Slice setup slack, func, SS | not negative | +11.0 ps placed; -42.4 ps routed, -16.5 ps after the ECO (14 endpoints, open) | runs/slice_pin_access.rst |
-| Slice hold slack | not negative | +7.4 ps at FF, routed | runs/slice_pin_access.rst |
-| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/slice_pin_access.rst |
-| Top setup slack, func, SS | not negative | -2.0 ps placed with repair (real slice views); -47.5 ps after the tree (open) | runs/top_second_pass.rst |
-| Top hold slack | not negative | -21.9 ps after the tree (open) | runs/top_second_pass.rst |
-| Global route overflow | none | slice 0; top about 5,600 after 15 iterations (open) | runs/slice_pin_access.rst, runs/top_second_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, 36.6 ps skew, 37.8 ps clock slew; top registers at 509 ps with the slices within 15 ps, after the tree, not yet routed | runs/slice_pin_access.rst, runs/top_second_pass.rst |
-| SLVT share | at most 28% of cells | slice 5.1% placed; final layout not yet measured by the project's script | runs/slice_pin_access.rst |
-| Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 60.6% final | runs/entries.rst, runs/slice_pin_access.rst |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, 0edd69b |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; slice 28 of 30, 19 of 20 | `signoff --only mutants`, 131031b; slice sign-off run, de1a70f |
+| Slice setup slack, func, SS | not negative | +1.3 ps routed, after the ECO (-42.4 ps before it) | runs/slice_eco.rst |
+| Slice hold slack | not negative | +3.5 ps at FF, +12.6 ps at SS, routed | runs/slice_eco.rst |
+| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/slice_pin_access.rst, runs/slice_eco.rst |
+| Top setup slack, func, SS | not negative | +15 ps placed with repair; -25.4 ps after the tree (open) | runs/top_third_pass.rst |
+| Top hold slack | not negative | +9.0 ps after the tree, 557 hold buffers | runs/top_third_pass.rst |
+| Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_third_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; top registers 452 to 495 ps after the tree, slices within 12 ps of them, latest slice register about 492 ps, not yet routed | runs/slice_eco.rst, runs/top_third_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2% of the final layout | `make slice-rules`, aa9d752 |
+| Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, `make slice-rules` |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 16,000 (ceiling 32,000) | 65,212 in the flow's mapping, 50,730 without buffers and inverters (open) | runs/top_timing_rtl.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.06% (7.4 mV) at 20.2 mW, with the specification's 1.2 mW for each bank; top not run | runs/slice_pin_access.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | slice: reserved tracks and padding clean, 467 trunk segments below M5 (open); top not routed | runs/slice_pin_access.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice OPEN (setup only); top not run | runs/slice_pin_access.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top not run | runs/slice_eco.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | slice: reserved tracks and padding clean, 467 trunk segments below M5 (open); top not routed | `make slice-rules`, aa9d752 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top not run | runs/slice_eco.rst |
 
 ## Using the repository
 
@@ -100,25 +99,31 @@ pytest, and rumur (Debian package) for `make model`.
 | runs/ | run table, run records and layout pictures |
 | tests/ | model test cases and the fault inputs that the project's own checks must fail on |
 
+## RTL freeze
+
+The RTL of both levels is frozen at commit 0edd69b. The bench passes on it, line
+and branch coverage are 100% at both levels, and CI runs the coverage check with the
+bench from the freeze on. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with it.
+
 ## Open items
 
 Each is also a row of signoff/pending, with its figure.
 
-- Slice setup misses by 16.5 ps at SS on 14 enables of the skid head's clock gate
-  copies, whose cells are all SLVT after the ECO; the rest needs sizing or buffering
-  with a new route, or an earlier enable.
-- Top: the global route does not clear its overflow (about 5,600 after 15
-  iterations) in the 3.8 um channel between S0 and S1, at the inner corner of the
-  notch and in the spine under S2, which is the next floorplan work. The top has no
-  detailed route, GDS or sign-off run; setup -47.5 ps and hold -21.9 ps after the
-  tree.
+- Top: the detailed route, GDS, final database, sign-off run, scan shift simulation
+  and flat timing across both levels are not yet done. After the top's own clock
+  tree, setup is -25.4 ps (a new clock gate copy's enable, then load port inputs)
+  and hold +9.0 ps on placement parasitics.
+- Top clock insertion and skew through the hierarchy are measured only on
+  placement parasitics after the tree (latest slice register about 492 ps, top
+  registers 452 to 495 ps); the balance was made on the M5 estimate, and the trunks
+  route on M6 and M7.
 - Top cells 65,212 (50,730 without buffers and inverters) against the plan's 16,000;
   the size check of the top cannot read the slice views, which have no typical corner.
 - Slice trunk report: 467 trunk segments below M5, pin access jogs on M2 to M4 at the
   clock ports and tree buffers.
 - The scan shift simulation passes through all 16 chains of the final slice layout;
-  the top's and the flat timing across both levels wait for a routed top. Flat
-  timing in mode shift loses the clock at gates held enabled by `scan_en`.
+  the top's waits for a routed top.
 - Four mutant survivors at the top change no output (7, 11, 97, 102); for 11 (slice
   3 drain read error) the top sets `dr_err` from the capacity flag that the same drop
   always sets, and test=capacity now drains such a group through slice 3.
