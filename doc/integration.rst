@@ -6,21 +6,18 @@ One ``stlf`` is placed in each vector core, in the L that the core's scalar
 unit leaves free. The block is delivered as a routed hard macro that contains
 four copies of the hardened slice ``stlf_slice``. The ports are specified in
 the interface specification and the sizes derived in the specification,
-Floorplan. Figures below that come from the floorplan are the plan's. The
-measured cell counts are larger, and the outline is being reworked (see
-Estimates).
+Floorplan.
 
 Outline
 =======
 
-The outline is an L inside a 3:2 box of about 360 x 240 um. The north-east
-third of the box, the notch of 240 x 120 um, belongs to the scalar unit and
-holds no shape of the block. With the origin at the south-west corner the
-outline has the corners (0, 0), (360, 0), (360, 120), (120, 120), (120, 240)
-and (0, 240). The notch inner edges are the north edge of the south arm (y =
-120) and the east edge of the west column (x = 120). They meet at the inner
-corner (120, 120). These are the plan's dimensions. The trial placement keeps
-the shape at 525.3 x 350.2 um (see Estimates).
+The outline is an L inside a 3:2 box of 449.28 x 299.52 um. The north-east
+third of the box, the notch of 299.52 x 149.76 um, belongs to the scalar unit
+and holds no shape of the block. With the origin at the south-west corner the
+outline has the corners (0, 0), (449.28, 0), (449.28, 149.76), (149.76, 149.76),
+(149.76, 299.52) and (0, 299.52). The notch inner edges are the north edge of
+the south arm (y = 149.76) and the east edge of the west column (x = 149.76).
+They meet at the inner corner (149.76, 149.76).
 
 Pins
 ====
@@ -34,29 +31,32 @@ Pins
      - Position
    * - ``st_`` (377)
      - west
-     - Hub part, y 0 to 80.
+     - Hub part, y 1.08 to 122.65, above ``fw3_`` and ``fw2_``.
    * - ``fw2_``, ``fw3_`` (298 each)
      - west
-     - Hub part, beside the ``st_`` pins.
+     - Hub part, below the ``st_`` pins.
    * - ``fw1_``, ``fw0_`` (298 each)
      - west
-     - Beside S1 (y 80 to 160) and S0 (y 160 to 240).
+     - Beside S1 (y 123.65 to 205.86) and S0 (y 215.81 to 298.02).
    * - ``ld0_``, ``ld1_`` (317 each), ``dr_`` (339)
      - south
-     - Hub part, x 0 to 120.
+     - Hub part, x 1.08 to 147.72.
    * - ``ld2_``, ``ld3_`` (317 each)
      - south
-     - Below S2 (x 127 to 237) and S3 (x 243 to 353).
+     - Below S2 (x 148.22 to 278.56) and S3 (x 288.0 to 418.34).
    * - ``ring_in`` (40)
      - notch
-     - East edge of the west column, beside S0.
+     - East edge of the west column, y 278.02 to 298.02, beside S0.
    * - ``ring_out`` (40)
      - notch
-     - North edge of the south arm, above S3.
-   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``scan_in`` (104), ``scan_out`` (104)
+     - North edge of the south arm, x 422.34 to 442.34, east of S3.
+   * - ``clk``, ``ring_clk``
      - notch
-     - Near the inner corner.
+     - East edge of the west column, y 150.26 to 151.26, on M6.
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in`` (104),
+       ``scan_out`` (104)
+     - notch
+     - East edge of the west column, y 151.26 to 174.26.
 
 Pins on the west and east edges are on M4 and M6, and pins on the south and
 north edges on M5 and M7. The west edge holds about 1,570 pins and the south
@@ -185,9 +185,6 @@ LEF. The following figures rest on them and are estimates:
   each fakeram7_128x64.
 * DRC and LVS, which cannot see inside the macros.
 
-The outline, the slice size of 110.1 x 80.0 um, the spine of 40 um and the
-pin positions are the plan's figures. Synthesis gives 30,989 cells for the
-slice and 72,733 for the top after the flow's synthesis, against the plan's
-26,000 and 16,000. The trial placement uses a slice outline of
-164.896 x 71.712 um and a top box of 525.3 x 350.2 um. Both outlines are being
-reworked and will change, and the pin positions with them.
+Synthesis gives 26,027 cells for the slice (ENTRIES 19) and 65,212 for the
+top, against the plan's 26,000 and 16,000. The slice outline is 130.336 x
+82.208 um, and it sets the box.
