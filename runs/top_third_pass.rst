@@ -130,3 +130,13 @@ The balance was made on the M5 estimate. With the M6 estimate S1 stands 24 ps la
 and the trunks are routed on M6 and M7, so the slice offsets must be read again on
 the routed top. The worst setup path after the stage is the enable of a new clock
 gate copy in the strip beside S1, fed over a long wire from the spine.
+
+Flat timing of the tree database through the hierarchy (make flat-timing on
+4_cts.odb, SS, the placement estimate at the top and the final SPEF in the slices)::
+
+    clock clk: 42332 register clock pins, insertion max 528.7 ps (u_slice3/u_banks.g_bank[3].u_bank.u_macro/rclk), min 431.1 ps (u_slice0/u_lookup.e4_done[0]$_SDFF_PN0_/CLK), skew 97.6 ps
+    u_slice3: clk at its first clock cell 270.2 ps, insertion inside the slice 258.5 ps (limit 300 ps, reported only)
+    clock pin slew: 62656 pins, worst 328.8 ps at wire24058/A, limit 320.0 ps (Liberty default, the SDC sets none), 1 pins over
+
+The skew is within the 100 ps limit by 2.4 ps only, and one clock pin misses the slew
+limit, so both are read again on the routed top.
