@@ -242,9 +242,9 @@ the stage was not reached.
    * - top third pass, own clock tree, M6 and M7 at 0.1
      - stlf
      - global route
-     - -25.4 (after the tree)
+     - -25.4 after the tree; -45.2 after global route and repair
      - -0.15 (after the tree)
-     - +9.0 (after the tree, 557 hold buffers)
+     - +9.0 after the tree (557 hold buffers); -62.5 after global route (1,717 more)
      - 0
      -
      - 449.3 x 299.5 um

@@ -140,3 +140,25 @@ Flat timing of the tree database through the hierarchy (make flat-timing on
 
 The skew is within the 100 ps limit by 2.4 ps only, and one clock pin misses the slew
 limit, so both are read again on the routed top.
+
+Global route with the own tree
+------------------------------
+
+The flow's global route of the tree database (make top-final-grt, four threads) ended
+without overflow on every layer (1,588,501 um of wire, 81,061 nets). The repair
+that follows it, on global-route parasitics, left::
+
+    repair_design: 294 slew and 7 capacitance violations, 470 buffers in 286 nets
+    setup:  final WNS -45.2 ps, 8 endpoints left (RSZ-0062)
+    hold:   1,792 endpoints found, 1,717 hold buffers, final WNS -62.5 ps at
+            u_load_port3.ld_data[239] (RSZ-0064)
+
+On placement parasitics after the tree, hold had been +9.0 ps. The misses sit on the
+load port inputs of the spine's east end, whose registers hang on the longest trunk
+chains. Their input delays count from the register that stood nearest the mean
+arrival when the tree stage read the constraints, so a trunk that comes out later
+on global-route parasitics than on the M5 estimate, by which the tree was padded,
+moves these registers against it. The padding is to be made on the parasitics of
+the routed trunk layers (M6 and M7) in the next pass. Detailed routing of this
+database was started; it had not finished when these records were written, so the
+top still has no detailed route, GDS or sign-off run.

@@ -39,8 +39,8 @@ coverage and mutant figures come from the frozen RTL with the bench of commit
 | Slice setup slack, func, SS | not negative | +1.3 ps routed, after the ECO (-42.4 ps before it) | runs/slice_eco.rst |
 | Slice hold slack | not negative | +3.5 ps at FF, +12.6 ps at SS, routed | runs/slice_eco.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/slice_pin_access.rst, runs/slice_eco.rst |
-| Top setup slack, func, SS | not negative | +15 ps placed with repair; -25.4 ps after the tree (open) | runs/top_third_pass.rst |
-| Top hold slack | not negative | +9.0 ps after the tree, 557 hold buffers | runs/top_third_pass.rst |
+| Top setup slack, func, SS | not negative | +15 ps placed with repair; -25.4 ps after the tree; -45.2 ps after global route (open) | runs/top_third_pass.rst |
+| Top hold slack | not negative | +9.0 ps after the tree (557 hold buffers); -62.5 ps after global route (1,717 more, open) | runs/top_third_pass.rst |
 | Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_third_pass.rst |
 | Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; top registers 452 to 495 ps after the tree, slices within 12 ps of them, latest slice register about 492 ps, not yet routed | runs/slice_eco.rst, runs/top_third_pass.rst |
 | SLVT share | at most 28% of cells | slice 7.2% of the final layout | `make slice-rules`, aa9d752 |
@@ -112,8 +112,9 @@ Each is also a row of signoff/pending, with its figure.
 
 - Top: the detailed route, GDS, final database, sign-off run, scan shift simulation
   and flat timing across both levels are not yet done. After the top's own clock
-  tree, setup is -25.4 ps (a new clock gate copy's enable, then load port inputs)
-  and hold +9.0 ps on placement parasitics.
+  tree, setup is -25.4 ps and hold +9.0 ps on placement parasitics; after global
+  route and its repair, setup -45.2 ps and hold -62.5 ps at the load port inputs of
+  the spine's east end, since the tree was padded on the M5 estimate.
 - Top clock insertion and skew through the hierarchy are measured only on
   placement parasitics after the tree (latest slice register about 492 ps, top
   registers 452 to 495 ps); the balance was made on the M5 estimate, and the trunks
