@@ -159,6 +159,10 @@ chains. Their input delays count from the register that stood nearest the mean
 arrival when the tree stage read the constraints, so a trunk that comes out later
 on global-route parasitics than on the M5 estimate, by which the tree was padded,
 moves these registers against it. The padding is to be made on the parasitics of
-the routed trunk layers (M6 and M7) in the next pass. Detailed routing of this
-database was started; it had not finished when these records were written, so the
-top still has no detailed route, GDS or sign-off run.
+the routed trunk layers (M6 and M7) in the next pass. After the repair the stage
+went on to its antenna repair (``Repair antennas...``, then ``GRT-0246 No diode
+with LEF class CORE ANTENNACELL found``) and was still in it after more than an hour
+on four threads, when these records were written. Detailed routing was therefore not
+started, and the top still has no detailed route, GDS or sign-off run. The kit has
+no antenna rules for sign-off to judge, so that step is the first thing to look at
+in the next pass.
