@@ -1,3 +1,9 @@
+if {$::trunk_held} {
+  foreach net $::trunk_nets {
+    $net clearSpecial
+  }
+}
+
 # trunk guides from the route that held the clock range to the trunk layers
 foreach entry $::trunk_guides {
   lassign $entry net guides

@@ -109,4 +109,19 @@ foreach net $::trunk_nets {
 }
 puts "trunks: [llength $::trunk_nets] trunk nets routed on $trunk_low and $trunk_high, [llength $::trunk_cells] tree cells held in place"
 
+# At the top the trunks stay out of the route of every net and of the repair after it,
+# as special nets, and their guides are put back afterwards. Routed again with the clock
+# range open to M2, they came out on M2 to M5 with detours, and repair on those
+# parasitics put the spine's east load port registers 100 ps late (1,717 hold buffers,
+# -62.5 ps left), while detailed routing follows the guides on M6 and M7. The repair
+# then sees the trunks without their wires, a few ps early at each hop.
+set ::trunk_held [expr {[info exists ::env(STLF_TRUNK_HELD)] && $::env(STLF_TRUNK_HELD)}]
+if {$::trunk_held} {
+  foreach net $::trunk_nets {
+    $net setSpecial
+  }
+  set ::env(TNS_END_PERCENT) $::env(STLF_GRT_TNS_PERCENT)
+  puts "trunks: held out of the route and repair, repair at $::env(TNS_END_PERCENT)% of the failing endpoints"
+}
+
 set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -112,5 +112,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 export PRE_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STLF_ROOT)/flow/common/grt_after.tcl
 export SKIP_REPORT_METRICS = 1
+
+# The trunks are held out of the route of every net and of the repair that follows it,
+# which runs at 30% of the failing endpoints (all of them took 78 minutes).
+export STLF_TRUNK_HELD = 1
+export STLF_GRT_TNS_PERCENT = 30
+
+# The kit has no antenna rules and no diode cell (GRT-0246), so the repair has nothing
+# to insert. At the top its check had not ended after more than an hour.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FILLCELL_TCL = $(STLF_ROOT)/flow/common/stale_nets.tcl
 export PRE_FINAL_REPORT_TCL = $(STLF_ROOT)/flow/common/final_rc.tcl
