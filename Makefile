@@ -66,7 +66,7 @@ signoff: macro-power
 	$(MAKE) slice-views || failed=1; \
 	signoff run signoff/stlf_slice.toml || failed=1; \
 	$(MAKE) slice-rules scan-shift-slice scan-shift-fault || failed=1; \
-	$(MAKE) top-final || failed=1; \
+	$(MAKE) top-eco || failed=1; \
 	signoff run signoff/stlf.toml || failed=1; \
 	$(MAKE) top-rules scan-shift-top || failed=1; \
 	for corner in slow fast; do \

@@ -163,7 +163,8 @@ The views are build output and are not kept in the repository.
        M7 over the slice. The first abstract is the one to integrate.
    * - Liberty
      - A timing model of each level written by OpenSTA from the routed and
-       extracted database, at SS for setup and at FF for hold.
+       extracted database, at SS for setup, at FF for hold and at TT for the
+       power and size figures, each corner in a session of its own.
    * - netlist
      - The Verilog of each routed level after the last repair, with the scan
        chains stitched.

@@ -59,7 +59,7 @@ $(SLICE_FINAL)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_fin
 SLICE_VIEWS := $(SLICE_BUILD)/views
 slice-views: slice-eco
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		env $(SLICE_ENV) STLF_VIEWS=$(SLICE_VIEWS) $(SLICE_FLOW) FLOW_VARIANT=eco CORNERS=$$corner run \
 			RUN_SCRIPT=$(CURDIR)/flow/slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done

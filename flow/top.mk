@@ -22,7 +22,7 @@ TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice_route.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
-	check-floorplan-top-fault top-image top-final top-rules \
+	check-floorplan-top-fault top-image top-final top-eco top-rules \
 	top-final-synth top-final-place top-final-cts top-final-grt
 
 # boundary model of the slice from its abstract, until the slice writes timing views
@@ -88,10 +88,30 @@ top-final-grt: top-final-cts
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) grt
 
 top-final: top-final-grt
-	$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) route
+	$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/top/detail_route.tcl \
+		RUN_LOG_NAME_STEM=5_2_route
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) finish
 
-TOP_RULES_DB ?= $(TOP_RESULTS)/6_final.odb
+# timing ECO on the filled layout, the slice's script on the top's database, in the
+# flow variant eco, whose final database sign-off and the project's checks read
+TOP_FINAL := $(TOP_BUILD)/results/asap7/stlf/eco
+top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl
+	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
+
+# picture of the final layout with its wires
+top-route-image:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STLF_DEF=$(TOP_RESULTS)/6_final.def \
+		STLF_IMAGE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(SLICE_VIEWS)/stlf_slice.lef' \
+		STLF_IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' STLF_IMAGE_SIZE='1200 800' \
+		STLF_IMAGE=$(CURDIR)/runs/top_route.png klayout -zz -r flow/common/save_image.py
+
+TOP_RULES_DB ?= $(TOP_FINAL)/6_final.odb
 top-rules:
 	mkdir -p $(TOP_BUILD)/checks
 	$(TOP_ENV) STLF_DB=$(TOP_RULES_DB) $(TOP_OPENROAD) flow/common/report_rules.tcl

@@ -2,7 +2,7 @@ PYTHON ?= python3
 VERIFY_BUILD := $(CURDIR)/build/verify
 VERIFY_CPUS ?= 14
 VERIFY_SLICE_DB ?= $(CURDIR)/build/slice/results/asap7/stlf_slice/eco/6_final.odb
-VERIFY_TOP_DB ?= $(CURDIR)/build/top/results/asap7/stlf/base/6_final.odb
+VERIFY_TOP_DB ?= $(CURDIR)/build/top/results/asap7/stlf/eco/6_final.odb
 VERIFY_RUN = env STLF_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TMPDIR=/tmp \
 	taskset -c $(VERIFY_CPUS)
 

@@ -249,3 +249,23 @@ the stage was not reached.
      -
      - 449.3 x 299.5 um
      - top_third_pass.rst
+   * - top fourth pass, trunks held out of the global-route repair
+     - stlf
+     - detailed route, fill, GDS, sign-off run
+     - -31.7 after global route; -107 routed (sign-off, SS)
+     - -11.62 routed (sign-off, 570 endpoints)
+     - +10.0 after global route (108 hold buffers); -19.3 at FF routed (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC in the record
+     - 449.3 x 299.5 um, rows 29.3% used
+     - top_fourth_pass.rst
+   * - top fourth pass, threshold-voltage ECO
+     - stlf
+     - ECO on the routed layout, sign-off timing
+     - -43.9 (sign-off, SS, 4 endpoints)
+     - -0.12 (sign-off)
+     - -19.9 at FF (sign-off, 73 endpoints)
+     - 0
+     - unchanged wires
+     - 2,476 cells to SLVT, 7.3% SLVT
+     - top_fourth_pass.rst

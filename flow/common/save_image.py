@@ -5,6 +5,7 @@ platform = os.environ["PLATFORM_DIR"]
 lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
 lefs += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
 lefs += [platform + "/lef/fakeregfile_32x46.lef"]
+lefs += os.environ.get("STLF_IMAGE_LEFS", "").split()
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -49,4 +50,5 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(os.environ["STLF_IMAGE"], 1400, 620)
+width, height = os.environ.get("STLF_IMAGE_SIZE", "1400 620").split()
+view.save_image(os.environ["STLF_IMAGE"], int(width), int(height))

@@ -25,7 +25,9 @@ STLF_CORNER_LIBS = $(ADDITIONAL_LIBS)
 export SLOW_SLICE_LIB =
 export FAST_SLICE_LIB =
 endif
-export GDS_ALLOW_EMPTY = fake.* stlf_slice
+# the top's GDS holds the slice as drawn; the memories have no layout
+export ADDITIONAL_GDS = $(STLF_SLICE_VIEWS)/stlf_slice.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 # The slice comes from its Liberty view as a black box, so none of its RTL is read.
@@ -123,4 +125,4 @@ export STLF_GRT_TNS_PERCENT = 30
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FILLCELL_TCL = $(STLF_ROOT)/flow/common/stale_nets.tcl
-export PRE_FINAL_REPORT_TCL = $(STLF_ROOT)/flow/common/final_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(STLF_ROOT)/flow/top/final_before.tcl

@@ -10,17 +10,20 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![top level after placement: slices, descriptor macros in the hub, the notch blocked](runs/top_place.png)
+![top level after detailed routing: wires of M2 to M7, the slices as boxes over which only M7 runs](runs/top_route.png)
 
 The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
 stlf_slice, setup +1.3 ps at SS and hold +3.5 ps at FF after a timing ECO on the
-routed layout); its own trunk report still lists 467 segments below M5. The top has
-been taken through placement, its own clock tree and a global route without
-overflow on a wider floorplan; its detailed route, GDS and sign-off run are not yet
-done. signoff/pending lists every miss. The RTL is frozen at commit 0edd69b (see
-below). The slice layout comes from the flow of commit 7dfb303 with the ECO stage of
-commit de1a70f; the top figures come from the flow of commit 19a8f1e; the bench,
-coverage and mutant figures come from the frozen RTL with the bench of commit
+routed layout); its own trunk report still lists 467 segments below M5. The top is
+routed without a router marker, filled, written to GDS with the slices as drawn,
+taken through the same threshold-voltage ECO, and judged by its first whole sign-off
+run: setup -43.9 ps at SS, hold -19.9 ps at FF, an unbuffered scan enable, IR drop
+over its share, the size bar and the RTL comparison are open, while LVS, routing,
+placement, grid, power, the bench, gate-level simulation, equivalence and mutants pass.
+signoff/pending lists every miss. The RTL is frozen at commit 0edd69b (see below).
+The slice layout comes from the flow of commit 7dfb303 with the ECO stage of commit
+de1a70f; the top figures come from the fourth pass (runs/top_fourth_pass.rst); the
+bench, coverage and mutant figures come from the frozen RTL with the bench of commit
 131031b. Each row names the record that gives its figure;
 [runs/index.rst](runs/index.rst) has the table of runs.
 
@@ -39,17 +42,17 @@ coverage and mutant figures come from the frozen RTL with the bench of commit
 | Slice setup slack, func, SS | not negative | +1.3 ps routed, after the ECO (-42.4 ps before it) | runs/slice_eco.rst |
 | Slice hold slack | not negative | +3.5 ps at FF, +12.6 ps at SS, routed | runs/slice_eco.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/slice_pin_access.rst, runs/slice_eco.rst |
-| Top setup slack, func, SS | not negative | +15 ps placed with repair; -25.4 ps after the tree; -45.2 ps after global route (open) | runs/top_third_pass.rst |
-| Top hold slack | not negative | +9.0 ps after the tree (557 hold buffers); -62.5 ps after global route (1,717 more, open) | runs/top_third_pass.rst |
-| Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_third_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; top registers 452 to 495 ps after the tree, slices within 12 ps of them, latest slice register about 492 ps, not yet routed | runs/slice_eco.rst, runs/top_third_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.2% of the final layout | `make slice-rules`, aa9d752 |
+| Top setup slack, func, SS | not negative | -43.9 ps at 4 endpoints after the ECO, -107 ps routed before it; output setup -26.5 ps (open) | runs/top_fourth_pass.rst |
+| Top hold slack | not negative | -19.9 ps at FF at 73 load port 3 inputs, -3.3 ps at TT (open) | runs/top_fourth_pass.rst |
+| Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_fourth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; flat through the top's final layout: clk 401.0 to 492.2 ps, skew 91.2 ps at SS; 10 ring_clk pins over the 320 ps clock slew (open) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2%, top 7.3% of the final layouts | `make slice-rules`, `make top-rules`, runs/top_fourth_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, `make slice-rules` |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
-| Cells, top | about 16,000 (ceiling 32,000) | 65,212 in the flow's mapping, 50,730 without buffers and inverters (open) | runs/top_timing_rtl.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top not run | runs/slice_eco.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | slice: reserved tracks and padding clean, 467 trunk segments below M5 (open); top not routed | `make slice-rules`, aa9d752 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top not run | runs/slice_eco.rst |
+| Cells, top | about 16,000 (ceiling 32,000) | 60,898 logic cells in sign-off's count against its bar of 48,000 (open) | runs/top_fourth_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top 1.79% and 1.62% (open) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 467, top 876 (open) | `make slice-rules`, `make top-rules`, runs/top_fourth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top run whole, open (see signoff/pending) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
 
 ## Using the repository
 
@@ -71,10 +74,11 @@ one at a time:
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | slice flow up to each stage |
 | `make slice-eco` | threshold-voltage timing ECO on the routed slice, in the flow variant eco, with its final report and GDS |
-| `make slice-views` | slice timing views (one corner a session), the hand-off abstract and the top's abstract with its keep-out file, netlist, SPEF and GDS in build/slice/views |
+| `make slice-views` | slice timing views (slow, fast and typical, one corner a session), the hand-off abstract and the top's abstract with its keep-out file, netlist, SPEF and GDS in build/slice/views |
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
+| `make top-eco`, `top-route-image` | threshold-voltage timing ECO on the routed top (flow variant eco, the final layout), and its routed picture |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
@@ -110,24 +114,27 @@ finding or a failing test, and is recorded with it.
 
 Each is also a row of signoff/pending, with its figure.
 
-- Top: the detailed route, GDS, final database, sign-off run, scan shift simulation
-  and flat timing across both levels are not yet done. After the top's own clock
-  tree, setup is -25.4 ps and hold +9.0 ps on placement parasitics; after global
-  route and its repair, setup -45.2 ps and hold -62.5 ps at the load port inputs of
-  the spine's east end, since the tree was padded on the M5 estimate.
-- Top clock insertion and skew through the hierarchy are measured only on
-  placement parasitics after the tree (latest slice register about 492 ps, top
-  registers 452 to 495 ps); the balance was made on the M5 estimate, and the trunks
-  route on M6 and M7.
-- Top cells 65,212 (50,730 without buffers and inverters) against the plan's 16,000;
-  the size check of the top cannot read the slice views, which have no typical corner.
-- Slice trunk report: 467 trunk segments below M5, pin access jogs on M2 to M4 at the
-  clock ports and tree buffers.
-- The scan shift simulation passes through all 16 chains of the final slice layout;
-  the top's waits for a routed top.
+- Top timing after the ECO: setup -43.9 ps (4 endpoints with no faster flavour
+  left), output setup -26.5 ps on `fw3_data`, hold -19.9 ps at FF on the `ld3_data`
+  inputs of load port 3. Flat timing: setup -66.5 ps at SS, hold -24.6 ps at FF.
+- `scan_en` has no buffer tree at the top (18,340 scan enable pins over the slew
+  limit) and `scan_in[15]` no port buffer. The flow's closing antenna check also
+  stalls on that net, so the top's route step leaves the check out
+  (flow/top/detail_route.tcl); the kit has no antenna rules.
+- Top IR drop 1.79% (VDD) and 1.62% (VSS) at S2 against the top's share of 0.8%.
+- Top size 60,898 logic cells against the bar of 48,000 and the plan's 16,000.
+- The final top netlist does not match the RTL register by register (4,248 of
+  17,017), after synthesis merged 370 RTL registers; equivalence with the
+  synthesized netlist passes.
+- ring_clk: 10 clock pins of the hub's ring_out registers with a slew up to 412 ps
+  against 320 ps, and 157 ps of spread.
+- Trunk reports: 876 segments below M6 at the top and 467 below M5 in the slice.
 - Four mutant survivors at the top change no output (7, 11, 97, 102); for 11 (slice
   3 drain read error) the top sets `dr_err` from the capacity flag that the same drop
   always sets, and test=capacity now drains such a group through slice 3.
+- The top's routed database of this pass was written from the flow's route session
+  while its antenna check still ran, so the committed route step has not yet been run
+  from a clean checkout.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
   the path. Power and IR assume the specification's 1.2 mW for each bank and 2.5 mW
   for each descriptor macro: sign-off reads the memories' timing from copies of the
