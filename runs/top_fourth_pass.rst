@@ -160,3 +160,56 @@ Other checks of the final layout
 * The flow's own drop analysis in the final report read 18.5% (VDD) with its default
   sources, and sign-off reads 1.79% (VDD) and 1.62% (VSS) at u_slice2, against the
   top's share of 0.8%.
+
+Sign-off
+--------
+
+The first whole run of ``signoff run signoff/stlf.toml`` on the routed layout before
+the ECO (variant base) ended with::
+
+    SIGNOFF FAIL stlf (not signed off): 20 passed; failed: size, rtl, structure,
+    crossings, macros, ir, slack, clocks, electrical, record
+
+    PASS  drc   3 of 3 items passed (270 of 1,350 windows; 125,083 markers in 20
+                rules that stock blocks break too, not judged)
+    PASS  lvs   7 of 7 items passed (metal and vias traced to the cells' pins)
+    PASS  routing, placement, grid, power, parasitics, corners, sdc, exceptions,
+          constrained, bench, coverage, equiv, gatesim, mutants, levels, goals
+    FAIL  clocks   slew/TT: 409.6 ps at the hub's ring_out registers (at most 60),
+                   67 of 16,998 pins over
+
+Three of the failures came from the configuration and were mended before the ECO's
+runs: the top listed no crossing (the two reset synchronizers and the hub's ring
+node handshakes, now as in the slice), the load address bits [6:5] that no port
+carries were not listed as unread inputs, and the slice macro named the hand-off
+abstract while the top was built against the one that keeps M5 and M6 out. The
+``--only`` run of those groups on the ECO database passed structure, crossings and
+macros. Sign-off also needs a typical view of every macro, which the slice now
+writes beside its slow and fast views.
+
+The whole run on the ECO database (``signoff run signoff/stlf.toml --record``, the
+final layout of this pass, figures in runs/signoff.csv) ended with every remaining
+miss on the pending list::
+
+    SIGNOFF OPEN stlf (not signed off): 23 passed; open: size, rtl, ir, slack,
+    clocks, electrical
+
+    OPEN  slack       setup/func/SS -43.9 ps (4 endpoints), output_setup -26.5 ps (16),
+                      hold FF -19.9 ps (73), TT -3.3 ps (5), SS -0.4 ps (1)
+    OPEN  electrical  scan_en slew at 18,340 pins, scan_in[15] without a port buffer
+    OPEN  clocks      slew/TT 409.6 ps at the hub's ring_out registers, 67 pins over 60 ps
+    OPEN  ir          1.79% VDD, 1.62% VSS at u_slice2 (limit 0.8%)
+    OPEN  size        60,898 cells (at most 48,000)
+    OPEN  rtl         4,248 of 17,017 registers not matched to the RTL
+    PASS  drc, lvs, routing, placement, grid, power, structure, crossings, macros,
+          equiv, gatesim, bench, coverage, mutants, sdc, exceptions, levels, goals
+
+Next work
+---------
+
+* A buffer tree for ``scan_en`` (and a port buffer on ``scan_in[15]``), built before
+  placement is legalized, which also lets the route step's antenna check finish.
+* Hold at the load port 3 inputs with the trunks' wire load in the global-route
+  repair, and a hold ECO on the routed layout.
+* The ring_clk tree under the 60 ps clock slew at TT.
+* The top's power grid over S2 for the 0.8% share.

@@ -16,10 +16,10 @@ The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PAS
 stlf_slice, setup +1.3 ps at SS and hold +3.5 ps at FF after a timing ECO on the
 routed layout); its own trunk report still lists 467 segments below M5. The top is
 routed without a router marker, filled, written to GDS with the slices as drawn,
-taken through the same threshold-voltage ECO, and judged by its first whole sign-off
-run: setup -43.9 ps at SS, hold -19.9 ps at FF, an unbuffered scan enable, IR drop
-over its share, the size bar and the RTL comparison are open, while LVS, routing,
-placement, grid, power, the bench, gate-level simulation, equivalence and mutants pass.
+taken through the same threshold-voltage ECO, and judged by a whole sign-off run
+(SIGNOFF OPEN stlf, 23 checks passed, DRC and LVS among them). Setup -43.9 ps at SS,
+hold -19.9 ps at FF, an unbuffered scan enable, the ring_clk clock slew, IR drop over
+its share, the size bar and the RTL comparison are open.
 signoff/pending lists every miss. The RTL is frozen at commit 0edd69b (see below).
 The slice layout comes from the flow of commit 7dfb303 with the ECO stage of commit
 de1a70f; the top figures come from the fourth pass (runs/top_fourth_pass.rst); the
@@ -52,7 +52,7 @@ bench, coverage and mutant figures come from the frozen RTL with the bench of co
 | Cells, top | about 16,000 (ceiling 32,000) | 60,898 logic cells in sign-off's count against its bar of 48,000 (open) | runs/top_fourth_pass.rst |
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top 1.79% and 1.62% (open) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 467, top 876 (open) | `make slice-rules`, `make top-rules`, runs/top_fourth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top run whole, open (see signoff/pending) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, 23 passed, 6 open (signoff/pending) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
 
 ## Using the repository
 
