@@ -78,6 +78,10 @@ dict for {key iterms} $bank_pins {
 global_connect
 puts "clock: [llength $::bank_clock_pins] bank clock pins on $bank_buffers leaf buffers of the register tree"
 
+if {[info exists ::env(STLF_SPLIT_CLOCKS)]} {
+  source $::env(STLF_ROOT)/flow/common/clock_split.tcl
+}
+
 set_propagated_clock [all_clocks]
 source $::env(STLF_ROOT)/flow/common/clock_balance.tcl
 if {[llength $::trunk_clock_pins]} {

@@ -197,8 +197,34 @@ proc remove_unloaded {net} {
 }
 
 set old_nets {}
+# With STLF_SCAN_IN_BUFFER each chain starts behind a port buffer of its own, which a
+# later stitch keeps. Without it the second stitch takes the flop straight to the port
+# and drops the buffer that the flow put there.
+proc scan_in_net {block chain} {
+  set net [port_net $block "scan_in\[$chain\]"]
+  if {![info exists ::env(STLF_SCAN_IN_BUFFER)] || !$::env(STLF_SCAN_IN_BUFFER)} {
+    return $net
+  }
+  set buffer [$block findInst "scan_in_buffer_$chain"]
+  if {$buffer ne "NULL"} {
+    return [[$buffer findITerm Y] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "scan_in_port_$chain"]
+  [$buffer findITerm Y] connect $output
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [scan_in_net $block $chain]
   foreach flop [lindex $order $chain] {
     set scan_input [$flop findITerm SI]
     if {[$scan_input getNet] ne "NULL" && [$scan_input getNet] ne $previous} {

@@ -85,7 +85,7 @@ export TNS_END_PERCENT = 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 500}
 export PRE_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
+export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/top/resize_before.tcl
 export PRE_DETAIL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 
@@ -93,6 +93,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 # are not passed on to the slices
 export STLF_BLOCK_CHAINS = 64
 export STLF_SCAN_LIMIT = 500
+# each own chain starts behind a port buffer that the second stitch keeps
+export STLF_SCAN_IN_BUFFER = 1
 
 # clock tree
 # The top's tree of clk is built by the project's own hook (flow/top/clock_tree.tcl):
@@ -104,10 +106,14 @@ export STLF_SCAN_LIMIT = 500
 # tree builder still builds ring_clk. The descriptor macros leave the tree and join
 # the register tree afterwards, as the banks do in the slice.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# The repair at global route sees the held trunks without their wires, so the
+# registers behind them look early. Inputs into load port 3 missed hold by 19.9 ps at
+# FF on the routed layout with the margin at 10 ps.
+export HOLD_SLACK_MARGIN = 25
 export PRE_CTS_TCL = $(STLF_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 export STLF_TRUNK_BLOCKS = stlf_slice
+export STLF_SPLIT_CLOCKS = ring_clk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50 -clk_nets ring_clk
 
 # routing

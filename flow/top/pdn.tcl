@@ -5,6 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid over the hub, the spine and the strips, M1 rails to M9 pins.
+# With M5 at 5.4 um, M8 at 10.8 and M9 at 21.6 the top dropped 1.79% on VDD at
+# sign-off, twice its share. The pitches are halved and the memories' halo narrowed,
+# which brought an analysis on the same layout to 0.57% (VDD) and 0.71% (VSS).
 # Each M7 strap is one minimum-width wire on the middle track of a group of four, VSS
 # and VDD in neighbouring groups. pdngen keeps the wide-metal spacing (0.072 um) from the
 # blockages on the reserved first tracks, and only the middle track is that far from
@@ -12,11 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.224 -pitch 2.56 -offset 0.088
-add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -48,5 +51,5 @@ add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # descriptor macros, M4 supply pins under the M5 straps
 define_pdn_grid -name descriptor -macro -cells fakeram7_128x64 -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid descriptor -layers {M4 M5}
