@@ -113,10 +113,24 @@ puts "trunks: [llength $::trunk_nets] trunk nets routed on $trunk_low and $trunk
 # as special nets, and their guides are put back afterwards. Routed again with the clock
 # range open to M2, they came out on M2 to M5 with detours, and repair on those
 # parasitics put the spine's east load port registers 100 ps late (1,717 hold buffers,
-# -62.5 ps left), while detailed routing follows the guides on M6 and M7. The repair
-# then sees the trunks without their wires, a few ps early at each hop.
+# -62.5 ps left), while detailed routing follows the guides on M6 and M7.
+# Special nets lose their parasitics at that route, so the repair would see the trunks
+# with no wire (the east load port registers 46 ps early at SS, and inputs into load
+# port 3 then missed hold by 19.9 ps at FF on the routed layout). Each trunk's wire
+# capacitance from its own route is set on it as a load instead, which leaves out only
+# its resistance (16 ps early). The loads stay in the constraints that the flow writes
+# from here on, and the ECO and sign-off read their own.
 set ::trunk_held [expr {[info exists ::env(STLF_TRUNK_HELD)] && $::env(STLF_TRUNK_HELD)}]
 if {$::trunk_held} {
+  estimate_parasitics -global_routing
+  set wire 0.0
+  foreach net $::trunk_nets {
+    set sta_net [get_nets [$net getName]]
+    set cap [expr {1e15 * [$sta_net wire_capacitance [sta::cmd_scene] max]}]
+    set_load $cap $sta_net
+    set wire [expr {$wire + $cap}]
+  }
+  puts [format "trunks: %.1f fF of trunk wire set as loads" $wire]
   foreach net $::trunk_nets {
     $net setSpecial
   }

@@ -106,10 +106,7 @@ export STLF_SCAN_IN_BUFFER = 1
 # tree builder still builds ring_clk. The descriptor macros leave the tree and join
 # the register tree afterwards, as the banks do in the slice.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The repair at global route sees the held trunks without their wires, so the
-# registers behind them look early. Inputs into load port 3 missed hold by 19.9 ps at
-# FF on the routed layout with the margin at 10 ps.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(STLF_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 export STLF_TRUNK_BLOCKS = stlf_slice
