@@ -34,6 +34,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export VERILOG_FILES = $(filter-out $(wildcard $(STLF_ROOT)/rtl/stlf_slice*.sv) $(STLF_ROOT)/rtl/stlf_bank.sv, \
                          $(sort $(wildcard $(STLF_ROOT)/rtl/stlf*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(STLF_ROOT)/flow/top/synth_memories.tcl
 export SDC_FILE = $(STLF_ROOT)/flow/sdc/stlf_func.sdc
 export STLF_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 909
