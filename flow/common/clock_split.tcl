@@ -57,7 +57,7 @@ foreach net [$block getNets] {
   }
   foreach group $groups {
     set buffer [odb::dbInst_create $block $split_master "clock_split_$split_buffers"]
-    set leaf [odb::dbNet_create $block "clock_split_$split_buffers"]
+    set leaf [odb::dbNet_create $block "clock_split_${split_buffers}_net"]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf

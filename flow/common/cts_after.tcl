@@ -96,6 +96,16 @@ source $::env(STLF_ROOT)/flow/common/scan_stitch.tcl
 # one cell where a buffer takes two or three.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
+# The clock gate copies hang their scan enable pins on the leaf of the tree that fed the
+# gate they copy, up to 20 of them across a region (1.6 ns of slew at SS). Where both
+# modes hold scan_en, no later repair sees those nets, so they are repaired here with
+# it freed. The constraints read next hold it again.
+if {[info exists ::env(STLF_SCAN_EN_REPAIR)] && $::env(STLF_SCAN_EN_REPAIR)} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design -slew_margin 20
+}
+
 # Port budgets count from the mean clock arrival once the tree stands, so the SDC
 # is read again before timing repair.
 set ::clock_tree_built 1

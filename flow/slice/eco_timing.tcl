@@ -107,6 +107,8 @@ puts "eco: $swapped cells swapped to another flavour"
 report_worst_slack -max
 report_worst_slack -min
 
+source $::env(STLF_ROOT)/flow/common/net_names.tcl
+
 file mkdir $::env(RESULTS_DIR)
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
