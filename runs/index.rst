@@ -269,3 +269,13 @@ the stage was not reached.
      - unchanged wires
      - 2,476 cells to SLVT, 7.3% SLVT
      - top_fourth_pass.rst
+   * - top fifth pass, scan enable tree, ring_clk leaves, denser grid
+     - stlf
+     - detailed route, fill, GDS, threshold-voltage ECO, sign-off run
+     - -39.4 after global route; -50.7 after the ECO (sign-off, SS, 1 endpoint)
+     - -0.05 after the ECO (sign-off)
+     - +10.0 after global route (228 hold buffers); -18.8 at FF after the ECO (sign-off, 66 endpoints)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 449.3 x 299.5 um, rows 29.9% used, 7.1% SLVT
+     - top_fifth_pass.rst

@@ -97,7 +97,7 @@ source $::env(STLF_ROOT)/flow/common/scan_stitch.tcl
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # The clock gate copies hang their scan enable pins on the leaf of the tree that fed the
-# gate they copy, up to 20 of them across a region (1.6 ns of slew at SS). Where both
+# gate they copy, more than 20 of them across a region (1.6 ns of slew at SS). Where both
 # modes hold scan_en, no later repair sees those nets, so they are repaired here with
 # it freed. The constraints read next hold it again.
 if {[info exists ::env(STLF_SCAN_EN_REPAIR)] && $::env(STLF_SCAN_EN_REPAIR)} {

@@ -14,18 +14,21 @@ outline whose north-east third belongs to the core's scalar unit.
 
 The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
 stlf_slice, setup +1.3 ps at SS and hold +3.5 ps at FF after a timing ECO on the
-routed layout); its own trunk report still lists 467 segments below M5. The top is
-routed without a router marker, filled, written to GDS with the slices as drawn,
-taken through the same threshold-voltage ECO, and judged by a whole sign-off run
-(SIGNOFF OPEN stlf, 23 checks passed, DRC and LVS among them). Setup -43.9 ps at SS,
-hold -19.9 ps at FF, an unbuffered scan enable, the ring_clk clock slew, IR drop over
-its share, the size bar and the RTL comparison are open.
-signoff/pending lists every miss. The RTL is frozen at commit 0edd69b (see below).
+routed layout); its own trunk report still lists 467 segments below M5. The top's
+fifth pass is routed without a router marker, filled, written to GDS with the slices
+as drawn, taken through the threshold-voltage ECO, and judged by a whole sign-off run
+(SIGNOFF OPEN stlf, DRC, LVS, IR drop and the clock checks among the passes). Setup
+-50.7 ps at SS, hold -18.8 ps at FF, scan enable slew at the clock gate copies, the
+size bar and the RTL comparison are open. signoff/pending lists every miss. The RTL
+is frozen at commit 0edd69b (see below).
 The slice layout comes from the flow of commit 7dfb303 with the ECO stage of commit
-de1a70f; the top figures come from the fourth pass (runs/top_fourth_pass.rst); the
-bench, coverage and mutant figures come from the frozen RTL with the bench of commit
-131031b. Each row names the record that gives its figure;
-[runs/index.rst](runs/index.rst) has the table of runs.
+de1a70f. The top figures come from the fifth pass (runs/top_fifth_pass.rst), built
+with the flow of commit 70a35ee from the fourth pass's synthesized netlist, and with
+the net renaming of commit f4f835d applied to its ECO database. Commits c0f9b44
+(synthesis hook) and f4f835d (scan enable repair after the tree) change the top's
+flow and have not been through layout. The bench, coverage and mutant figures come
+from the frozen RTL with the bench of commit 131031b. Each row names the record that
+gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
 
@@ -42,17 +45,17 @@ bench, coverage and mutant figures come from the frozen RTL with the bench of co
 | Slice setup slack, func, SS | not negative | +1.3 ps routed, after the ECO (-42.4 ps before it) | runs/slice_eco.rst |
 | Slice hold slack | not negative | +3.5 ps at FF, +12.6 ps at SS, routed | runs/slice_eco.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/slice_pin_access.rst, runs/slice_eco.rst |
-| Top setup slack, func, SS | not negative | -43.9 ps at 4 endpoints after the ECO, -107 ps routed before it; output setup -26.5 ps (open) | runs/top_fourth_pass.rst |
-| Top hold slack | not negative | -19.9 ps at FF at 73 load port 3 inputs, -3.3 ps at TT (open) | runs/top_fourth_pass.rst |
-| Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_fourth_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; flat through the top's final layout: clk 401.0 to 492.2 ps, skew 91.2 ps at SS; 10 ring_clk pins over the 320 ps clock slew (open) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.2%, top 7.3% of the final layouts | `make slice-rules`, `make top-rules`, runs/top_fourth_pass.rst |
+| Top setup slack, func, SS | not negative | -50.7 ps at 1 endpoint after the ECO, -86.8 ps before it in the flow's view; output setup -25.4 ps at 9 endpoints (open) | runs/top_fifth_pass.rst |
+| Top hold slack | not negative | -18.8 ps at FF at 66 endpoints, -9.9 ps at TT at 3 (open) | runs/top_fifth_pass.rst |
+| Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_fifth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; flat through the top's final layout: clk 399.3 to 483.7 ps, skew 84.4 ps at SS; top clock pin slew 36.2 ps at TT in sign-off | runs/slice_eco.rst, runs/top_fifth_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2%, top 7.1% of the final layouts | `make slice-rules`, `make top-rules`, runs/top_fifth_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, `make slice-rules` |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 16,000 (ceiling 32,000) | 60,898 logic cells in sign-off's count against its bar of 48,000 (open) | runs/top_fourth_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top 1.79% and 1.62% (open) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 467, top 876 (open) | `make slice-rules`, `make top-rules`, runs/top_fourth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, 23 passed, 6 open (signoff/pending) | runs/slice_eco.rst, runs/top_fourth_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top 0.62% (VDD) and 0.71% (VSS) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 467, top 897 (open) | `make slice-rules`, `make top-rules`, runs/top_fifth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, open: size, rtl, slack, electrical (signoff/pending) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
 
 ## Using the repository
 
@@ -114,27 +117,25 @@ finding or a failing test, and is recorded with it.
 
 Each is also a row of signoff/pending, with its figure.
 
-- Top timing after the ECO: setup -43.9 ps (4 endpoints with no faster flavour
-  left), output setup -26.5 ps on `fw3_data`, hold -19.9 ps at FF on the `ld3_data`
-  inputs of load port 3. Flat timing: setup -66.5 ps at SS, hold -24.6 ps at FF.
-- `scan_en` has no buffer tree at the top (18,340 scan enable pins over the slew
-  limit) and `scan_in[15]` no port buffer. The flow's closing antenna check also
-  stalls on that net, so the top's route step leaves the check out
-  (flow/top/detail_route.tcl); the kit has no antenna rules.
-- Top IR drop 1.79% (VDD) and 1.62% (VSS) at S2 against the top's share of 0.8%.
+- Top timing after the ECO: setup -50.7 ps (one spine builder stage word at the end
+  of a 14-gate OR chain), output setup -25.4 ps on `fw3_data`, hold -18.8 ps at FF and
+  -9.9 ps at TT, worst from the hub's ring node scan outputs. Flat timing: setup
+  -52.1 ps at SS, hold -14.7 ps at FF. The hold stage on the routed layout (`make
+  top-eco-hold`) costs a whole detailed route and has not been run to the end.
+- Scan enable slew at 559 clock gate copy pins (worst 1.6 ns at SS). The flow now
+  repairs those nets after the clock tree, not yet through layout.
 - Top size 60,898 logic cells against the bar of 48,000 and the plan's 16,000.
 - The final top netlist does not match the RTL register by register (4,248 of
-  17,017), after synthesis merged 370 RTL registers; equivalence with the
-  synthesized netlist passes.
-- ring_clk: 10 clock pins of the hub's ring_out registers with a slew up to 412 ps
-  against 320 ps, and 157 ps of spread.
-- Trunk reports: 876 segments below M6 at the top and 467 below M5 in the slice.
+  17,017), because memory sharing folded the builders' beat arrays into wide rows whose
+  flops reuse RTL names for other bits. The synthesis hook of commit c0f9b44 passes
+  this comparison on a fresh synthesis, not yet through layout.
+- Trunk reports: 897 segments below M6 at the top and 467 below M5 in the slice.
 - Four mutant survivors at the top change no output (7, 11, 97, 102); for 11 (slice
   3 drain read error) the top sets `dr_err` from the capacity flag that the same drop
   always sets, and test=capacity now drains such a group through slice 3.
-- The top's routed database of this pass was written from the flow's route session
-  while its antenna check still ran, so the committed route step has not yet been run
-  from a clean checkout.
+- `make signoff` has not been run from a clean checkout. The fifth pass ran every top
+  stage from the committed flow (route step included), starting from the fourth pass's
+  synthesized netlist.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
   the path. Power and IR assume the specification's 1.2 mW for each bank and 2.5 mW
   for each descriptor macro: sign-off reads the memories' timing from copies of the
