@@ -125,7 +125,10 @@ The first whole run of ``signoff run signoff/stlf.toml --record`` on the renamed
 layout ended with SIGNOFF FAIL, because three rows of the pending list no longer had
 a miss under them (the port buffer of ``scan_in[15]``, the IR drop and the clock
 slew). The rows were removed and the run repeated; its figures are in
-runs/signoff.csv. Both runs gave the same check results:
+runs/signoff.csv. Both runs gave the same check results, and the second ended::
+
+    SIGNOFF OPEN stlf (not signed off): 25 passed; open: size, rtl, slack, electrical
+
 
 .. list-table::
    :header-rows: 1

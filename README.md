@@ -17,7 +17,7 @@ stlf_slice, setup +1.3 ps at SS and hold +3.5 ps at FF after a timing ECO on the
 routed layout); its own trunk report still lists 467 segments below M5. The top's
 fifth pass is routed without a router marker, filled, written to GDS with the slices
 as drawn, taken through the threshold-voltage ECO, and judged by a whole sign-off run
-(SIGNOFF OPEN stlf, DRC, LVS, IR drop and the clock checks among the passes). Setup
+(SIGNOFF OPEN stlf, 25 checks passed, DRC, LVS, IR drop and the clock checks among them). Setup
 -50.7 ps at SS, hold -18.8 ps at FF, scan enable slew at the clock gate copies, the
 size bar and the RTL comparison are open. signoff/pending lists every miss. The RTL
 is frozen at commit 0edd69b (see below).
@@ -55,7 +55,7 @@ gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Cells, top | about 16,000 (ceiling 32,000) | 60,898 logic cells in sign-off's count against its bar of 48,000 (open) | runs/top_fourth_pass.rst |
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top 0.62% (VDD) and 0.71% (VSS) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 467, top 897 (open) | `make slice-rules`, `make top-rules`, runs/top_fifth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, open: size, rtl, slack, electrical (signoff/pending) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, 25 passed, open: size, rtl, slack, electrical (signoff/pending) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
 
 ## Using the repository
 
