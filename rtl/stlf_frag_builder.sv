@@ -34,7 +34,7 @@ module stlf_frag_builder #(
   logic [31:0] prep_lanes [8];
   logic [7:0]  prep_valid;
   logic [7:0]  prep_slot;
-  logic [4:0]  prep_offset [4];
+  logic [2:0]  prep_offset [4];
   logic [7:0]  size_mask;
 
   always_comb begin
@@ -46,7 +46,7 @@ module stlf_frag_builder #(
       logic [47:0] element_addr;
       logic [63:0] spread;
       element_addr = cmd_elem_addr[48*i +: 48];
-      prep_offset[i] = element_addr[4:0];
+      prep_offset[i] = element_addr[2:0];
       spread = {56'd0, size_mask} << element_addr[4:0];
       prep_lanes[2*i] = spread[31:0];
       prep_lanes[2*i+1] = spread[63:32];
@@ -60,15 +60,14 @@ module stlf_frag_builder #(
     end
   end
 
-  // The spine copy compares element sectors, so the incrementer stays out of the compare after
-  // the link FIFO's read mux. x + 1 == y holds exactly when x ^ y equals the carry chain
-  // {x & ~y, 1}. It costs about 750 cells, so the west copy, which starts from the command
-  // register, compares the incremented sectors.
+  // Pieces are compared only within one slot, where their sectors agree in bits [1:0]. Two
+  // first pieces or two spill pieces then meet exactly when their elements start in one sector,
+  // and a piece never meets its own spill. A spill piece that reaches S2 or S3 has bit 1 set,
+  // so its element sector ends in 01 or 10 and the increment never carries past bit 1. The
+  // spine copy therefore compares bits [42:2] of the element sectors for every pair and needs
+  // no incrementer. The west copy compares its incremented sectors where the carry can reach
+  // the upper bits.
   logic [7:0] prep_same [8];
-
-  function automatic logic next_sector(input logic [42:0] low, input logic [42:0] high);
-    return (low ^ high) == {low[41:0] & ~high[41:0], 1'b1};
-  endfunction
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -76,14 +75,12 @@ module stlf_frag_builder #(
         if (p == q) begin
           prep_same[p][q] = 1'b1;
         end else if (q > p) begin
-          if (!PAIR) begin
-            prep_same[p][q] = prep_sector[p] == prep_sector[q];
-          end else if (p % 2 == q % 2) begin
-            prep_same[p][q] = cmd_elem_addr[48*(p/2)+5 +: 43] == cmd_elem_addr[48*(q/2)+5 +: 43];
-          end else if (p % 2 == 1) begin
-            prep_same[p][q] = next_sector(cmd_elem_addr[48*(p/2)+5 +: 43], cmd_elem_addr[48*(q/2)+5 +: 43]);
+          if (p / 2 == q / 2 && p % 2 != q % 2) begin
+            prep_same[p][q] = 1'b0;
+          end else if (p % 2 == q % 2 || PAIR) begin
+            prep_same[p][q] = cmd_elem_addr[48*(p/2)+7 +: 41] == cmd_elem_addr[48*(q/2)+7 +: 41];
           end else begin
-            prep_same[p][q] = next_sector(cmd_elem_addr[48*(q/2)+5 +: 43], cmd_elem_addr[48*(p/2)+5 +: 43]);
+            prep_same[p][q] = prep_sector[p][42:2] == prep_sector[q][42:2];
           end
         end else begin
           prep_same[p][q] = prep_same[q][p];
@@ -98,11 +95,10 @@ module stlf_frag_builder #(
   logic [7:0]  beat_age;
   logic [40:0] beat_sector [4];
   logic [40:0] beat_spill [4];
-  logic [3:0]  beat_wrap;
   logic [31:0] beat_lanes [8];
   logic [7:0]  beat_slot;
   logic [7:0]  beat_same [8];
-  logic [4:0]  beat_offset [4];
+  logic [2:0]  beat_offset [4];
   logic [255:0] beat_data;
   logic [7:0]  remaining;
   logic [1:0]  mark_pending;
@@ -126,7 +122,6 @@ module stlf_frag_builder #(
     for (int i = 0; i < 4; i++) begin
       beat_sector[i] <= prep_sector[2*i][42:2];
       beat_spill[i] <= prep_sector[2*i+1][42:2];
-      beat_wrap[i] <= prep_sector[2*i][1:0] == 2'b11;
     end
     for (int p = 0; p < 8; p++) begin
       beat_lanes[p] <= prep_lanes[p];
@@ -138,20 +133,19 @@ module stlf_frag_builder #(
   end
 
   // element bytes rotated into sector lanes
-  logic [255:0] rotated [4];
+  // A covered lane lies at most seven bytes past the element's offset, so lane b always takes
+  // element byte (b - offset) mod 8, and one eight-byte rotation serves all four lane groups.
+  // Lanes that no element covers are left with any byte, since the mask drops them.
+  logic [63:0] rotated [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [127:0] near;
-      logic [255:0] placed;
-      near = {64'd0, beat_data[64*i +: 64]} << {beat_offset[i][2:0], 3'd0};
-      placed = {128'd0, near};
-      case (beat_offset[i][4:3])
-        2'd0:    rotated[i] = placed;
-        2'd1:    rotated[i] = {placed[191:0], placed[255:192]};
-        2'd2:    rotated[i] = {placed[127:0], placed[255:128]};
-        default: rotated[i] = {placed[63:0], placed[255:64]};
-      endcase
+      logic [63:0] step;
+      step = beat_data[64*i +: 64];
+      if (beat_offset[i][0]) step = {step[55:0], step[63:56]};
+      if (beat_offset[i][1]) step = {step[47:0], step[63:48]};
+      if (beat_offset[i][2]) step = {step[31:0], step[63:32]};
+      rotated[i] = step;
     end
   end
 
@@ -203,31 +197,12 @@ module stlf_frag_builder #(
     end
   end
 
-  // The spine copy increments the spill sector here and not before the beat register, where
-  // the incrementer would follow the link FIFO's read mux. The west copy needs the
-  // incremented sectors for its compares anyway and registers them.
-  // The carry into each bit is the wrap flag and all bits below it, taken through a prefix
-  // tree, since the adder that synthesis maps here ripples through all 41 bits.
-  function automatic logic [40:0] step_up(input logic [40:0] value, input logic wrap);
-    logic [40:0] below;
-    logic [40:0] widened;
-    below = {value[39:0], 1'b1};
-    for (int span = 1; span < 41; span *= 2) begin
-      widened = below;
-      for (int k = span; k < 41; k++) begin
-        widened[k] = below[k] & below[k-span];
-      end
-      below = widened;
-    end
-    return value ^ ({41{wrap}} & below);
-  endfunction
-
   logic [40:0] piece_addr [8];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       piece_addr[2*i] = beat_sector[i];
-      piece_addr[2*i+1] = PAIR ? step_up(beat_sector[i], beat_wrap[i]) : beat_spill[i];
+      piece_addr[2*i+1] = PAIR ? beat_sector[i] : beat_spill[i];
     end
   end
 
@@ -246,18 +221,16 @@ module stlf_frag_builder #(
       end
       for (int b = 0; b < 32; b++) begin
         logic [3:0] covers;
+        logic [3:0] wins;
         for (int i = 0; i < 4; i++) begin
           covers[i] = (group[j][2*i] && beat_lanes[2*i][b]) || (group[j][2*i+1] && beat_lanes[2*i+1][b]);
         end
         push_mask[j][b] = covers != 4'd0;
-        if (covers[3]) begin
-          push_data[j][8*b +: 8] = rotated[3][8*b +: 8];
-        end else if (covers[2]) begin
-          push_data[j][8*b +: 8] = rotated[2][8*b +: 8];
-        end else if (covers[1]) begin
-          push_data[j][8*b +: 8] = rotated[1][8*b +: 8];
-        end else begin
-          push_data[j][8*b +: 8] = rotated[0][8*b +: 8];
+        // one-hot winner per lane
+        wins = {covers[3], covers[2] && !covers[3], covers[1] && covers[3:2] == 2'd0, covers[3:1] == 3'd0};
+        push_data[j][8*b +: 8] = '0;
+        for (int i = 0; i < 4; i++) begin
+          push_data[j][8*b +: 8] = push_data[j][8*b +: 8] | ({8{wins[i]}} & rotated[i][8*(b % 8) +: 8]);
         end
       end
     end

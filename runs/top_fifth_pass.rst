@@ -85,8 +85,7 @@ fourteen threads, with these violation counts after each iteration::
 
 The setup path left at sign-off is the spine builder's stage word, which ends a chain
 of fourteen OR gates from ``beat_sector`` and a 35 fF wire to the register (202 ps of
-slew at its driver in the global-route view). The chain follows the RTL's operator
-structure, since synthesis runs without ABC.
+slew at its driver in the global-route view).
 
 The ring_clk split put its buffers and their nets under the same names, which the
 written Verilog does not allow, so every reader of the final netlist stopped on it
