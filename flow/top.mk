@@ -99,15 +99,22 @@ TOP_FINAL := $(TOP_BUILD)/results/asap7/stlf/eco
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl
+# Hold misses that the setup ECO leaves are taken by slower flavours of the same
+# footprint, where setup keeps TOP_ECO_SETUP_GUARD ps.
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SETUP_GUARD ?= 10
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
+		flow/top/eco_hold_vt.tcl
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_vt.tcl RUN_LOG_NAME_STEM=eco_hold_vt
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hold buffers on the routed ECO layout, routed again at the route step's fourteen
 # threads. The router takes every net again in its first pass, so this costs a whole
 # detailed route (about 30 GB), and it runs only where the ECO layout misses hold.
-TOP_ECO_HOLD_MARGIN ?= 5
 top-eco-hold:
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
