@@ -59,14 +59,18 @@ fourstate:
 ci: pytest fourstate bench mutants early check-floorplan-slice
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the
-# project's own checks on each. A failing step does not stop the later ones; the
-# target fails at the end if any did.
+# project's own checks on each. The slice's sign-off and checks run beside the top's
+# flow, with their output in build/signoff_slice.log, printed at the end. A failing
+# step does not stop the later ones; the target fails at the end if any did.
 signoff: macro-power
 	failed=0; \
 	$(MAKE) slice-views || failed=1; \
-	signoff run signoff/stlf_slice.toml || failed=1; \
-	$(MAKE) slice-rules scan-shift-slice scan-shift-fault || failed=1; \
+	( f=0; signoff run signoff/stlf_slice.toml || f=1; \
+	  $(MAKE) slice-rules scan-shift-slice scan-shift-fault || f=1; exit $$f ) \
+	  > build/signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) top-eco || failed=1; \
+	wait $$slice || failed=1; \
+	cat build/signoff_slice.log; \
 	signoff run signoff/stlf.toml || failed=1; \
 	$(MAKE) top-rules scan-shift-top || failed=1; \
 	for corner in slow fast; do \

@@ -6,6 +6,13 @@ SLICE_FLOW = taskset -c 0-5 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(SLICE_BUILD) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+# detailed routing takes fourteen threads, always the same number so that it repeats;
+# the other steps keep six
+SLICE_ROUTE_FLOW = taskset -c 0-13 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	WORK_HOME=$(SLICE_BUILD) \
+	NUM_CORES=14 \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 	STLF_REPORTS=$(SLICE_BUILD)/checks TMPDIR=/tmp
 SLICE_OPENROAD = env $(SLICE_ENV) taskset -c 0-5 openroad -threads 6 -no_init -exit
@@ -38,7 +45,7 @@ slice-cts: slice-place
 
 slice-route: slice-cts
 	TMPDIR=/tmp $(SLICE_FLOW) grt
-	TMPDIR=/tmp $(SLICE_FLOW) route
+	TMPDIR=/tmp $(SLICE_ROUTE_FLOW) route
 
 slice-final: slice-route
 	TMPDIR=/tmp $(SLICE_FLOW) finish
