@@ -66,13 +66,13 @@ signoff: macro-power
 	failed=0; \
 	$(MAKE) slice-views || failed=1; \
 	( f=0; signoff run signoff/stlf_slice.toml || f=1; \
-	  $(MAKE) slice-rules scan-shift-slice scan-shift-fault || f=1; exit $$f ) \
+	  $(MAKE) -k slice-rules scan-shift-slice scan-shift-fault || f=1; exit $$f ) \
 	  > build/signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) top-eco || failed=1; \
 	wait $$slice || failed=1; \
 	cat build/signoff_slice.log; \
 	signoff run signoff/stlf.toml || failed=1; \
-	$(MAKE) top-rules scan-shift-top || failed=1; \
+	$(MAKE) -k top-rules scan-shift-top || failed=1; \
 	for corner in slow fast; do \
 		$(MAKE) flat-timing FLAT_CORNER=$$corner FLAT_CLOCK_LIMITS=1 || failed=1; \
 	done; \

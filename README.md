@@ -70,8 +70,10 @@ slice and the synthesized top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off
 command on each, then the project's own checks (rules reports, scan shift
-simulation, flat timing). It takes hours and runs outside CI. The stages can be run
-one at a time:
+simulation, flat timing). The slice's sign-off runs beside the top's flow. It takes
+about six hours on 15 cores and 47 GB and runs outside CI; detailed routing takes
+fourteen threads at both levels (the top's about 30 GB). The stages can be run one at
+a time:
 
 | Target | What it does |
 |---|---|
@@ -81,7 +83,8 @@ one at a time:
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
-| `make top-eco`, `top-route-image` | threshold-voltage timing ECO on the routed top (flow variant eco, the final layout), and its routed picture |
+| `make top-eco`, `top-route-image` | threshold-voltage timing ECO on the routed top (flow variant eco, the final layout): setup first, then hold by slower flavours of the same footprint where setup keeps 10 ps; and its routed picture |
+| `make top-eco-hold` | hold buffers on the routed ECO layout, with a whole detailed route (not part of `make signoff`) |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
