@@ -279,3 +279,33 @@ the stage was not reached.
      - 0 router markers; sign-off DRC passes
      - 449.3 x 299.5 um, rows 29.9% used, 7.1% SLVT
      - top_fifth_pass.rst
+   * - top size, second round (fragment builder)
+     - stlf
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 61,071 to 54,605 counted cells
+     - top_size_second.rst
+   * - slice sixth pass, clean rebuild (make signoff)
+     - stlf_slice
+     - detailed route on 14 threads, fill, GDS, threshold-voltage ECO, views, sign-off run
+     - +0.2 after the ECO (sign-off, SS)
+     - 0
+     - +4.0 at FF after the ECO (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 130.3 x 82.2 um, rows 58.3% used, 7.1% SLVT
+     - sixth_pass.rst
+   * - top sixth pass, clean rebuild (make signoff)
+     - stlf
+     - detailed route, fill, GDS, threshold-voltage ECO with hold stage, sign-off run
+     - -52.1 after global route; -16.5 after the ECO (sign-off, SS, 11 endpoints)
+     - -0.11 after the ECO (sign-off)
+     - +10.0 after global route (276 hold buffers); -11.4 at FF after the ECO (sign-off, 112 endpoints)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 449.3 x 299.5 um, rows 28.2% used, 6.1% SLVT
+     - sixth_pass.rst

@@ -12,23 +12,21 @@ outline whose north-east third belongs to the core's scalar unit.
 
 ![top level after detailed routing: wires of M2 to M7, the slices as boxes over which only M7 runs](runs/top_route.png)
 
-The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
-stlf_slice, setup +1.3 ps at SS and hold +3.5 ps at FF after a timing ECO on the
-routed layout); its own trunk report still lists 467 segments below M5. The top's
-fifth pass is routed without a router marker, filled, written to GDS with the slices
-as drawn, taken through the threshold-voltage ECO, and judged by a whole sign-off run
-(SIGNOFF OPEN stlf, 25 checks passed, DRC, LVS, IR drop and the clock checks among them). Setup
--50.7 ps at SS, hold -18.8 ps at FF, scan enable slew at the clock gate copies, the
-size bar and the RTL comparison are open. signoff/pending lists every miss. The RTL
-is frozen at commit 0edd69b (see below).
-The slice layout comes from the flow of commit 7dfb303 with the ECO stage of commit
-de1a70f. The top figures come from the fifth pass (runs/top_fifth_pass.rst), built
-with the flow of commit 70a35ee from the fourth pass's synthesized netlist, and with
-the net renaming of commit f4f835d applied to its ECO database. Commits c0f9b44
-(synthesis hook) and f4f835d (scan enable repair after the tree) change the top's
-flow and have not been through layout. The bench, coverage and mutant figures come
-from the frozen RTL with the bench of commit 131031b. Each row names the record that
-gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
+The design is **not signed off**. Both levels were rebuilt by `make signoff` from a
+clean checkout of commit 3d2cedb (the sixth pass, runs/sixth_pass.rst), and every
+figure below comes from that run unless its row says otherwise. The slice passes its
+sign-off run (SIGNOFF PASS stlf_slice, setup +0.2 ps at SS and hold +4.0 ps at FF
+after the timing ECO on the routed layout). The top is routed without a router
+marker, filled, written to GDS with the slices as drawn, taken through the
+threshold-voltage ECO with its hold stage, and judged by whole sign-off runs: SIGNOFF
+OPEN stlf, with DRC, LVS, routing, the RTL comparison, gate simulation and the clock
+checks passing. Open are setup (-16.5 ps at 11 clock gating checks), hold (-11.4 ps
+at FF at 112 inputs), the scan enable slew at clock gate copies, IR drop on VSS
+(1.11% against 0.8%), the size bar, the trunk reports and flat timing (-91.9 ps at
+SS). signoff/pending lists every miss. The RTL was frozen at commit 0edd69b and
+changed once since, for the size report (see below). The bench and coverage figures
+come from the sign-off runs of the sixth pass. Each row names the record that gives
+its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
 
@@ -40,22 +38,22 @@ gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
 | Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
 | One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, 0edd69b |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; slice 28 of 30, 19 of 20 | `signoff --only mutants`, 131031b; slice sign-off run, de1a70f |
-| Slice setup slack, func, SS | not negative | +1.3 ps routed, after the ECO (-42.4 ps before it) | runs/slice_eco.rst |
-| Slice hold slack | not negative | +3.5 ps at FF, +12.6 ps at SS, routed | runs/slice_eco.rst |
-| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/slice_pin_access.rst, runs/slice_eco.rst |
-| Top setup slack, func, SS | not negative | -50.7 ps at 1 endpoint after the ECO, -86.8 ps before it in the flow's view; output setup -25.4 ps at 9 endpoints (open) | runs/top_fifth_pass.rst |
-| Top hold slack | not negative | -18.8 ps at FF at 66 endpoints, -9.9 ps at TT at 3 (open) | runs/top_fifth_pass.rst |
-| Global route overflow | none | slice 0; top 0 | runs/slice_pin_access.rst, runs/top_fifth_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 264 ps latency, port skew 21.1 ps, clock slew 37.8 ps; flat through the top's final layout: clk 399.3 to 483.7 ps, skew 84.4 ps at SS; top clock pin slew 36.2 ps at TT in sign-off | runs/slice_eco.rst, runs/top_fifth_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.2%, top 7.1% of the final layouts | `make slice-rules`, `make top-rules`, runs/top_fifth_pass.rst |
-| Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, `make slice-rules` |
+| Coverage, lines and branches | 90% | slice 100% and 100%; top lines 100%, branches 99.7% (374 of 375: the else arm at rtl/stlf_intake.sv line 147) | sign-off runs of the sixth pass, 3d2cedb |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 28 of 30, 19 of 20 | sign-off runs of the sixth pass |
+| Slice setup slack, func, SS | not negative | +0.2 ps routed, after the ECO (-32.7 ps before it in the flow's view) | runs/sixth_pass.rst |
+| Slice hold slack | not negative | +4.0 ps at FF, +10.2 ps at TT, +14.0 ps at SS, routed | runs/sixth_pass.rst |
+| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/sixth_pass.rst |
+| Top setup slack, func, SS | not negative | -16.5 ps at 11 clock gating checks after the ECO (-52.1 ps at global route); output setup -1.1 ps at 1 output (open) | runs/sixth_pass.rst |
+| Top hold slack | not negative | -11.4 ps at FF at 112 ld3_data inputs; TT +7.4 ps, SS +17.8 ps (open) | runs/sixth_pass.rst |
+| Global route overflow | none | slice 0; top 0 | runs/sixth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.9 ps, clock slew 37.5 ps; flat through the top's final layout: clk 401.2 to 482.9 ps, skew 81.7 ps at SS; top clock pin slew 57.1 ps at TT in sign-off | runs/sixth_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.1%, top 6.1% of the final layouts | `make slice-rules`, `make top-rules`, runs/sixth_pass.rst |
+| Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/sixth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
-| Cells, top | about 16,000 (ceiling 32,000) | 60,898 logic cells in sign-off's count against its bar of 48,000 (open) | runs/top_fourth_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.05% (VDD) and 1.06% (VSS) at 20.0 mW, with the specification's 1.2 mW for each bank; top 0.62% (VDD) and 0.71% (VSS) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 467, top 897 (open) | `make slice-rules`, `make top-rules`, runs/top_fifth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, 25 passed, open: size, rtl, slack, electrical (signoff/pending) | runs/slice_eco.rst, runs/top_fifth_pass.rst |
+| Cells, top | about 16,000 (ceiling 32,000) | 54,605 logic cells in sign-off's count against its bar of 48,000 (open) | runs/top_size_second.rst, runs/sixth_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.06% at 20.0 mW, with the specification's 1.2 mW for each bank; top 0.54% (VDD) and 1.11% (VSS, open: one channel row above S1) | runs/sixth_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 476, top 923 (open) | `make slice-rules`, `make top-rules`, runs/sixth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, open: size, slack, electrical, ir (signoff/pending) | runs/sixth_pass.rst |
 
 ## Using the repository
 
@@ -70,8 +68,8 @@ slice and the synthesized top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off
 command on each, then the project's own checks (rules reports, scan shift
-simulation, flat timing). The slice's sign-off runs beside the top's flow. It takes
-about six hours on 15 cores and 47 GB and runs outside CI; detailed routing takes
+simulation, flat timing). The slice's sign-off runs beside the top's flow. It took
+4 h 57 min on 15 cores and 47 GB for the sixth pass and runs outside CI; detailed routing takes
 fourteen threads at both levels (the top's about 30 GB). The stages can be run one at
 a time:
 
@@ -111,34 +109,40 @@ pytest, and rumur (Debian package) for `make model`.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit 0edd69b. The bench passes on it, line
-and branch coverage are 100% at both levels, and CI runs the coverage check with the
+The RTL of both levels was frozen at commit 0edd69b, with the bench passing and line
+and branch coverage measured at both levels; CI runs the coverage check with the
 bench from the freeze on. A later RTL change needs a reason from a report, a review
-finding or a failing test, and is recorded with it.
+finding or a failing test, and is recorded with it. One change since: sign-off's size
+check (61,071 cells against 48,000) called for the fragment builder round of commit
+461f52b (runs/top_size_second.rst), which took the count to 54,605 with the bench's
+figures unchanged. The sixth pass's sign-off runs measure coverage at 100% of lines
+and branches in the slice, and 100% of lines and 99.7% of branches at the top (374 of
+375; the else arm at rtl/stlf_intake.sv line 147 is not reached). Earlier versions of
+this file gave 100% for the top's branches; sign-off's coverage check reads 99.7%.
 
 ## Open items
 
-Each is also a row of signoff/pending, with its figure.
+Each is also a row of signoff/pending, with its figure. All come from the sixth pass
+(runs/sixth_pass.rst).
 
-- Top timing after the ECO: setup -50.7 ps (one spine builder stage word at the end
-  of a 14-gate OR chain), output setup -25.4 ps on `fw3_data`, hold -18.8 ps at FF and
-  -9.9 ps at TT, worst from the hub's ring node scan outputs. Flat timing: setup
-  -52.1 ps at SS, hold -14.7 ps at FF. The hold stage on the routed layout (`make
-  top-eco-hold`) costs a whole detailed route and has not been run to the end.
-- Scan enable slew at 559 clock gate copy pins (worst 1.6 ns at SS). The flow now
-  repairs those nets after the clock tree, not yet through layout.
-- Top size 60,898 logic cells against the bar of 48,000 and the plan's 16,000.
-- The final top netlist does not match the RTL register by register (4,248 of
-  17,017), because memory sharing folded the builders' beat arrays into wide rows whose
-  flops reuse RTL names for other bits. The synthesis hook of commit c0f9b44 passes
-  this comparison on a fresh synthesis, not yet through layout.
-- Trunk reports: 897 segments below M6 at the top and 467 below M5 in the slice.
-- Four mutant survivors at the top change no output (7, 11, 97, 102); for 11 (slice
-  3 drain read error) the top sets `dr_err` from the capacity flag that the same drop
+- Setup at the top: 11 clock gating checks at load port 0's sector gate copies, from
+  the input `ld0_valid` (-16.5 ps), and one `fw3_data` output (-1.1 ps).
+- Hold at the top at FF: 112 `ld3_data` inputs into load port 3 (-11.4 ps), whose
+  buffers are already of the slowest flavour; they need hold buffers on the routed
+  layout (`make top-eco-hold`, a whole detailed route), not yet run.
+- Flat timing: setup -91.9 ps at SS at S0's skid buffer clock gates, behind a 207 ps
+  input slew that the slice view's scalar setup constraint does not see; hold -7.0 ps
+  at FF.
+- Scan enable slew at 238 clock gate copy pins (worst 540 ps at SS, limit 320 ps).
+- IR drop on VSS, 1.11% against 0.8%, along the first row above S1, which the slice
+  grid's north halo keeps from the top's M5 straps.
+- Top size 54,605 logic cells against the bar of 48,000 and the plan's 16,000.
+- Trunk reports: 923 segments below M6 at the top and 476 below M5 in the slice.
+- Three mutant survivors at the top change no output (11, 97, 102); for 11 (slice 3
+  drain read error) the top sets `dr_err` from the capacity flag that the same drop
   always sets, and test=capacity now drains such a group through slice 3.
-- `make signoff` has not been run from a clean checkout. The fifth pass ran every top
-  stage from the committed flow (route step included), starting from the fourth pass's
-  synthesized netlist.
+- `make signoff` at commit 3d2cedb skipped the scan shift runs behind the failing
+  rules reports (fixed in commit 3683e9a); they were run by hand on the same layouts.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
   the path. Power and IR assume the specification's 1.2 mW for each bank and 2.5 mW
   for each descriptor macro: sign-off reads the memories' timing from copies of the
