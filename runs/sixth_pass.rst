@@ -53,6 +53,10 @@ Sign-off of the slice (``signoff run signoff/stlf_slice.toml``, inside the targe
 
     SIGNOFF PASS stlf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
+The whole run repeated in the working folder with ``--record`` ended ``SIGNOFF PASS
+stlf_slice: 27 passed``, the lock check among them, and wrote the slice's figures of
+this pass into runs/signoff.csv.
+
 Setup +0.2 ps at SS, hold +4.0 ps at FF, +10.2 ps at TT and +14.0 ps at SS; clock
 latency 262 ps, skew 37 ps, port skew 22.9 ps, clock slew 37.5 ps; IR drop 1.06%
 (bar 1.2%); 20.0 mW; 0 DRC; 32,372 placed cells. The lock check is not applicable in
