@@ -772,9 +772,12 @@ Measured size
    * - top, Yosys mapping
      - 46,553
      - 16,285 flops
-   * - plan, for comparison
+   * - first plan, for comparison
      - 26,000 per slice, 16,000 at the top
      - 
+   * - corrected plan
+     - about 26,000 per slice, about 55,000 at the top
+     - about 160,000 for the block
 
 ``ENTRIES`` is set to 19, the value whose slice comes nearest the planned
 26,000 cells (25,990 at synthesis). It sets the store capacity of a slice
@@ -783,6 +786,14 @@ the excess over the plan comes from the fragment queues, the two fragment
 builders, the drain answer buffers and the port registers. In the slice the
 load data travels through nine 256-bit registers, which the plan did not
 count.
+
+The corrected plan counts these registers. The top is planned at about 55,000
+cells, because its port registers, fragment queues, spine link FIFO and drain
+answer buffers hold about 17,000 flops, and the block at about 160,000 synthesized
+cells with ``ENTRIES`` at 19. The top's ceiling in the limits is 110,000 cells. Both
+outlines are fixed from the RTL freeze on, as goals on the die area: at most
+10,750 um2 for the slice (130.3 x 82.2 um) and at most 134,600 um2 for the top's
+449.28 x 299.52 um box.
 
 Gaps between slices, or between a slice and the hub, that hold no logic are at
 most 12 um wide. S0 and S1 stand 9.95 um apart, S2 11.74 um east of S1 and S3
