@@ -505,6 +505,26 @@ registers at SS, and its enable would lose that time. For the same reason the
 status counters register their events before the gate, so a count appears one
 cycle after its event.
 
+A gate copy is clocked ahead of its registers by its own delay and the leaf buffer
+below it, about 130 ps at SS at the top. Port budgets count from the mean register
+arrival, so a gate whose enable came straight from a top-level input would keep the
+input's share of the cycle less that lead, under 250 ps of the 409 ps that a load
+return input leaves. No clock gate at the top takes its enable from a port. Each
+load port's sector register is gated by its registered ``ldk_ready`` and takes the
+pins in every ready cycle, and ``ld_valid`` alone tells the slice whether they hold a
+sector. In the slice, the fragment skid buffer and the load queue gate their
+registers with ``frag_valid`` and ``ld_valid`` from the slice pins. Their enable
+budget is the slice's input delay of 210 ps, counted from the slice's mean register
+arrival, less the lead of the gate copy, and the slice's own timing closes it at the
+boundary slew below.
+
+The top drives every slice input other than the clocks within 60 ps at SS. The
+slice's timing views are characterized at that slew, because their setup and hold
+constraints are single values that do not follow the slew at the pin. Each view
+carries the limit as the ``max_transition`` of its input pins, so the top's repair
+and its sign-off hold the top to it. Flat timing through the hierarchy checks the
+remainder.
+
 The tree is built from the clock pin of each level. Its trunk, from the root to
 the last buffer level ahead of the leaf clusters, is routed on M5 and M6 in the
 slice and on M6 and M7 at the top. The flow routes the trunks first with the

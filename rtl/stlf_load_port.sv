@@ -31,9 +31,12 @@ module stlf_load_port (
     end
   end
 
+  // The sector register takes the pins in every ready cycle, and ld_valid says whether
+  // they held a sector. Gated by the port's valid, the gate copies (clocked about 130 ps
+  // ahead of the registers) would leave the input under 250 ps of its 409 ps.
   stlf_icg u_icg_sector (
     .clk     (clk),
-    .enable  (accept),
+    .enable  (pin_ready),
     .scan_en (scan_en),
     .gclk    (sector_clk)
   );

@@ -18,6 +18,19 @@ file mkdir $views
 set ::stlf_views 1
 set ::clock_tree_built 1
 read_sdc $::env(STLF_ROOT)/flow/sdc/stlf_slice_func.sdc
+
+# The top drives every slice input within this slew, and the views are characterized
+# at it, since their setup and hold constraints are single values that ignore the
+# slew the top delivers. The limit goes into each view as the inputs' max_transition.
+set boundary_slew 60
+set fixed_ports [get_ports {clk ring_clk node_id[*]}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $fixed_ports $port] < 0} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition $boundary_slew $data_inputs
 # Views from a stage before routing, which let the top start early, rest on
 # global-route parasitics.
 if {$stage eq "6_final"} {
@@ -55,6 +68,31 @@ foreach clock {clk ring_clk} {
 }
 close $latency
 write_timing_model -library_name stlf_slice_$corner $views/stlf_slice_$corner.lib
+
+# slew limit on every input pin and bus but the clocks and the tied node number
+set lib_file $views/stlf_slice_$corner.lib
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+set lines {}
+set group ""
+set limited 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+    set group $name
+  }
+  lappend lines $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $group ni {clk ring_clk node_id}} {
+    lappend lines "${indent}max_transition : $boundary_slew;"
+    incr limited
+  }
+}
+if {!$limited} {
+  error "views: no input pin found in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
 puts "views: $views/stlf_slice_$corner.lib"
 
 # netlist, parasitics and layout go with the slow corner's session

@@ -113,6 +113,8 @@ export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 export STLF_TRUNK_BLOCKS = stlf_slice
 export STLF_SPLIT_CLOCKS = ring_clk
 export STLF_SCAN_EN_REPAIR = 1
+# each clock gate's scan enable on a buffer among its 16 nearest gates
+export STLF_SCAN_EN_GROUP = 16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50 -clk_nets ring_clk
 
 # routing

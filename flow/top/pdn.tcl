@@ -44,8 +44,14 @@ foreach inst [$block getInsts] {
   }
 }
 # The east and north halos reach the core edge past S0, S1 and S3, so that pdngen does
-# not try to fill the strips of under a micron left there, which hold no rows.
-define_pdn_grid -name slice -macro -cells stlf_slice -voltage_domains CORE \
+# not try to fill the strips of under a micron left there, which hold no rows. S1's
+# north edge faces the channel below S0 instead, whose first rail lies 1.19 um above
+# it. With the 1.2 um halo that rail got no M5 strap and was fed only from the
+# channel's ends (1.11% on VSS), so S1 keeps 0.5 um there.
+define_pdn_grid -name slice_channel -macro -instances u_slice1 -voltage_domains CORE \
+  -halo {0.5 0.5 1.2 0.5} -obstructions {M5 M6 M7 M8}
+add_pdn_connect -grid slice_channel -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name slice -macro -instances {u_slice0 u_slice2 u_slice3} -voltage_domains CORE \
   -halo {0.5 0.5 1.2 1.2} -obstructions {M5 M6 M7 M8}
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch {0.114 0.114}
 
