@@ -73,8 +73,10 @@ signoff: macro-power
 	cat build/signoff_slice.log; \
 	signoff run signoff/stlf.toml || failed=1; \
 	$(MAKE) -k top-rules scan-shift-top || failed=1; \
-	for corner in slow fast; do \
-		$(MAKE) flat-timing FLAT_CORNER=$$corner FLAT_CLOCK_LIMITS=1 || failed=1; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(MAKE) flat-timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCK_LIMITS=1 || failed=1; \
+		done; \
 	done; \
 	exit $$failed
 

@@ -23,7 +23,7 @@ TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
 	check-floorplan-top-fault top-image top-final top-eco top-rules \
-	top-final-synth top-final-place top-final-cts top-final-grt top-eco-hold
+	top-final-synth top-final-place top-final-cts top-final-grt
 
 # boundary model of the slice from its abstract, until the slice writes timing views
 $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) flow/top/slice_view.tcl
@@ -100,23 +100,22 @@ top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
 # Hold misses that the setup ECO leaves are taken by slower flavours of the same
-# footprint, where setup keeps TOP_ECO_SETUP_GUARD ps.
+# footprint, where setup keeps TOP_ECO_SETUP_GUARD ps. What only added delay mends gets
+# hold buffers with TOP_ECO_ROUTE_HOLD_MARGIN ps, routed with the nets that they split
+# (flow/top/eco_route.tcl). The load port registers of the spine are clocked about 60
+# ps after the mean register arrival at FF, against which the inputs' minimum delay
+# counts, and lost some 20 ps of hold from global to detailed route.
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_GUARD ?= 10
+TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
-		flow/top/eco_hold_vt.tcl
+		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_vt.tcl RUN_LOG_NAME_STEM=eco_hold_vt
-	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
-
-# Hold buffers on the routed ECO layout, routed again at the route step's fourteen
-# threads. The router takes every net again in its first pass, so this costs a whole
-# detailed route (about 30 GB), and it runs only where the ECO layout misses hold.
-top-eco-hold:
-	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
 		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds

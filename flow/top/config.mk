@@ -115,6 +115,9 @@ export STLF_SPLIT_CLOCKS = ring_clk
 export STLF_SCAN_EN_REPAIR = 1
 # each clock gate's scan enable on a buffer among its 16 nearest gates
 export STLF_SCAN_EN_GROUP = 16
+# Slews are repaired 20% inside their limits, since routed wires add to the estimate
+# and the slice inputs' limit is only 60 ps.
+export SLEW_MARGIN = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 50 -clk_nets ring_clk
 
 # routing

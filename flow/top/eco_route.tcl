@@ -69,8 +69,11 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [dict size $touched] nets to route again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+# with nothing to mend the layout stays as it was
+if {[dict size $touched]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
