@@ -22,7 +22,7 @@ TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice_route.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
-	check-floorplan-top-fault top-image top-final top-eco top-rules \
+	check-floorplan-top-fault top-image top-final top-eco top-rules block-image \
 	top-final-synth top-final-place top-final-cts top-final-grt
 
 # boundary model of the slice from its abstract, until the slice writes timing views
@@ -126,6 +126,13 @@ top-route-image:
 		STLF_IMAGE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(SLICE_VIEWS)/stlf_slice.lef' \
 		STLF_IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' STLF_IMAGE_SIZE='1200 800' \
 		STLF_IMAGE=$(CURDIR)/runs/top_route.png klayout -zz -r flow/common/save_image.py
+
+# the whole block for the README: standard cells, memories and slice outlines, each
+# slice drawn from its own final layout
+block-image:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STLF_DEF=$(TOP_FINAL)/6_final.def \
+		STLF_SLICE_DEF=$(SLICE_FINAL)/6_final.def STLF_SLICE_LEF=$(SLICE_VIEWS)/stlf_slice_route.lef \
+		STLF_IMAGE=$(CURDIR)/runs/block.png klayout -zz -r flow/common/block_image.py
 
 TOP_RULES_DB ?= $(TOP_FINAL)/6_final.odb
 top-rules:

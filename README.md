@@ -10,7 +10,7 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![top level after detailed routing: wires of M2 to M7, the slices as boxes over which only M7 runs](runs/top_route.png)
+![the block on the final layouts of the sixth pass: standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
 The design is **not signed off**. Both levels were rebuilt by `make signoff` from a
 clean checkout of commit 3d2cedb (the sixth pass, runs/sixth_pass.rst), and every
