@@ -12,6 +12,7 @@ all: ci
 include flow/slice.mk
 -include flow/top.mk
 include flow/verify.mk
+include flow/views.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := macros/fakeregfile_32x46.sv macros/fakeram7_128x64.sv
@@ -56,7 +57,7 @@ pytest:
 fourstate:
 	bash tb/icarus/run.sh
 
-ci: pytest fourstate bench mutants early check-floorplan-slice
+ci: pytest fourstate bench mutants proofs proofs-fault early check-floorplan-slice
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on each. The slice's sign-off and checks run beside the top's

@@ -658,6 +658,9 @@ Requests that meet
    * - A beat and ``st_squash`` in one cycle.
      - The beat is taken first and is discarded with its group when that
        group is in the squashed range.
+   * - A beat and ``st_commit`` in one cycle.
+     - The beat is taken first. With no other uncommitted group, a commit in
+       the cycle of a group's first beat commits that group.
    * - ``st_commit`` and ``st_squash`` in one cycle.
      - The commit is applied first. A squash that names the group just
        committed is then an ignored protocol error.

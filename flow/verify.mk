@@ -56,3 +56,18 @@ endif
 		STLF_MODE=$(FLAT_MODE) STLF_CORNER=$(FLAT_CORNER) STLF_CLOCK_LIMITS=$(FLAT_CLOCK_LIMITS) \
 		STLF_REPORT=$(FLAT)/flat_$(FLAT_MODE)_$(FLAT_CORNER).txt \
 		sta -threads 1 -no_init -exit flow/common/flat_timing.tcl
+
+# Proofs that a mutant which the bench leaves alive changes no output of the block. Each proof
+# must also fail on a variant that does change an output.
+FORMAL_BUILD ?= $(CURDIR)/build/formal
+FORMAL_RUN = taskset -c $(VERIFY_CPUS) bash formal/run_proof.sh
+
+.PHONY: proofs proofs-fault
+
+proofs:
+	$(FORMAL_RUN) written_held formal/written_held.json $(FORMAL_BUILD)/written_held
+	$(FORMAL_RUN) rep_valid formal/rep_valid.json $(FORMAL_BUILD)/rep_valid
+
+proofs-fault:
+	$(FORMAL_RUN) written_held tests/formal/written_held_set.json $(FORMAL_BUILD)/written_held_set fail
+	$(FORMAL_RUN) rep_valid tests/formal/rep_valid_held.json $(FORMAL_BUILD)/rep_valid_held fail

@@ -250,6 +250,7 @@ module stlf_tb;
   bit squash_bogus = 1'b0;
   bit [7:0] squash_bogus_age;
   bit commit_bogus = 1'b0;
+  bit commit_first_beat = 1'b0;
   store_group squash_target;
 
   load_item outstanding[$];
@@ -837,6 +838,14 @@ module stlf_tb;
     // commit
     if (commit_bogus) begin
       st_commit = 1'b1;
+    end else if (commit_first_beat) begin
+      if (offered_beat != null) begin
+        if (sending.accepted == 0 && st_ready && oldest_uncommitted() == null) begin
+          st_commit = 1'b1;
+          commit_target = sending;
+          commit_first_beat = 1'b0;
+        end
+      end
     end else if (commit_traffic || commit_force) begin
       store_group group;
       group = oldest_uncommitted();
@@ -1893,11 +1902,14 @@ module stlf_tb;
     default_traffic();
     commit_traffic = 1'b0;
 
-    // attribute change inside a group
+    // attribute change inside a group, which is also the first group after reset and is
+    // committed in the cycle of its first beat
     group = group_of(make_beat(window_address(), 32'd8, 8, 4, 4'h5), make_beat(window_address(), 32'd8, 8, 4, 4'h5), make_beat(window_address(), 32'd8, 8, 4, 4'h5));
     group.beats[1].attr = 4'ha;
+    commit_first_beat = 1'b1;
     send_groups(groups_of(group));
     wait_written(1000);
+    if (!group.committed) fail("no commit offered in the cycle of the first beat after reset");
 
     // first beat with a wrong age
     group = group_of(make_beat(window_address(), 32'd4, 4, 4, 4'h6));
@@ -2349,7 +2361,32 @@ module stlf_tb;
   task automatic test_ring();
     bit [31:0] data;
     bit [31:0] previous;
+    store_group list[$];
     default_traffic();
+
+    // Right after reset slice 0 allocates from entry 0. One sector takes byte 14 from an old group
+    // in entry 0 and from a young one in entry 17, which leaves the tail at 18, so the young byte
+    // is found only among the entries below the tail. Entry 15 is then pinned by a stream of loads
+    // while status7 is read.
+    window_base = 48'h0000_1e70_0000;
+    list.push_back(byte_group(sectors_of(window_sector(0)), 14, 4'h1));
+    for (int i = 1; i < ENTRIES - 2; i++) list.push_back(byte_group(sectors_of(window_sector(4 * i)), 9, 4'(i)));
+    list.push_back(byte_group(sectors_of(window_sector(0)), 14, 4'h2));
+    send_groups(list);
+    wait_written(4000);
+    l2_delay_min = 1;
+    l2_delay_max = 1;
+    offer_gap_percent = 0;
+    load_burst(0, sectors_of(window_sector(0)), 4);
+    wait_loads(200);
+    load_burst(0, sectors_of(window_sector(60)), 800);
+    wait_ring(CONFIG_SETTLE + 2);
+    expect_register(SLICE_NODE[0], 7, 32'hffff_ffff, {16'd0, 8'(ENTRIES - 1), 8'd1}, "entries in use and pinned under a load stream");
+    if (directed_loads[0].size() == 0) fail("load stream ended before the status read");
+    wait_loads(4000);
+    drain_all(4000);
+    default_traffic();
+    window_base = 48'h0000_1234_0000;
     for (int node = 0; node < 5; node++) begin
       for (int addr = 0; addr < 2; addr++) begin
         data = random32();

@@ -1,0 +1,148 @@
+Function closure: mutant survivors and the last branch
+======================================================
+
+The sign-off runs of the sixth pass left three mutants alive at the top (11, 97 and
+102) and three in the slice (9, 24 and 103), and one branch of the top unreached, the
+else arm of ``commit_after`` at ``rtl/stlf_intake.sv`` line 147. The bars were met at
+both levels. Two slice survivors and the branch are now caught or reached by new
+stimulus in existing runs of the testbench. Two top survivors are shown by proofs to
+change no output of the block, and two survivors remain open. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top, sixth pass
+     - 100% (915 of 915)
+     - 99.7% (371 of 372)
+     - 29 of 30
+     - 18 of 20
+   * - top, now
+     - 100% (915 of 915)
+     - 100% (372 of 372)
+     - 29 of 30
+     - 18 of 20
+   * - slice, sixth pass
+     - 100% (332 of 332)
+     - 100% (150 of 150)
+     - 28 of 30
+     - 19 of 20
+   * - slice, now
+     - 100% (332 of 332)
+     - 100% (150 of 150)
+     - 30 of 30
+     - 19 of 20
+
+The draw is the same as in the sixth pass, since the RTL did not change. The bench
+still passes all twelve runs at both levels in 15.8 s of simulation at the top, with
+``load_sectors_per_cycle`` 4.00, ``load_latency_cycles`` 8 and
+``onebeat_groups_per_cycle`` 0.509. Sign-off does not read the project's proofs, so
+mutants 97 and 102 still count as survivors in its figures.
+
+Bench additions
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Added
+   * - test=ring
+     - Before the ring traffic, with slice 0 fresh from reset: byte 14 of one sector
+       is written by an old group into entry 0 and by a young group into entry 17,
+       with sixteen groups of other sectors between them, so the tail stands at 18.
+       A load of the sector must return the young byte, which the per-byte select
+       finds only among the entries below the tail. Entry 15 is then pinned by a
+       stream of 800 loads, one a cycle, and slice 0's status7 must read 18 valid
+       entries and one pinned entry.
+   * - test=protocol
+     - The first group after reset is committed in the cycle of its first beat. The
+       run's count of five protocol errors shows that the commit was applied.
+
+Slice mutant 24 (``leaf[49]`` of lane 14's select stuck at 0) drops entry 17 from the
+half of the select tree that holds the entries below the tail. It survived because no
+run had a candidate in entry 17 with the tail at 18. test=ring now fails on it with a
+data mismatch on port 0. Slice mutant 9 (``pin_leaf[15]`` stuck at 0) drops entry 15
+from the pinned count in status7. It survived because no run read status7 while
+entries were pinned. test=ring now reads 18 entries and none pinned on it, and fails:
+
+::
+
+    ERROR clk 582 ring 52: entries in use and pinned under a load stream: node 0 addr 7 reads 00001200, expected 00001201 (mask ffffffff)
+
+The branch at line 147 is taken by a commit in the same cycle as the first beat after
+reset, when no group has been seen yet. The bench never committed a group in the cycle
+of its first beat. Note that the interface specification gives the order of a beat
+and ``st_squash`` in one cycle (the beat first) but not that of a beat and
+``st_commit``. The bench expects the beat first here too, which is what the group
+tracker does.
+
+Proofs
+------
+
+Mutants 97 and 102 take the reset away from a register that is written in every
+cycle, so they differ from the design only within a reset. ``make proofs`` shows with
+SymbiYosys (abc pdr) that no output of the block changes, and ``make proofs-fault``
+runs the same proofs on variants that do change an output, which must fail. Each proof
+adds the mutant's register beside the original one in a generated copy of the module
+(``formal/mutate.py``), feeds the module through the clk reset synchronizer from a pin
+``rst_n`` that stays low for at least 16 cycles (the interface minimum), starts from
+zeros, and leaves every other input free, so every behaviour inside the top is
+covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Mutant
+     - Property
+     - Proof
+     - Bad input
+   * - 102, ``written_held`` of the group table without reset
+     - Where the mutant's ``written_held`` differs, the table is in reset and no
+       group is complete. ``written_held`` is read only by ``desc_write_request``,
+       which is then low either way, and by ``st_written`` outside reset.
+     - PASS, 1 s
+     - reset to 1: FAIL at step 37
+   * - 97, ``rep_valid`` of slice 2 without reset
+     - Where the mutant's ``rep_valid`` differs, the top's reset is low. A slice's
+       ``rep_valid`` is read only by the group table's report register beside it,
+       which is cleared in that cycle. Skid and entry array are wired as in the
+       slice.
+     - PASS, 2 s
+     - held through reset: FAIL at step 75
+
+Steps count both clock edges, two a cycle. With the pin reset shortened, the
+``written_held`` proof fails at one cycle and holds from two, and the ``rep_valid``
+proof fails at two and holds from three, because the slice's reset trails the top's
+by one cycle.
+
+Open
+----
+
+Mutant 11 (slice 3's drain read error stuck at 0) and slice mutant 103 (the occupancy
+guard of ``free_now`` stuck true) remain survivors, with no test and no proof. Both
+remove logic that is redundant at the level of the block. An entry's error flag is
+only set by a capacity violation, whose group is reported written with its flag, and
+the top's drain ORs the group's flag from the descriptor into ``dr_err``. test=capacity
+drains such a group through slice 3 and checks ``dr_err`` on all 21 writes, and it
+passes with mutant 11 as well. Every ``ld_ack`` that the top sends answers a drain
+write of an entry that is still valid, so ``free_head`` never arrives with the entry
+array empty. A proof of either needs a model of the top's report, descriptor and
+drain bookkeeping around the slice, which was not written.
+
+Commands
+--------
+
+::
+
+    signoff run signoff/stlf.toml --only lock,design,bench,coverage
+    signoff run signoff/stlf_slice.toml --only lock,design,bench,coverage
+    signoff run signoff/stlf.toml --only mutants -j 4
+    signoff run signoff/stlf_slice.toml --only mutants -j 4
+    make proofs proofs-fault

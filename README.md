@@ -38,8 +38,8 @@ its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
 | Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
 | One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
-| Coverage, lines and branches | 90% | slice 100% and 100%; top lines 100%, branches 99.7% (374 of 375: the else arm at rtl/stlf_intake.sv line 147) | sign-off runs of the sixth pass, 3d2cedb |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 28 of 30, 19 of 20 | sign-off runs of the sixth pass |
+| Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (915 lines, 372 branches) | runs/function_closure.rst |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 19 of 20 | runs/function_closure.rst |
 | Slice setup slack, func, SS | not negative | +0.2 ps routed, after the ECO (-32.7 ps before it in the flow's view) | runs/sixth_pass.rst |
 | Slice hold slack | not negative | +4.0 ps at FF, +10.2 ps at TT, +14.0 ps at SS, routed | runs/sixth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/sixth_pass.rst |
@@ -115,10 +115,12 @@ bench from the freeze on. A later RTL change needs a reason from a report, a rev
 finding or a failing test, and is recorded with it. One change since: sign-off's size
 check (61,071 cells against 48,000) called for the fragment builder round of commit
 461f52b (runs/top_size_second.rst), which took the count to 54,605 with the bench's
-figures unchanged. The sixth pass's sign-off runs measure coverage at 100% of lines
-and branches in the slice, and 100% of lines and 99.7% of branches at the top (374 of
-375; the else arm at rtl/stlf_intake.sv line 147 is not reached). Earlier versions of
-this file gave 100% for the top's branches; sign-off's coverage check reads 99.7%.
+figures unchanged. A second change gates each load port's sector register with its
+registered ready instead of the port's valid, for the setup report at the gate copies
+(see the specification's clocking section). Sign-off's coverage check reads 100% of
+lines and branches at both levels since the bench commits a group in the cycle of its
+first beat (runs/function_closure.rst); the sixth pass read 371 of 372 branches at
+the top, and earlier versions of this file gave 374 of 375, which no report showed.
 
 ## Open items
 
@@ -137,9 +139,11 @@ Each is also a row of signoff/pending, with its figure. All come from the sixth 
 - IR drop on VSS, 1.11% against 0.8%, along the first row above S1, which the slice
   grid's north halo keeps from the top's M5 straps.
 - Trunk reports: 923 segments below M6 at the top and 476 below M5 in the slice.
-- Three mutant survivors at the top change no output (11, 97, 102); for 11 (slice 3
-  drain read error) the top sets `dr_err` from the capacity flag that the same drop
-  always sets, and test=capacity now drains such a group through slice 3.
+- Mutant survivors without a test or proof: top 11 (slice 3's drain read error stuck
+  at 0, which the capacity flag that the same drop sets already shows on `dr_err`) and
+  slice 103 (the occupancy check on freeing the head entry, which no acknowledge from
+  the top reaches with the entry array empty). Top 97 and 102 are proved to change no
+  output (`make proofs`), which sign-off does not read.
 - `make signoff` at commit 3d2cedb skipped the scan shift runs behind the failing
   rules reports (fixed in commit 3683e9a); they were run by hand on the same layouts.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
