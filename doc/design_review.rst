@@ -168,13 +168,15 @@ Second review
        analysis that feeds its M8 pins as ideal sources counts the M8 drop at
        neither level.
      - serious
-     - Open, a flow item not yet built. The top's analysis is to load each
-       slice's M8 pins with that slice's measured power, banks included, and
-       the slice analysis is to feed M8 only where the top's M9 straps cross
-       it. The power grid is built in the trial pass, and IR analysis runs
-       in the full pass. The slice's first sign-off run could not reach it,
-       since its power workload failed on a layout with a bank clock fault.
-     - signoff IR drop at both levels in the full pass
+     - The top's analysis loads each slice with the power of the slice's own
+       sign-off run, 20.04 mW with its banks, and the current through the M8
+       to M9 cuts over each slice adds up to it. The slice analysis feeds its
+       M8 pins only where the top's M9 straps cross them, with the crossings
+       of S2, the worst of the three sets that the placements give. The
+       slice then drops 1.68% on VDD at its west bank column, which is still
+       open against 1.2%.
+     - signoff IR drop at both levels, sixth pass; the slice's IR run with
+       the crossings (run record IR budget between the levels)
 
 Review of changes after the plan
 ================================

@@ -4,6 +4,16 @@ source $::env(STLF_ROOT)/flow/common/fastroute.tcl
 # padding lives in the session, and this step's legalization places repair buffers
 rules_apply_padding
 
+# Repair buffers on the long nets that cross a slice land over it, further from a free
+# row than the legalizer's stock reach (DPL-0036 on one buffer over S1), so this step's
+# legalizations get the reach that the placement step has.
+if {[info exists ::env(DETAIL_PLACEMENT_ARGS)] && [info commands ::stlf_detailed_placement] eq ""} {
+  rename ::detailed_placement ::stlf_detailed_placement
+  proc ::detailed_placement {args} {
+    ::stlf_detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+  }
+}
+
 # The router takes one layer range for every clock net, leaves included, and leaves
 # held to the trunk layers overflowed them. So the trunks are routed first, alone,
 # with the clock range on the trunk layers and their guides kept, and every net is

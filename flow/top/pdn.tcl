@@ -11,7 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each M7 strap is one minimum-width wire on the middle track of a group of four, VSS
 # and VDD in neighbouring groups. pdngen keeps the wide-metal spacing (0.072 um) from the
 # blockages on the reserved first tracks, and only the middle track is that far from
-# both. The offset counts from the core edge at x = 1.08 um.
+# both. The offset counts from the core edge at x = 1.08 um. M9 has a VDD strap every
+# 5.4 um, so that one crosses each bank column of every slice (6.08 um wide at the
+# slice's west and east edges). At 10.8 um the slices are fed on M8 only where M9
+# crosses, and up to 9 um of M8 lay between a bank column and its nearest VDD crossing
+# (1.68% in S2 against the slice's 1.2%).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,7 +23,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.224 -pitch 2.56 -offset 0.088
 add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.6 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
