@@ -889,7 +889,8 @@ receive ``ld_valid`` in cycles t and t+1 and keeps every such sector.
 once that load and every earlier one have passed E2. The top delays
 ``dr_ack`` through the load port's register stage, so a ``dr_ack`` at the pins
 in cycle t reaches the slice together with the load accepted at the pins in
-cycle t.
+cycle t. An ``ld_ack`` that would free the head entry while no entry is valid is
+ignored.
 
 The slice accepts up to four outstanding drain reads. The top keeps at most
 two in flight to each slice, with a two-entry answer buffer for each. The

@@ -993,7 +993,8 @@ Verification
 A Python reference model (``model/stlf_model.py``) and this specification come
 before the RTL. The self-checking top-level testbench is written from the
 specification with its own scoreboard and a core and L2 model that keep rules
-R1 to R5. The slice is tested where it stands, inside the top.
+R1 to R5. The slice is tested where it stands, inside the top, and on its own
+ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
 
 .. list-table::
    :header-rows: 1

@@ -136,6 +136,88 @@ write of an entry that is still valid, so ``free_head`` never arrives with the e
 array empty. A proof of either needs a model of the top's report, descriptor and
 drain bookkeeping around the slice, which was not written.
 
+Second attempt on the last survivors
+------------------------------------
+
+Slice mutant 103 is now caught by a bench of the slice on its own ports,
+``tb/stlf_slice_tb.sv``, run as test=acknowledge through an ``[[extra_bench]]`` of
+``signoff/stlf_slice.toml``. Top mutant 11 stays a survivor. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top, before
+     - 100% (915 of 915)
+     - 100% (372 of 372)
+     - 29 of 30
+     - 18 of 20
+   * - top, now
+     - 100% (915 of 915)
+     - 100% (372 of 372)
+     - 29 of 30
+     - 18 of 20
+   * - slice, before
+     - 100% (332 of 332)
+     - 100% (150 of 150)
+     - 30 of 30
+     - 19 of 20
+   * - slice, now
+     - 100% (332 of 332)
+     - 100% (150 of 150)
+     - 30 of 30
+     - 20 of 20
+
+Sign-off counts an extra bench for the coverage and mutant checks but not at a
+release. By the design's own bench alone the slice's control draw is still 19 of 20
+(95%), as its note says. The twelve runs of the top bench are unchanged, and the slice
+bench adds one run of 426 cycles that prints no figure.
+
+The slice bench drives the ports as the interface specification defines them under
+Slice partition, and checks ``fw_``, ``rep_`` and ``drd_`` against the merge rule and
+the drain rules. It sends ``ld_ack`` with no entry valid straight after reset, writes a
+group of three sectors with one coalesce, loads, drains and acknowledges them one at a
+time with loads after each acknowledge, sends a second ``ld_ack`` with the array empty
+and the head in mid queue, and then writes a group of 20 sectors, which breaks the
+capacity rule. That group must report 19 entries with ``rep_err`` set, and all 19
+drain answers must carry ``drd_err``. With mutant 103 the first stray acknowledge
+moves the head, so the first real acknowledge frees the second entry instead of the
+first:
+
+::
+
+    ERROR clk 174: load after acknowledge 1: fw_hit 00ff0fff, expected 00000000
+    ERROR clk 175: load after acknowledge 1: fw_hit 00000000, expected f0f00000
+
+The interface specification does not say what the slice does with an ``ld_ack`` that
+finds no entry valid. The bench expects it to be ignored, and the Slice partition
+section needs a sentence that says so. A proof at the top that no slice receives an
+acknowledge with its entry array empty was not tried, since the bench settles the
+mutant on the slice's own terms.
+
+Top mutant 11 removes the entry's capacity flag from slice 3's ``drd_err`` and leaves
+the parity term as it is, so a parity error in slice 3 cannot catch it. test=parity
+already drains 238 writes from slice 3 with a parity error, each checked for
+``dr_err`` (counted by a copy of the bench that prints the count), and passes with
+the mutant (the run of ``mutants/runs/11.log.cmd`` with +test=parity). A soft error
+deposited into a bank word by a hierarchical reference would take the same parity
+path, and sign-off's design check refuses a bench that reaches inside the design. The
+capacity term is masked at the pins because the drain ORs the group's capacity flags
+from the descriptor into ``dr_err``, and the drop that marks an entry also sets its
+slice's flag in the report. While the reports and the drain work as specified, no
+bench of ``stlf`` can catch the mutant. Only a proof could replace it, and that needs
+the top's report, descriptor and drain bookkeeping around slice 3, which was not
+written. The slice bench checks the same term on ``drd_err``, and a copy of the slice
+with the term removed fails it on all 19 capacity answers, but that mutant is not in
+the slice's draw.
+
+Gate simulation was not run with the slice bench, and ``make proofs`` was not
+repeated, since the proofs and the RTL are unchanged.
+
 Commands
 --------
 
@@ -146,3 +228,6 @@ Commands
     signoff run signoff/stlf.toml --only mutants -j 4
     signoff run signoff/stlf_slice.toml --only mutants -j 4
     make proofs proofs-fault
+
+The second attempt ran the four sign-off commands with ``--out`` into folders of its
+own.

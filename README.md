@@ -39,7 +39,7 @@ its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
 | One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
 | Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (915 lines, 372 branches) | runs/function_closure.rst |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 19 of 20 | runs/function_closure.rst |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
 | Slice setup slack, func, SS | not negative | +0.2 ps routed, after the ECO (-32.7 ps before it in the flow's view) | runs/sixth_pass.rst |
 | Slice hold slack | not negative | +4.0 ps at FF, +10.2 ps at TT, +14.0 ps at SS, routed | runs/sixth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/sixth_pass.rst |
@@ -139,10 +139,9 @@ Each is also a row of signoff/pending, with its figure. All come from the sixth 
 - IR drop on VSS, 1.11% against 0.8%, along the first row above S1, which the slice
   grid's north halo keeps from the top's M5 straps.
 - Trunk reports: 923 segments below M6 at the top and 476 below M5 in the slice.
-- Mutant survivors without a test or proof: top 11 (slice 3's drain read error stuck
-  at 0, which the capacity flag that the same drop sets already shows on `dr_err`) and
-  slice 103 (the occupancy check on freeing the head entry, which no acknowledge from
-  the top reaches with the entry array empty). Top 97 and 102 are proved to change no
+- Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
+  neither a test that kills it nor a proof: the capacity flag that the same drop sets
+  reaches `dr_err` through the descriptor. Top 97 and 102 are proved to change no
   output (`make proofs`), which sign-off does not read.
 - `make signoff` at commit 3d2cedb skipped the scan shift runs behind the failing
   rules reports (fixed in commit 3683e9a); they were run by hand on the same layouts.
