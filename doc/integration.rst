@@ -3,189 +3,497 @@ Vector store-to-load forwarding buffer: integration
 ====================================================
 
 One ``stlf`` is placed in each vector core, in the L that the core's scalar
-unit leaves free. The block is delivered as a routed hard macro that contains
-four copies of the hardened slice ``stlf_slice``. The ports are specified in
-the interface specification and the sizes derived in the specification,
-Floorplan.
+unit leaves free. It is delivered as a routed hard macro that contains four
+copies of the hardened slice ``stlf_slice``. The ports and their behaviour are
+given in the interface specification, and the sizes are derived in the
+specification, Floorplan.
+
+Every figure in this document comes from the sixth pass, the latest complete
+build of both levels, unless it says otherwise. Its run record is titled
+"Sixth pass: both levels rebuilt from a clean checkout", and the run table
+records its sign-off figures. The block is not signed off. The slice passes its sign-off, and the top is open on the items
+listed under Open items.
 
 Outline
 =======
 
-The outline is an L inside a 3:2 box of 449.28 x 299.52 um. The north-east
-third of the box, the notch of 299.52 x 149.76 um, belongs to the scalar unit
-and holds no shape of the block. With the origin at the south-west corner the
-outline has the corners (0, 0), (449.28, 0), (449.28, 149.76), (149.76, 149.76),
-(149.76, 299.52) and (0, 299.52). The notch inner edges are the north edge of
-the south arm (y = 149.76) and the east edge of the west column (x = 149.76).
-They meet at the inner corner (149.76, 149.76).
+The outline is an L inside a box of 449.28 x 299.52 um. The north-east part of
+the box, the notch of 299.52 x 149.76 um, belongs to the scalar unit and holds
+no shape of the block. With the origin at the south-west corner the outline has
+the corners (0, 0), (449.28, 0), (449.28, 149.76), (149.76, 149.76),
+(149.76, 299.52) and (0, 299.52).
+
+The kit's technology LEF defines no OVERLAP layer, so the abstract gives the L
+only by its obstructions and states the whole box as its SIZE. A chip
+placer that takes the SIZE as the macro's footprint will keep its own cells out
+of the notch. The chip floorplan must give the notch back to the scalar unit,
+for example by a placement region over it.
+
+The block must be placed in R0 or MX, with its origin on the chip's 0.256 um
+grid (four M7 tracks). A placement in MY or R180 moves the reserved M7 tracks
+off the chip's grid, because the box width is a whole number of 0.256 um steps.
 
 Pins
 ====
 
+Signal pins stand on the outline at the positions below, in microns from the
+block origin. The west and south edges carry the core and L2 interfaces, the
+notch faces carry the clocks, resets, scan and the ring. Pins of one interface
+alternate between the two layers given where two are listed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 60
+   :widths: 28 10 24 14 24
 
    * - Pins
+     - Count
      - Edge
+     - Layer
      - Position
-   * - ``st_`` (377)
+   * - ``fw3_``
+     - 298
      - west
-     - Hub part, y 1.08 to 122.65, above ``fw3_`` and ``fw2_``.
-   * - ``fw2_``, ``fw3_`` (298 each)
+     - M4, M6
+     - y 1.16 to 38.03
+   * - ``fw2_``
+     - 298
      - west
-     - Hub part, below the ``st_`` pins.
-   * - ``fw1_``, ``fw0_`` (298 each)
+     - M4, M6
+     - y 38.12 to 75.02
+   * - ``st_``
+     - 377
      - west
-     - Beside S1 (y 123.65 to 205.86) and S0 (y 215.81 to 298.02).
-   * - ``ld0_``, ``ld1_`` (317 each), ``dr_`` (339)
+     - M4, M6
+     - y 75.13 to 121.84
+   * - ``fw1_``
+     - 298
+     - west
+     - M4
+     - y 123.04 to 204.97, beside S1
+   * - ``fw0_``
+     - 298
+     - west
+     - M4
+     - y 215.96 to 297.90, beside S0
+   * - ``ld0_``
+     - 317
      - south
-     - Hub part, x 1.08 to 147.72.
-   * - ``ld2_``, ``ld3_`` (317 each)
+     - M5
+     - x 1.16 to 48.78
+   * - ``ld1_``
+     - 317
      - south
-     - Below S2 (x 148.22 to 278.56) and S3 (x 288.0 to 418.34).
-   * - ``ring_in`` (40)
-     - notch
-     - East edge of the west column, y 278.02 to 298.02, beside S0.
-   * - ``ring_out`` (40)
-     - notch
-     - North edge of the south arm, x 422.34 to 442.34, east of S3.
+     - M5
+     - x 48.92 to 96.54
+   * - ``dr_``
+     - 339
+     - south
+     - M5
+     - x 96.68 to 147.66
+   * - ``ld2_``
+     - 317
+     - south
+     - M5
+     - x 148.43 to 278.36, below S2
+   * - ``ld3_``
+     - 317
+     - south
+     - M5
+     - x 288.20 to 418.14, below S3
    * - ``clk``, ``ring_clk``
-     - notch
-     - East edge of the west column, y 150.26 to 151.26, on M6.
-   * - ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in`` (104),
-       ``scan_out`` (104)
-     - notch
-     - East edge of the west column, y 151.26 to 174.26.
+     - 2
+     - column east face
+     - M6
+     - y 150.48 and 150.99
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``
+     - 3
+     - column east face
+     - M4, M6
+     - y 151.31 to 151.55
+   * - ``scan_in``
+     - 104
+     - column east face
+     - M4, M6
+     - y 151.63 to 162.88
+   * - ``scan_out``
+     - 104
+     - column east face
+     - M4, M6
+     - y 162.96 to 174.20
+   * - ``ring_in``
+     - 40
+     - column east face
+     - M4
+     - y 278.27 to 297.76, beside S0
+   * - ``ring_out``
+     - 40
+     - arm north face
+     - M5
+     - x 422.60 to 442.09, east of S3
 
-Pins on the west and east edges are on M4 and M6, and pins on the south and
-north edges on M5 and M7. The west edge holds about 1,570 pins and the south
-edge about 1,610. Every input is assumed to be driven by one
-BUFx4_ASAP7_75t_R and every output to drive 4 fF. The budgets at the pins
-are given in the specification, Timing.
+The column east face is the edge x = 149.76 from y = 149.76 up, and the arm
+north face is the edge y = 149.76 east of x = 149.76. The block has 3,469
+signal pins. The LEF abstract holds the exact rectangles.
+
+Supplies
+========
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They run north
+to south, 1.6 um wide, VSS and VDD centres 2.8 um apart in each pair, with one
+pair every 10.8 um: from y = 1.07 to 298.36 um over the west column and from
+y = 1.07 to 148.76 um over the south arm. The abstract gives 43 VDD and 42 VSS
+rectangles. Two VDD straps differ: one 0.8 um wide at x = 1.8 um from
+y = 117.48 um up, and one between S2 and S3 from y = 68.88 to 145.28 um. Nothing
+of the block stands on M9 over the notch.
+
+The chip's grid joins the straps from above, by V9 vias from its straps on the
+Pad layer, the one routing layer above M9. Inside the
+block the top's M9 straps feed its M8 grid (5.4 um pitch) and the M8 pins of
+each slice, whose grid reaches the rails through its M5 straps. Every slice is
+fed only through the top's M9.
+
+IR drop
+-------
+
+The static IR-drop limit of 2% per rail is shared as 1.2% inside the slice,
+measured from its M8 pins, and 0.8% at the top, measured from the M9 pins to
+the slice pins. The chip's own drop up to the M9 pins is outside the block's
+2%. The top's analysis holds every M9 pin shape at the nominal supply along its
+whole length, so the chip must join every strap along its length. The slice's
+analysis is fed only where the top's M9 straps cross its M8 pins, as the record
+"IR budget between the levels" describes. The sixth pass's own sign-off of the
+slice still fed the whole M8 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Level
+     - Limit
+     - Drop
+     - Power assumed
+   * - ``stlf_slice``, whole M8 pins fed
+     - 1.2%
+     - VDD 1.05%, VSS 1.06%
+     - 20.0 mW at TT (0.7 V)
+   * - ``stlf_slice``, fed at the M9 crossings
+     - 1.2%
+     - VDD 1.51% to 1.68% (open), VSS 1.10% to 1.11%
+     - 20.0 mW at TT (0.7 V)
+   * - ``stlf``
+     - 0.8%
+     - VDD 0.54%, VSS 1.11% (open)
+     - 104.9 mW at TT (0.7 V), each slice at its own 20.0 mW
+
+The power is that of the testbench's run test=workload in mode ``func`` at
+1.1 GHz, with 1.2 mW for each fakeregfile_32x46 and 2.5 mW for each
+fakeram7_128x64 in place of the macros' own figures (see Estimates). The VSS
+miss lies along the first row above S1 (y = 206.28 um, x = 20 to 100 um). The
+slice's VDD miss lies at the bank columns on its east and west edges, which
+the top's 10.8 um M9 pitch crosses on one side only. The range is over the
+three placements of the slice against that pitch.
 
 Clocks
 ======
 
-``clk`` (1.1 GHz) enters at the inner corner and has one tree in the block.
-The insertion from the pin to every register is at most 595 ps and the skew at
-most 100 ps, of which the slice takes at most 300 ps from its own clock pin.
-The chip's clock tree can treat the ``clk`` pin as one sink with that
-insertion. ``ring_clk`` (100 MHz) is asynchronous to ``clk`` and needs no
-balancing against it. In scan shift both clocks run at 100 MHz. The block has
-no generated clocks. The clock gates are ICGx1_ASAP7_75t_R, enabled by
-``scan_en`` during shift.
+``clk`` runs at 1.1 GHz (0.909 ns) in ``func`` and ``ring_clk`` at 100 MHz.
+They are asynchronous to each other. In ``shift`` both run at 100 MHz with
+``scan_en`` high. The block has no generated clock and no clock output. Each
+clock has one tree from its pin to every top register and to each slice clock
+pin, and on through the slice's own tree.
+
+The chip's clock tree must treat the ``clk`` pin as one sink whose insertion is
+the block's. Flat timing of both levels with their final parasitics gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 32
+
+   * - Clock
+     - Corner
+     - Insertion, pin to register clock pins
+     - Skew
+   * - ``clk``
+     - SS
+     - 401.2 to 482.9 ps (42,284 pins)
+     - 81.7 ps
+   * - ``clk``
+     - FF
+     - 250.1 to 338.8 ps
+     - 88.8 ps
+   * - ``ring_clk``
+     - SS
+     - 297.3 to 478.6 ps (1,476 pins)
+     - 181.3 ps
+
+The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of which at
+most 300 ps lie inside a slice (257.2 to 257.9 ps measured). The timing models
+refer every arc to the clock pin with this insertion included, so the chip
+times its paths to the block against the pin. The port budgets below are
+measured from the clock edge at a block register of mean insertion, which is
+where the chip's registers on these paths must be balanced to. The top's own
+registers see ``clk`` at a mean of 411.8 ps at SS, 319.3 ps at TT and 267.7 ps
+at FF, and ``ring_clk`` at 328.3, 246.4 and 200.5 ps, as the timing model
+runs of ``make views`` on the sixth pass's layout report. The worst
+register clock pin slew at TT is 57.1 ps (limit 60 ps).
+
+Port budgets
+============
+
+The chip owns the share of the cycle outside each port, as an input or output
+delay on ``clk`` or ``ring_clk`` at a block register of mean insertion. Every
+minimum delay is 0. Every input is assumed to be driven by BUFx4_ASAP7_75t_R and
+every output to drive 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``st_`` inputs and outputs
+     - ``clk``
+     - 365 ps
+     - 365 ps
+   * - ``ldk_`` inputs, ``ldk_ready``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``fwk_`` outputs
+     - ``clk``
+     - 410 ps
+     - 410 ps
+   * - ``dr_`` outputs, ``dr_ready``, ``dr_ack``
+     - ``clk``
+     - 455 ps
+     - 455 ps
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out`` of ``clk`` chains
+     - ``clk``
+     - 365 ps, two cycles
+     - 2 ns
+   * - ``scan_in``, ``scan_out`` of ``ring_clk`` chains
+     - ``ring_clk``
+     - 4 ns, two cycles
+     - 2 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - 909 ps from pin to synchronizer
+     - 10 ns
+
+In ``func`` ``scan_en`` is held low by case analysis, and the scan ports carry
+no data. Their paths get two cycles, because the slices' scan pins keep the
+short budgets of their functional pins. Functional ports keep their ``func``
+budgets in ``shift``, since their wires outside the block do not scale with the
+period.
 
 Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. The chip drives
 them without synchronization, because the block synchronizes each with two
-flops in its own domain and pipelines it to the slices. They can be asserted
-in any cycle, alone or together. ``rst_n`` must stay low for at least 16
-``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the
-clocks running. L2 must reset its side of the drain link with ``rst_n``. The
-effect of each reset is given in the interface specification, Reset.
+flops in its own domain and pipelines it to the slices. A change at the pin
+reaches the top's registers at the fourth edge of their clock and the slices'
+registers at the sixth.
 
-The reset synchronizers and the ring handshakes are the only crossings between
-the clocks. Every other port is synchronous to its clock in the interface
-specification, Ports.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - Sequencing
+   * - ``rst_n``
+     - 16 ``clk`` cycles, clocks running
+     - May be asserted in any cycle, alone or with ``ring_rst_n``. L2 must
+       reset its side of the drain link with it. The ``clk`` copy of the
+       configuration reads zero until it is reloaded from the ring side,
+       within 20 ``ring_clk`` cycles after the release.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles, clocks running
+     - May be asserted in any cycle. The ``clk`` domain keeps running and
+       takes the all-zero configuration within 20 ``ring_clk`` cycles after
+       the release.
+
+What the ports do during and after a reset is given in the interface
+specification, Reset.
 
 Scan
 ====
 
-The block has 104 chains of at most 500 flops, stitched after placement, with
-ports ``scan_en``, ``scan_in[103:0]`` and ``scan_out[103:0]``.
+Every register is a scan flop, and the block has 104 chains of at most 500
+flops. Both clocks run at 10 ns in ``shift`` with ``scan_en`` high, and every
+clock gate is open. A chain shifts on the rising edge of its clock. The sixth
+pass shifted a pattern through every chain of the final netlists in gate
+simulation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 14 16 40
 
-   * - Bits
-     - Chain
+   * - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Flops
+     - Chains
    * - 0 to 38
-     - Top ``clk`` chains.
+     - ``clk``
+     - 414 to 426
+     - The top's own chains, 16,602 flops.
    * - 39
-     - Top ``ring_clk`` chain.
+     - ``ring_clk``
+     - 348
+     - The top's ring chain.
    * - 40 + 16k + j, j = 0 to 14
-     - ``clk`` chain j of slice k.
+     - ``clk``
+     - 420 to 428
+     - Chain j of slice k (k = 0 to 3).
    * - 40 + 16k + 15
-     - ``ring_clk`` chain of slice k.
+     - ``ring_clk``
+     - 282
+     - Ring chain of slice k.
 
-During shift ``scan_en`` is high and both clocks run at 10 ns. The chain
-order is written with the netlist, since it is set by placement.
+The 104 chains hold 43,726 flops. The chain order is set by placement and is
+read from the netlist.
 
-Power and routing
-=================
+Routing over the block
+======================
 
-The block's power pins are its M9 straps (VDD and VSS), which run over the
-whole outline. The chip's grid connects to them from above. Inside the block
-the top has M8 straps outside the slices, and each slice has M8 straps as its
-own power pins, reached by the top's M9. Each slice has M1 and M2 rails and M5
-straps.
+The chip may route over the block on M7 only. One M7 track in four stays free
+of every shape of the block: the tracks at x = 0.016 + 0.256 k um from the
+block origin, 1,755 over the box. The abstract gives the block's own M7 shapes
+as obstructions of minimum design-rule width, so its M7 wires, the straps of
+its grid and the slices' via stacks stand between the free tracks. M1 to M6 and
+M8 are covered over the whole outline except for a band 0.24 um deep along the
+edges that carry pins of the layer. M9 holds the supply pins.
 
-The static IR-drop limit of 2% per rail is shared as 0.8% at the top and 1.2%
-inside the slices. The chip's own drop to the M9 pins is outside that limit.
-
-Signals route on M1 to M7 at the top and on M1 to M6 in the slices. One M7
-track in four over the whole block is kept free of the block's shapes for chip
-routing, and one M6 track in four over each slice is kept free for the top.
-The LEF abstract must carry the block's own M7 shapes as obstructions, not a
-blockage of the whole layer, so that the chip router sees the free tracks.
-Clock trunks use M6 and M7 at the top and M5 and M6 in the slices. Every cell
-with five or more signal pins has one site of padding on each side.
+Inside the block the same rule keeps one M6 track in four over each slice free
+for the top, and the slice's own abstract shows it the same way.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the installed tools.
-The views are build output and are not kept in the repository.
+``make views`` builds every view of both levels from the final databases of the
+flow (variables ``VIEWS_SLICE_DB`` and ``VIEWS_TOP_DB``) into
+``build/handoff/stlf_slice`` and ``build/handoff/stlf``, and checks each one
+where it is built. The views are build output and are not kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 24 76
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - Final layout, rows filled with filler and decap cells. The top's holds
+       the slice as drawn. The kit has no layout for fakeregfile_32x46 and
+       fakeram7_128x64, so they are empty cells that the chip treats as black
+       boxes. The platform has no metal fill rules, so no metal fill is drawn.
+   * - ``NAME.lef``
+     - Abstract with the pins, the supply straps and the obstructions
+       described above.
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), written by OpenSTA from the routed database and its
+       parasitics, one corner in each OpenROAD run. The supplies are pins without
+       timing. The models are written without the input driver, so an arc
+       does not count it twice. The slice's models are characterized at a
+       60 ps input slew and carry it as the inputs' ``max_transition``. The
+       top's models time each slice by the slice's model of the same corner.
+   * - ``NAME.v``
+     - Netlist of the final layout without filler, tap and decap cells,
+       with the scan chains stitched.
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - Parasitics of the final layout. The kit's extraction rules have one
+       corner, so the three files hold the same extraction.
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - Constraints of each mode with the drivers and loads, written against
+       the netlist with the reference registers resolved. Times are in ps and
+       capacitances in fF.
+   * - ``stlf_slice_latency_CORNER.tcl``
+     - Mean register clock arrival inside the slice at each corner, which
+       the top's tree is balanced against.
+
+The checks are the project's own and run on every build. Each is shown to
+fail on a view broken on purpose by ``make views-fault``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
    * - View
-     - Built from
-   * - GDS
-     - The routed database of each level, merged with the kit's standard-cell
-       layout and, for the top, with the slice's GDS. The kit has no layout
-       for fakeregfile_32x46 and fakeram7_128x64, so the macros are empty
-       cells that the chip fills or checks as black boxes.
+     - Check
    * - LEF
-     - An abstract of each routed level, with its pins, power straps and
-       obstructions. The slice also has a second abstract for the top's own
-       flow (``stlf_slice_route.lef``), whose M5 and M6 obstructions are in a
-       keep-out file beside it (``stlf_slice_route.keepout``, one rectangle a
-       line, layer and microns from the slice origin). The top makes them
-       routing blockages, which the global router reads as drawn, where as
-       macro obstructions it widened them and closed the reserved M6 tracks and
-       M7 over the slice. The first abstract is the one to integrate.
+     - Read line by line, where a line it does not know fails. The SIZE
+       equals the GDS outline. Every pin is labelled in the GDS on its layer
+       inside its rectangles, and drawn under them. Every drawn shape of M1 to
+       M9 lies under an obstruction or a pin of its layer, except wires that
+       run on from a pin into the band. No obstruction, pin or drawn shape
+       comes within spacing of a wire on a reserved track. The supply pins
+       stand on M9 (M8 for the slice). No GDS cell is empty but the
+       memories.
    * - Liberty
-     - A timing model of each level written by OpenSTA from the routed and
-       extracted database, at SS for setup, at FF for hold and at TT for the
-       power and size figures, each corner in a session of its own.
-   * - netlist
-     - The Verilog of each routed level after the last repair, with the scan
-       chains stitched.
-   * - SPEF
-     - The parasitics that OpenRCX extracts from each routed level.
+     - Read by OpenSTA without a warning. Its pins, less the supplies, equal
+       the netlist's ports by name and direction.
    * - SDC
-     - The constraints of each mode (``func``, ``shift``) by clock and
-       interface, as used for signoff.
+     - Read by OpenSTA against the netlist without a warning.
 
 Estimates
 =========
 
-The two macros have only a typical Liberty view (0.7 V, 25 C) and an abstract
-LEF. The following figures rest on them and are estimates:
+The two memories have only a typical Liberty view (0.7 V, 25 C) and an
+abstract. The following figures rest on them and are estimates:
 
-* The timing of every path through a bank or a descriptor macro, at SS and at
-  FF, and therefore the Liberty model arcs of both levels.
-* The IR drop, which assumes 1.2 mW for each fakeregfile_32x46 and 2.5 mW for
-  each fakeram7_128x64.
-* DRC and LVS, which cannot see inside the macros.
+* The timing of every path through a bank or a descriptor macro at SS and
+  FF, and so the model arcs of both levels that reach one.
+* The power and IR drop, which assume 1.2 mW for each fakeregfile_32x46 and
+  2.5 mW for each fakeram7_128x64.
+* DRC and LVS, which cannot see inside the memories.
 
-Synthesis gives 26,027 cells for the slice (ENTRIES 19) and 65,212 for the
-top, against the plan's 26,000 and 16,000. The slice outline is 130.336 x
-82.208 um, and it sets the box.
+Open items
+==========
+
+The top is not signed off. The items below are open at the sixth pass, each
+with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - State
+   * - Setup at the top, SS
+     - -16.5 ps at 11 clock gating checks of load port 0, from ``ld0_valid``,
+       and -1.1 ps at one ``fw3_data`` output. Until they are closed these
+       ports need that much more of the cycle than their budgets give.
+   * - Hold at the top, FF
+     - -11.4 ps at 112 ``ld3_data`` inputs. Until hold buffers are added
+       there, the chip must keep a minimum input delay of 11.4 ps on
+       ``ld3_data`` at FF, where the budget gives 0.
+   * - Flat timing through both levels
+     - -91.9 ps at SS at S0's skid buffer clock gates, behind a 207 ps slew
+       at a slice input that the slice's model does not see; -7.0 ps hold at
+       FF. These paths lie inside the block and are not in the top's model.
+   * - Scan enable slew
+     - 238 clock gate pins over the 320 ps limit at SS, worst 540 ps.
+       ``scan_en`` changes only between modes.
+   * - IR drop
+     - 1.11% on VSS against the top's 0.8%, along one channel row above S1.
+       Inside the slice, fed at the top's M9 crossings, 1.68% on VDD against
+       1.2%.
+   * - Changes since the sixth pass
+     - The flow has since taken the load port clock gate enables from the
+       registered ready, characterized the slice's models at a 60 ps input
+       slew that they carry as ``max_transition``, buffered the clock gates'
+       scan enables, narrowed S1's north grid halo to 0.5 um, added a hold
+       stage with buffers to the top's ECO, and halved the top's M9 pitch to
+       5.4 um so that a VDD strap crosses each bank column. None of these has
+       been through a complete build, so the figures above and the pin and
+       strap positions are those of the sixth pass.
+   * - Footprint
+     - The abstract's SIZE is the whole box (see Outline).

@@ -22,7 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, which write_timing_model would
+# count into every arc.
+if {![info exists ::stlf_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set core [at_mean_arrival clk]
