@@ -172,9 +172,10 @@ Second review
        sign-off run, 20.04 mW with its banks, and the current through the M8
        to M9 cuts over each slice adds up to it. The slice analysis feeds its
        M8 pins only where the top's M9 straps cross them, with the crossings
-       of S2, the worst of the three sets that the placements give. The
-       slice then drops 1.68% on VDD at its west bank column, which is still
-       open against 1.2%.
+       of S2, the worst of the three sets that the placements give. At the
+       top's first M9 pitch of 10.8 um that read 1.68% on VDD at the west bank
+       column, so M9 is at 5.4 um and crosses every bank column. The slice then
+       drops 1.11% on VDD and 1.07% on VSS against 1.2%.
      - signoff IR drop at both levels, sixth pass; the slice's IR run with
        the crossings (run record IR budget between the levels)
 

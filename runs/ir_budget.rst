@@ -103,18 +103,33 @@ run, and S2's set is the worst for the slice. It is written to the configuration
 
 VSS is worst by 0.007 points in the placement of S0 and S1, and all three pass it.
 
-Open
-----
+Fix
+---
 
-VDD misses the slice's 1.2% in every placement, by 0.31 to 0.48 points. The banks
-stand in two columns at the slice's west (x 1.08 to 7.16 um) and east (x 123.14 to
-129.22 um) edges. At a pitch of 10.8 um on a slice 130.336 um wide, the top's VDD
-straps cross M8 near one edge only. S2 has no VDD crossing west of x = 10.06 um, and
-S0, S1 and S3 have none east of x = 121.34 um. About 7 mA, the four banks of that column and the
-cells beside them, then runs up to 9 um along the 0.6 um M8 straps (6.95 mA across
-x = 9 um in S2's run). Closing it needs a VDD crossing over both bank columns, for
-example M9 straps over each slice's east and west edges or a closer M9 pitch over the
-slices. It is a row of the pending list.
+The top's M9 straps go from a 10.8 um to a 5.4 um pitch (1.6 um wide, 1.1 um apart, same
+offset), so that a VDD strap crosses each bank column in every placement. The feed
+points were generated again from the top's floorplan with that grid (its M8 and M9
+straps are final at the floorplan), and the slice's IR check was run with each
+placement's crossings on the same sixth-pass slice layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed, M9 at 5.4 um
+     - VDD
+     - VSS
+   * - S0 and S1 crossings
+     - 1.07%
+     - 1.08%
+   * - S2 crossings (in the configuration)
+     - 1.11%, 7.79 mV
+     - 1.07%, 7.48 mV
+   * - S3 crossings
+     - 1.09%
+     - 1.08%
+
+Every placement now meets the slice's 1.2% on both rails. S2's set stays in the
+configuration, since it still gives the largest drop.
 
 The top's IR run was not repeated. Its figures stand as the sixth pass gave them (VDD
 0.54%, VSS 1.11% against 0.8%).
