@@ -231,3 +231,108 @@ Commands
 
 The second attempt ran the four sign-off commands with ``--out`` into folders of its
 own.
+
+Third attempt on top mutant 11
+------------------------------
+
+The third attempt tried to prove that mutant 11 changes no output of ``stlf``. The
+proof was not decided, so the mutant stays open and neither ``make proofs`` nor
+``make proofs-fault`` changed. The RTL is unchanged.
+
+The proof, ``formal/drain_error.sby``, is a miter inside one copy of the top. Slice
+3's drain reader computes its answer error twice, as the design does and without the
+entries' capacity flags, and the second bit travels beside the first through the
+landing and older registers, the answer select, the spare and the output register of
+the top's drain (``formal/drain_error.json``, now a list of module variants for
+``formal/mutate.py``). The assertion is that ``dr_err`` and its copy are equal in
+every cycle. ``drd_err`` reaches no other output. The copy drops the flag of every
+entry, so a proof of it would also cover a drop at any one step of the OR chain,
+since ``dr_err`` can only lie between the two.
+
+Everything outside the path is cut and left free, which only widens the behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cut, left free
+     - What the model may then do
+   * - Slices 0 to 2 at their outputs, and their counts, flags and attributes as the drain reads them
+     - The group table and the drain may see any reports and answers from them. Slice
+       3's own stream is unchanged
+   * - Element addresses, beat data, the spine builder's piece valid, slot and sector
+       compare, the west builder's ready
+     - The spine builder may cut a beat into any number of fragments for S3. The
+       marks and ages still come from the intake
+   * - Slice 3's banks, parity, address compare, pins, load pipeline hold and bank busy
+     - The writer may coalesce or allocate, and the drain read may wait, at any time
+   * - The ring's descriptor address
+     - Ring reads never write the descriptor memory
+
+The proof assumes that ``rst_n`` stays low for at least 16 cycles from power-up,
+that ``scan_en`` is 0, and that inputs change only at rising edges of ``clk``.
+``ring_clk`` is tied to ``clk``, and the load pins of ports 0 to 2 to 0, since that
+logic leaves the cone. It assumes none of the rules R1 to R5. Under R4, which allows
+at most ``ENTRIES`` entries of a group in a slice, no capacity flag is ever set and
+the mutant changes nothing. The claim only matters for inputs that break R4, which
+the specification's Capacity rule defines. The latch of ``formal/icg_cell.v`` gives
+this model a loop through the enables and gated clocks of the spine builder, so the
+proof uses ``formal/icg_cell_falling.v``, whose enable is taken at the falling edge
+with a free first value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Result
+     - Time
+   * - abc pdr, the proof
+     - TIMEOUT, undecided at frame 16 with about 20,500 clauses
+     - 20 min, 1.5 min of it for the model
+   * - abc bmc3, the same model
+     - no counterexample up to step 91 (45 cycles), stopped by hand
+     - 21 min
+   * - ``make proofs proofs-fault``, with the changed ``formal/mutate.py``
+     - written_held and rep_valid PASS, both bad inputs FAIL
+     - 11 s
+
+The model holds 4,451 state bits after the clock and gate translation, with 23,273
+gates. Steps count both clock edges, so frame 16 is eight cycles, fewer than the 16
+of the reset. The bounded run proves nothing beyond its depth, which is too short to take a group
+of 20 fragments for slice 3 through the reset, the writer and the drain. No bad
+variant was run against this model.
+
+The argument fails as a proof because it needs a relation across all groups in
+flight. An entry with the flag is read by the drain while its own group is being
+drained only when, for every group between the drain and the newest written one,
+the slice-3 count in its descriptor word, its report FIFO entry and its prefetch
+buffer entry equal the run of that group's entries in slice 3's array, squashed
+groups included. Up to 128 descriptor words take part. PDR would have to find these
+sums as clauses over single bits, and it did not in the time given. A hand-written
+inductive invariant, checked with smtbmc and z3, is the route left. It was not
+written. A smaller lemma of the slice alone, that an answer with the flag comes only
+from a group reported with ``rep_err`` and 19 entries, was not tried either.
+
+Sign-off's mutant run was not repeated, since nothing that it reads changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all
+     - Mutants, control
+   * - top, before
+     - 29 of 30
+     - 18 of 20
+   * - top, now
+     - 29 of 30
+     - 18 of 20
+
+::
+
+    bash formal/run_proof.sh drain_error formal/drain_error.json $(pwd)/build/func3/drain_error
+    make -f flow/verify.mk proofs proofs-fault FORMAL_BUILD=$(pwd)/build/func3/formal
+
+The bounded run used a copy of ``formal/drain_error.sby`` with mode bmc, depth 120
+and abc bmc3, which is not kept.
