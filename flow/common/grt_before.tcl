@@ -5,12 +5,25 @@ source $::env(STLF_ROOT)/flow/common/fastroute.tcl
 rules_apply_padding
 
 # Repair buffers on the long nets that cross a slice land over it, further from a free
-# row than the legalizer's stock reach (DPL-0036 on one buffer over S1), so this step's
-# legalizations get the reach that the placement step has.
-if {[info exists ::env(DETAIL_PLACEMENT_ARGS)] && [info commands ::stlf_detailed_placement] eq ""} {
+# row than the legalizer's stock reach (DPL-0036 on one buffer over S1). The resizer
+# legalizes its own buffers at that reach, so on that error the buffer is left to this
+# step's own legalization, which follows and gets the placement step's reach.
+if {[info exists ::env(STLF_GRT_PLACEMENT_ARGS)] && [info commands ::stlf_detailed_placement] eq ""} {
   rename ::detailed_placement ::stlf_detailed_placement
   proc ::detailed_placement {args} {
-    ::stlf_detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+    ::stlf_detailed_placement {*}$::env(STLF_GRT_PLACEMENT_ARGS) {*}$args
+  }
+  foreach command {repair_design repair_timing} {
+    rename ::$command ::stlf_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      if {[catch {::stlf_COMMAND {*}$args} message]} {
+        if {![string match "*DPL-0036*" $message]} {
+          error $message
+        }
+        puts "COMMAND: its legalization left a buffer out of reach, which detailed_placement places"
+        detailed_placement
+      }
+    }]
   }
 }
 

@@ -84,6 +84,9 @@ export TNS_END_PERCENT = 100
 # Global placement leaves a few cells on S0's fragment path in the notch, which has
 # no rows, and they are more than the stock 100 rows from the nearest free site.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 500}
+# The flow passes that variable to the placement steps only, and repair buffers of the
+# global route step need the same reach (flow/common/grt_before.tcl).
+export STLF_GRT_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export PRE_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/top/resize_before.tcl
