@@ -17,6 +17,10 @@ foreach entry $::trunk_guides {
     $guide setIsConnectedToTerm $term
   }
 }
+if {[info exists ::env(STLF_TRUNK_GUIDES)] && $::env(STLF_TRUNK_GUIDES)} {
+  source $::env(STLF_ROOT)/flow/common/trunk_guides.tcl
+  trunk_guides_tighten [lmap entry $::trunk_guides {lindex $entry 0}]
+}
 foreach inst $::trunk_cells {
   $inst setPlacementStatus PLACED
 }
