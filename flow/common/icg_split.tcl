@@ -114,7 +114,7 @@ if {[info exists ::env(STLF_SCAN_EN_GROUP)]} {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
     set buffer [odb::dbInst_create $block $buffer_master "scan_en_gates_$number"]
-    set net [odb::dbNet_create $block "scan_en_gates_$number"]
+    set net [odb::dbNet_create $block "scan_en_gates_${number}_pins"]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach pin $group {

@@ -4,6 +4,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set base $::env(STLF_ECO_BASE)
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# A net named like an instance reads as that instance's pins in SPEF (the scan enable
+# group nets of the seventh pass), so such nets get a name of their own.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_pins"
+  }
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(STLF_ROOT)/flow/common/final_rc.tcl
@@ -37,6 +45,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The strip between the arm's row edge and the notch edge is about 1.3 um tall and
+# holds no rows. The global route ran a repair net 93 um along it, and the detailed
+# route left two M3 spacing markers there against the notch. The strip is blocked on
+# M2 to M4 over the arm's slices, which have no pins on that edge, and every net
+# routed through it on those layers is routed again.
+set points [[$block getDieAreaPolygon] getPoints]
+set notch_y [[$block getDieArea] yMax]
+set notch_x [[$block getDieArea] xMax]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  if {[$point y] > 0 && [$point y] < $notch_y} {
+    set notch_y [$point y]
+  }
+}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  if {[$point y] == $notch_y} {
+    set notch_x [expr {min($notch_x, [$point x])}]
+  }
+}
+set strip_x1 {}
+set strip_x2 {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "stlf_slice" && [$box yMax] < $notch_y} {
+    lappend strip_x1 [$box xMin]
+    lappend strip_x2 [$box xMax]
+  }
+}
+# from 2 um past the notch's inner corner, whose edge holds the clock and control pins
+set strip_x1 [expr {max([tcl::mathfunc::min {*}$strip_x1], $notch_x + 2 * [$block getDbUnitsPerMicron])}]
+set strip_x2 [tcl::mathfunc::max {*}$strip_x2]
+set strip_y 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $notch_y && [$box xMax] > $strip_x1 && [$box xMin] < $strip_x2} {
+    set strip_y [expr {max($strip_y, [$box yMax])}]
+  }
+}
+set strip_layers {M2 M3 M4}
+foreach layer_name $strip_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    $strip_x1 $strip_y $strip_x2 $notch_y
+}
+set strip_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer in $strip_layers && $x2 > $strip_x1 && $x1 < $strip_x2 && $y2 > $strip_y && $y1 < $notch_y} {
+      dict set strip_nets [$net getName] $net
+      break
+    }
+  }
+}
+puts "eco: notch strip blocked from x [expr {$strip_x1 / 1000.0}] to [expr {$strip_x2 / 1000.0}] and y [expr {$strip_y / 1000.0}] to [expr {$notch_y / 1000.0}] um, [dict size $strip_nets] nets routed through it"
+
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 rules_apply_padding
@@ -61,6 +128,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the detailed route left with markers are routed again with them. On the
+# seventh pass two M3 spacing markers stayed on a long repair net that the router had
+# squeezed into the strip between S2 and the notch edge.
+set markers [string map {/results/ /reports/} $base]/5_route_drc.rpt
+if {![file exists $markers]} {
+  error "eco: no route report $markers"
+}
+set channel [open $markers]
+set marked 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr marked
+  }
+}
+close $channel
+puts "eco: $marked nets with route markers to route again"
+
+# the global router takes a net again only when its pins change
+dict for {name net} $strip_nets {
+  dict set touched $name $net
+}
+dict for {name net} $touched {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -62,7 +62,8 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the reference model's tests, the four-state check, `signoff run --only
-lock,design,bench` at both levels, the mutants at the top, the slice flow through
+lock,design,bench` at both levels, the mutants at the top, the proofs and their fault
+runs, the slice flow through
 global placement with its floorplan check, and `signoff run --early` on the placed
 slice and the synthesized top.
 
@@ -81,11 +82,13 @@ a time:
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
-| `make top-eco`, `top-route-image` | threshold-voltage timing ECO on the routed top (flow variant eco, the final layout): setup first, then hold by slower flavours of the same footprint where setup keeps 10 ps; and its routed picture |
-| `make top-eco-hold` | hold buffers on the routed ECO layout, with a whole detailed route (not part of `make signoff`) |
+| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps, then hold buffers with a 10 ps margin, routed with the nets that they split; and its routed picture |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
+| `make proofs`, `proofs-fault` | proofs that mutants 97 and 102 change no output; each must fail on a bad variant |
+| `make views`, `views-fault` | hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each checked where it is built; the checks must fail on bad inputs |
+| `make block-image` | the picture of the whole block at the top of this file |
 | `make model` | Murphi models (outside CI) |
 
 Tools the project needs, all installed on the build machine: the `signoff` command
