@@ -29,7 +29,7 @@ stlf_slice,exceptions,9
 stlf_slice,hold_slack_ns,0.003977
 stlf_slice,max_delays_ns,10.909
 stlf_slice,period_ns,0.909
-stlf_slice,power_mw,20.0443
+stlf_slice,power_mw,20.1082
 stlf_slice,setup_slack_ns,0.000206
 stlf_slice,synth_cells,26027
 stlf_slice,timed_endpoints,37083
