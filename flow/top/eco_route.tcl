@@ -45,11 +45,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The strip between the arm's row edge and the notch edge is about 1.3 um tall and
-# holds no rows. The global route ran a repair net 93 um along it, and the detailed
-# route left two M3 spacing markers there against the notch. The strip is blocked on
-# M2 to M4 over the arm's slices, which have no pins on that edge, and every net
-# routed through it on those layers is routed again.
+# The global route ran a repair net 93 um along the 1.3 um strip between the arm's
+# top row and the notch edge, and the detailed route left two M3 spacing markers
+# there against the notch's obstruction, which the router kept too close to. A band
+# of 0.16 um along the notch edge over the arm's slices, which have no pins on that
+# edge, is blocked on M2 to M4, and the nets with wires in it are routed again.
+# Blocking the whole strip left about 5,000 markers in it (seventh pass).
 set points [[$block getDieAreaPolygon] getPoints]
 set notch_y [[$block getDieArea] yMax]
 set notch_x [[$block getDieArea] xMax]
@@ -77,13 +78,7 @@ foreach inst [$block getInsts] {
 # from 2 um past the notch's inner corner, whose edge holds the clock and control pins
 set strip_x1 [expr {max([tcl::mathfunc::min {*}$strip_x1], $notch_x + 2 * [$block getDbUnitsPerMicron])}]
 set strip_x2 [tcl::mathfunc::max {*}$strip_x2]
-set strip_y 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $notch_y && [$box xMax] > $strip_x1 && [$box xMin] < $strip_x2} {
-    set strip_y [expr {max($strip_y, [$box yMax])}]
-  }
-}
+set strip_y [expr {$notch_y - round(0.16 * [$block getDbUnitsPerMicron])}]
 set strip_layers {M2 M3 M4}
 foreach layer_name $strip_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
@@ -102,7 +97,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: notch strip blocked from x [expr {$strip_x1 / 1000.0}] to [expr {$strip_x2 / 1000.0}] and y [expr {$strip_y / 1000.0}] to [expr {$notch_y / 1000.0}] um, [dict size $strip_nets] nets routed through it"
+puts "eco: notch band blocked from x [expr {$strip_x1 / 1000.0}] to [expr {$strip_x2 / 1000.0}] and y [expr {$strip_y / 1000.0}] to [expr {$notch_y / 1000.0}] um, [dict size $strip_nets] nets routed through it"
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
