@@ -139,12 +139,12 @@ Supplies
 ========
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They run north
-to south, 1.6 um wide, VSS and VDD centres 2.8 um apart in each pair, with one
-pair every 10.8 um: from y = 1.07 to 298.36 um over the west column and from
-y = 1.07 to 148.76 um over the south arm. The abstract gives 43 VDD and 42 VSS
-rectangles. Two VDD straps differ: one 0.8 um wide at x = 1.8 um from
-y = 117.48 um up, and one between S2 and S3 from y = 68.88 to 145.28 um. Nothing
-of the block stands on M9 over the notch.
+to south, 1.6 um wide, VSS and VDD centres 2.7 um apart in each pair, with one
+pair every 5.4 um, the first VSS centre 4.0 um from the core edge at x = 1.08 um.
+They cover the west column from y = 1.07 to 298.36 um and the south arm from
+y = 1.07 to 148.76 um. Nothing of the block stands on M9 over the notch. The
+pitch was 10.8 um up to the sixth pass, whose abstract gave 43 VDD and 42 VSS
+rectangles.
 
 The chip's grid joins the straps from above, by V9 vias from its straps on the
 Pad layer, the one routing layer above M9. Inside the

@@ -162,20 +162,8 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [dict size $touched] nets to route again"
 
-# with nothing to mend the layout stays as it was
-if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-report_worst_slack -min
-report_worst_slack -max
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The router runs in a session of its own (flow/top/eco_route_detail.tcl): with the
+# timing data of this one loaded as well, the seventh pass's ECO route grew past the
+# machine's 47 GB and was killed in its sixth iteration.
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
