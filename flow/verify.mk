@@ -23,7 +23,8 @@ scan-shift-fault:
 
 # Flat timing, one mode and corner a run. Each level takes the SPEF beside its
 # database, else one estimated from its placement (FLAT_WIRES=ideal for none).
-# FLAT_CLOCK_LIMITS=1 fails on clock insertion, skew or clock pin slew.
+# FLAT_CLOCK_LIMITS=1 fails on negative setup or hold slack and on clock insertion,
+# skew or clock pin slew.
 FLAT_MODE ?= func
 FLAT_CORNER ?= slow
 FLAT_WIRES ?= spef

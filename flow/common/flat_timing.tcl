@@ -132,6 +132,12 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 set failures {}
+if {$setup < 0.0} {
+  lappend failures [format "setup WNS %.1f ps" $setup]
+}
+if {$hold < 0.0} {
+  lappend failures [format "hold WNS %.1f ps" $hold]
+}
 if {[llength $unreached]} {
   line "[llength $unreached] register clock pins have no single clock arrival, the first [lindex $unreached 0]"
   lappend failures "[llength $unreached] register clock pins without a clock arrival"
@@ -292,9 +298,9 @@ if {$check_limits} {
   foreach failure $failures {
     line "FLAT FAIL $failure"
   }
-  line [expr {[llength $failures] ? "FLAT CLOCK LIMITS FAIL" : "FLAT CLOCK LIMITS PASS"}]
+  line [expr {[llength $failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
 } else {
-  line "clock limits not judged ([llength $failures] over)"
+  line "slack and clock limits not judged ([llength $failures] misses)"
 }
 close $out
 exit [expr {$check_limits && [llength $failures] ? 1 : 0}]

@@ -78,7 +78,7 @@ set lines {}
 set group ""
 set limited 0
 foreach line [split $text "\n"] {
-  if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+  if {[regexp {^\s*(pin|bus)\("([^"\[]+)} $line -> kind name]} {
     set group $name
   }
   lappend lines $line
