@@ -309,3 +309,43 @@ the stage was not reached.
      - 0 router markers; sign-off DRC passes
      - 449.3 x 299.5 um, rows 28.2% used, 6.1% SLVT
      - sixth_pass.rst
+   * - slice IR feed at the top's M9 crossings (sixth pass layout)
+     - stlf_slice
+     - sign-off IR check only, three placements, M9 at 10.8 and 5.4 um
+     -
+     -
+     -
+     -
+     -
+     - VDD 1.68% at 10.8 um, 1.11% at 5.4 um (S2's crossings)
+     - ir_budget.rst
+   * - trunk guides (sixth pass tree databases)
+     - both
+     - global route of the trunks with guides cut to the pin reach
+     -
+     -
+     -
+     -
+     -
+     - trunk spans below the trunk layers: slice 28 to 0, top 58 to 0
+     - trunk_access.rst
+   * - slice sign-off with --record (sixth pass layout)
+     - stlf_slice
+     - sign-off run, feed points at the M9 crossings, the slice's own bench
+     - +0.2 (sign-off, SS)
+     - 0
+     - +4.0 at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - IR 1.11% VDD, 1.07% VSS
+     - seventh_pass.rst
+   * - top seventh pass (working folder)
+     - stlf
+     - detailed route, fill, GDS, ECO by flavour; hold stage with buffers killed (out of memory); sign-off run
+     - +0.1 after global route; setup meets at every corner after the ECO (sign-off); output -15.6 (13 endpoints)
+     - -0.11 (outputs)
+     - +10.0 after global route (289 buffers); -9.4 at FF after the ECO (sign-off, 33 endpoints)
+     - 0
+     - 2 router markers (one in sign-off's routing check)
+     - 449.3 x 299.5 um, rows 29.4% used, 6.5% SLVT
+     - seventh_pass.rst

@@ -10,25 +10,24 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![the block on the final layouts of the sixth pass: standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
+![the block on the final layouts of the seventh pass (top) and the sixth pass (slices): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
-The design is **not signed off**. Both levels were rebuilt by `make signoff` from a
-clean checkout of commit 3d2cedb (the sixth pass, runs/sixth_pass.rst), and every
-figure below comes from that run unless its row says otherwise. The slice passes its
-sign-off run (SIGNOFF PASS stlf_slice, setup +0.2 ps at SS and hold +4.0 ps at FF
-after the timing ECO on the routed layout). The top is routed without a router
-marker, filled, written to GDS with the slices as drawn, taken through the
-threshold-voltage ECO with its hold stage, and judged by whole sign-off runs: SIGNOFF
-OPEN stlf, with DRC, LVS, routing, the RTL comparison, gate simulation and the clock
-checks passing. Open are setup (-16.5 ps at 11 clock gating checks), hold (-11.4 ps
-at FF at 112 inputs), the scan enable slew at clock gate copies, IR drop on VSS
-(1.11% against 0.8%), the size bar, the trunk reports and flat timing (-91.9 ps at
-SS). signoff/pending lists every miss. The RTL was frozen at commit 0edd69b and
-changed once since, for the size report (see below). The bench and coverage figures
-come from the sign-off runs of the sixth pass. Each row names the record that gives
-its figure; [runs/index.rst](runs/index.rst) has the table of runs.
-
-![slice after detailed routing, wires of M2 to M6](runs/slice_route.png)
+The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
+stlf_slice, 28 checks) on the layout that `make signoff` built from a clean checkout
+of commit 3d2cedb (the sixth pass, runs/sixth_pass.rst), with its IR feed points now
+at the top's M9 crossings (runs/ir_budget.rst). The top was rebuilt in the working
+folder in the seventh pass (runs/seventh_pass.rst, flow of commit 1759e19) with the
+closure fixes of this round: the load ports' clock gates take a registered enable,
+the slices' inputs are driven within the 60 ps their views are characterized at,
+the clock gates' scan enables have regional buffers, S1's grid reaches the channel
+rail and M9 crosses every bank column. Its sign-off now passes setup in both modes,
+IR drop (0.69% VDD, 0.57% VSS against 0.8%), size, DRC, LVS and the clock checks.
+Open at the top are output setup at port 3 (-15.6 ps), hold at FF (-9.4 ps at 33
+inputs, the hold stage with buffers ran out of memory), slew at 147 pins, one router
+marker, flat timing (-8.3 ps at SS, -14.7 ps at FF) and the trunk reports at both
+levels. signoff/pending lists every miss with its cause. No clean `make signoff`
+run of the present commit has been made, and no release. Each row names the record
+that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
 
