@@ -129,8 +129,14 @@ changed::
     FAIL  routing      5 of 6 items passed
             fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: net35251 and obstruction
 
-The FAIL verdicts of slack and ir come from pending rows that no longer miss, which
-the pending list of this commit removes. Setup now meets in both modes at every
+The run ended::
+
+    SIGNOFF FAIL stlf (not signed off): 25 passed; failed: routing, ir, slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The FAIL verdicts of slack and ir come from pending rows that no longer miss, and
+that of routing from a miss that had no row. Commit 48ce76f's pending list removes
+the first two and adds the third; the run was not repeated with it. The run wrote
+the top's figures into runs/signoff.csv. Setup now meets in both modes at every
 corner, and the static IR drop is 0.69% on VDD and 0.57% on VSS against 0.8% (the
 sixth pass: 0.54% and 1.11%).
 
@@ -161,6 +167,18 @@ sixth pass: 0.54% and 1.11%).
    * - SLVT share, rows used
      - 6.1%, 28.2%
      - 6.5%, 29.4%
+   * - setup slack, func, SS, TT, FF (outputs included)
+     - -16.5, +51.0, +89.4 ps
+     - -15.6, +85.9, +110.5 ps
+   * - hold slack, func, SS, TT, FF
+     - +17.8, +7.4, -11.4 ps
+     - +13.7, +8.3, -9.4 ps
+   * - logic cells (sign-off's count), over both levels
+     - 54,605
+     - 53,699, 151,527
+   * - clock latency, skew, port skew, clock pin slew at TT (sign-off)
+     - 435 ps, 181 ps, 27.3 ps, 57.1 ps
+     - 436 ps, 130 ps, 53.2 ps, 46.9 ps
 
 The output setup miss is new. Port 3's forward registers stand in the spine and are
 clocked from its middle region, and each output goes through an INVx1 (132 ps at SS

@@ -42,17 +42,18 @@ that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Slice setup slack, func, SS | not negative | +0.2 ps routed, after the ECO (-32.7 ps before it in the flow's view) | runs/sixth_pass.rst |
 | Slice hold slack | not negative | +4.0 ps at FF, +10.2 ps at TT, +14.0 ps at SS, routed | runs/sixth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/sixth_pass.rst |
-| Top setup slack, func, SS | not negative | -16.5 ps at 11 clock gating checks after the ECO (-52.1 ps at global route); output setup -1.1 ps at 1 output (open) | runs/sixth_pass.rst |
-| Top hold slack | not negative | -11.4 ps at FF at 112 ld3_data inputs; TT +7.4 ps, SS +17.8 ps (open) | runs/sixth_pass.rst |
-| Global route overflow | none | slice 0; top 0 | runs/sixth_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.9 ps, clock slew 37.5 ps; flat through the top's final layout: clk 401.2 to 482.9 ps, skew 81.7 ps at SS; top clock pin slew 57.1 ps at TT in sign-off | runs/sixth_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.1%, top 6.1% of the final layouts | `make slice-rules`, `make top-rules`, runs/sixth_pass.rst |
+| Top setup slack, func, SS | not negative | met at SS, TT and FF in both modes after the ECO (+0.1 ps at global route, -93.0 ps on the routed layout before the ECO in the flow's view); output setup -15.6 ps at 13 fw3_data outputs (open) | runs/seventh_pass.rst |
+| Top hold slack | not negative | -9.4 ps at FF at 33 ld3_data inputs (open: the hold stage with buffers ran out of memory) | runs/seventh_pass.rst |
+| Global route overflow | none | slice 0 (sixth pass); top 0 (seventh pass) | runs/sixth_pass.rst, runs/seventh_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.9 ps, clock slew 37.5 ps (sixth pass); flat through the top's final layout of the seventh pass: clk 402.5 to 484.4 ps, skew 82.0 ps at SS, clock pin slew at most 131.7 ps | runs/sixth_pass.rst, runs/seventh_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.1% (sixth pass), top 6.5% (seventh pass) of the final layouts | `make slice-rules`, `make top-rules`, runs/seventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/sixth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
-| Cells, top | about 55,000 (ceiling 110,000) | 54,605 logic cells in sign-off's count | runs/top_size_second.rst, runs/sixth_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.06% at 20.0 mW, with the specification's 1.2 mW for each bank; top 0.54% (VDD) and 1.11% (VSS, open: one channel row above S1) | runs/sixth_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 476, top 923 (open) | `make slice-rules`, `make top-rules`, runs/sixth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top SIGNOFF OPEN, open: size, slack, electrical, ir (signoff/pending) | runs/sixth_pass.rst |
+| Cells, top | about 55,000 (ceiling 110,000) | 53,699 logic cells in sign-off's count (151,527 over both levels) | runs/seventh_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.07% (VSS) at 20.1 mW, fed only where the top's M9 straps cross its M8 pins; top 0.69% (VDD) and 0.57% (VSS) with each slice at its own power | runs/ir_budget.rst, runs/seventh_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 476 (sixth pass), top 944 (seventh pass) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/seventh_pass.rst |
+| Top routing, DRC, LVS | no marker, no class beyond a stock block's | 1 router marker in sign-off's routing check (M3 spacing in the notch strip, open); DRC and LVS pass | runs/seventh_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed); top SIGNOFF FAIL with 25 passed, run with the sixth pass's pending list (failed: routing, ir, slack; open: electrical), whose misses are now slack (output setup, hold), electrical and routing (signoff/pending) | runs/seventh_pass.rst |
 
 ## Using the repository
 
