@@ -20,9 +20,9 @@ folder in the seventh pass (runs/seventh_pass.rst, flow of commit 1759e19) with 
 closure fixes of this round: the load ports' clock gates take a registered enable,
 the slices' inputs are driven within the 60 ps their views are characterized at,
 the clock gates' scan enables have regional buffers, S1's grid reaches the channel
-rail and M9 crosses every bank column. Its sign-off now passes setup in both modes,
-IR drop (0.69% VDD, 0.57% VSS against 0.8%), size, DRC, LVS and the clock checks.
-Open at the top are output setup at port 3 (-15.6 ps), hold at FF (-9.4 ps at 33
+rail and M9 crosses every bank column. Its sign-off now meets setup at every
+register and clock gate in both modes, and passes IR drop (0.69% VDD, 0.57% VSS
+against 0.8%), size, DRC, LVS and the clock checks. Open at the top are output setup at port 3 (-15.6 ps), hold at FF (-9.4 ps at 33
 inputs, the hold stage with buffers ran out of memory), slew at 147 pins, one router
 marker, flat timing (-8.3 ps at SS, -14.7 ps at FF) and the trunk reports at both
 levels. signoff/pending lists every miss with its cause. No clean `make signoff`
