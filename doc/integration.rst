@@ -161,8 +161,7 @@ the slice pins. The chip's own drop up to the M9 pins is outside the block's
 2%. The top's analysis holds every M9 pin shape at the nominal supply along its
 whole length, so the chip must join every strap along its length. The slice's
 analysis is fed only where the top's M9 straps cross its M8 pins, as the record
-"IR budget between the levels" describes. The sixth pass's own sign-off of the
-slice still fed the whole M8 pins.
+"IR budget between the levels" describes.
 
 .. list-table::
    :header-rows: 1
@@ -172,26 +171,22 @@ slice still fed the whole M8 pins.
      - Limit
      - Drop
      - Power assumed
-   * - ``stlf_slice``, whole M8 pins fed
+   * - ``stlf_slice``, fed at the M9 crossings (5.4 um pitch)
      - 1.2%
-     - VDD 1.05%, VSS 1.06%
-     - 20.0 mW at TT (0.7 V)
-   * - ``stlf_slice``, fed at the M9 crossings
-     - 1.2%
-     - VDD 1.51% to 1.68% (open), VSS 1.10% to 1.11%
-     - 20.0 mW at TT (0.7 V)
+     - VDD 1.11%, VSS 1.07%
+     - 20.1 mW at TT (0.7 V)
    * - ``stlf``
      - 0.8%
-     - VDD 0.54%, VSS 1.11% (open)
-     - 104.9 mW at TT (0.7 V), each slice at its own 20.0 mW
+     - VDD 0.69%, VSS 0.57%
+     - 108.1 mW at TT (0.7 V), each slice at its own 20.1 mW
 
 The power is that of the testbench's run test=workload in mode ``func`` at
 1.1 GHz, with 1.2 mW for each fakeregfile_32x46 and 2.5 mW for each
-fakeram7_128x64 in place of the macros' own figures (see Estimates). The VSS
-miss lies along the first row above S1 (y = 206.28 um, x = 20 to 100 um). The
-slice's VDD miss lies at the bank columns on its east and west edges, which
-the top's 10.8 um M9 pitch crosses on one side only. The range is over the
-three placements of the slice against that pitch.
+fakeram7_128x64 in place of the macros' own figures (see Estimates). The slice's
+figures come from its sign-off run with ``--record`` on the sixth pass's layout, the
+top's from the seventh pass (runs/seventh_pass.rst). At the earlier M9 pitch of
+10.8 um the slice read up to 1.68% on VDD, because the straps crossed only one of
+its two bank columns (runs/ir_budget.rst).
 
 Clocks
 ======
