@@ -6,12 +6,12 @@ SLICE_FLOW = taskset -c 0-5 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(SLICE_BUILD) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
-# detailed routing takes fourteen threads, always the same number so that it repeats;
-# the other steps keep six
-SLICE_ROUTE_FLOW = taskset -c 0-13 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# detailed routing takes ten threads, always the same number so that it repeats, and
+# leaves four cores to a top run beside it; the other steps keep six
+SLICE_ROUTE_FLOW = taskset -c 0-9 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_BUILD) \
-	NUM_CORES=14 \
+	NUM_CORES=10 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 	STLF_REPORTS=$(SLICE_BUILD)/checks TMPDIR=/tmp

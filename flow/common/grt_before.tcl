@@ -6,8 +6,11 @@ rules_apply_padding
 
 # Repair buffers on the long nets that cross a slice land over it, further from a free
 # row than the legalizer's stock reach (DPL-0036 on one buffer over S1). The resizer
-# legalizes its own buffers at that reach, so on that error the buffer is left to this
-# step's own legalization, which follows and gets the placement step's reach.
+# legalizes its own buffers at that reach, and the error ends the command where it
+# stands: on the seventh pass repair_design had visited 57,000 of 78,722 nets, and the
+# rest kept their slew misses to the routed layout (147 pins at SS, worst 0.695 ns).
+# So on that error the buffer is left to this step's own legalization, which has the
+# placement step's reach, and the command runs again for the nets it had not reached.
 if {[info exists ::env(STLF_GRT_PLACEMENT_ARGS)] && [info commands ::stlf_detailed_placement] eq ""} {
   rename ::detailed_placement ::stlf_detailed_placement
   proc ::detailed_placement {args} {
@@ -16,13 +19,17 @@ if {[info exists ::env(STLF_GRT_PLACEMENT_ARGS)] && [info commands ::stlf_detail
   foreach command {repair_design repair_timing} {
     rename ::$command ::stlf_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-      if {[catch {::stlf_COMMAND {*}$args} message]} {
+      for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        if {![catch {::stlf_COMMAND {*}$args} message]} {
+          return
+        }
         if {![string match "*DPL-0036*" $message]} {
           error $message
         }
-        puts "COMMAND: its legalization left a buffer out of reach, which detailed_placement places"
+        puts "COMMAND: its legalization left a buffer out of reach, which detailed_placement places (run $attempt)"
         detailed_placement
       }
+      error "COMMAND: stopped by DPL-0036 in each of 8 runs"
     }]
   }
 }
@@ -162,3 +169,9 @@ if {$::trunk_held} {
 }
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# the band along the notch edge stays free of signal wires (flow/top/notch_band.tcl)
+if {$::env(STLF_LEVEL) eq "top"} {
+  source $::env(STLF_ROOT)/flow/top/notch_band.tcl
+  notch_band_block [ord::get_db_block]
+}

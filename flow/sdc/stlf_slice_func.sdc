@@ -23,6 +23,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 if {![info exists ::stlf_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
+
+# The top drives the data inputs within 60 ps, the limit that the timing views carry,
+# so the slice is closed at that slew rather than at the stronger driver's.
+set fixed_in [get_ports {clk ring_clk node_id[*]}]
+set data_in {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $fixed_in $port] < 0} {
+    lappend data_in $port
+  }
+}
+set_input_transition 60 $data_in
 set_load 4 [all_outputs]
 
 # Every slice port is registered at the top. The top's share of a path is a register

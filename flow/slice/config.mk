@@ -59,6 +59,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M5
 
+# trunk guides below M5 are cut to the pin reach after global routing
+export STLF_TRUNK_GUIDES = 1
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

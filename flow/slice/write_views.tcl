@@ -19,18 +19,12 @@ set ::stlf_views 1
 set ::clock_tree_built 1
 read_sdc $::env(STLF_ROOT)/flow/sdc/stlf_slice_func.sdc
 
-# The top drives every slice input within this slew, and the views are characterized
-# at it, since their setup and hold constraints are single values that ignore the
-# slew the top delivers. The limit goes into each view as the inputs' max_transition.
+# The constraints set the data inputs' slew to the 60 ps that the top delivers, and the
+# views are characterized at it, since their setup and hold constraints are single
+# values that ignore the slew. The limit goes into each view as the inputs'
+# max_transition.
 set boundary_slew 60
-set fixed_ports [get_ports {clk ring_clk node_id[*]}]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact $fixed_ports $port] < 0} {
-    lappend data_inputs $port
-  }
-}
-set_input_transition $boundary_slew $data_inputs
+
 # Views from a stage before routing, which let the top start early, rest on
 # global-route parasitics.
 if {$stage eq "6_final"} {

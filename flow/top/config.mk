@@ -76,6 +76,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
+# trunk guides below M6 are cut to the pin reach after global routing
+export STLF_TRUNK_GUIDES = 1
+
 # placement
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
@@ -88,7 +91,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 500}
 # global route step need the same reach (flow/common/grt_before.tcl).
 export STLF_GRT_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export PRE_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/common/scan_stitch.tcl
+# forward registers beside their pins, then the scan chains by location
+export POST_GLOBAL_PLACE_TCL = $(STLF_ROOT)/flow/top/place_after.tcl
 export PRE_RESIZE_TCL = $(STLF_ROOT)/flow/top/resize_before.tcl
 export PRE_DETAIL_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(STLF_ROOT)/flow/common/padding.tcl

@@ -45,45 +45,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The global route ran a repair net 93 um along the 1.3 um strip between the arm's
-# top row and the notch edge, and the detailed route left two M3 spacing markers
-# there against the notch's obstruction, which the router kept too close to. A band
-# of 0.16 um along the notch edge over the arm's slices, which have no pins on that
-# edge, is blocked on M2 to M4, and the nets with wires in it are routed again.
-# Blocking the whole strip left about 5,000 markers in it (seventh pass).
-set points [[$block getDieAreaPolygon] getPoints]
-set notch_y [[$block getDieArea] yMax]
-set notch_x [[$block getDieArea] xMax]
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  if {[$point y] > 0 && [$point y] < $notch_y} {
-    set notch_y [$point y]
-  }
-}
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  if {[$point y] == $notch_y} {
-    set notch_x [expr {min($notch_x, [$point x])}]
-  }
-}
-set strip_x1 {}
-set strip_x2 {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq "stlf_slice" && [$box yMax] < $notch_y} {
-    lappend strip_x1 [$box xMin]
-    lappend strip_x2 [$box xMax]
-  }
-}
-# from 2 um past the notch's inner corner, whose edge holds the clock and control pins
-set strip_x1 [expr {max([tcl::mathfunc::min {*}$strip_x1], $notch_x + 2 * [$block getDbUnitsPerMicron])}]
-set strip_x2 [tcl::mathfunc::max {*}$strip_x2]
-set strip_y [expr {$notch_y - round(0.16 * [$block getDbUnitsPerMicron])}]
-set strip_layers {M2 M3 M4}
-foreach layer_name $strip_layers {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-    $strip_x1 $strip_y $strip_x2 $notch_y
-}
+# The band along the notch edge, which the flow's global route now keeps free too, is
+# blocked here as well, and the nets with wires in it are routed again.
+source $::env(STLF_ROOT)/flow/top/notch_band.tcl
+lassign [notch_band_block $block] strip_x1 strip_y strip_x2 notch_y
+set strip_layers $::notch_band_layers
 set strip_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
