@@ -107,7 +107,7 @@ top-eco: top-final
 # counts, and lost some 20 ps of hold from global to detailed route.
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_GUARD ?= 10
-TOP_ECO_ROUTE_HOLD_MARGIN ?= 20
+TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
 		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/eco_route_detail.tcl
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \

@@ -21,16 +21,16 @@ stlf_slice,bench_cycles,4943
 stlf_slice,bench_load_latency_cycles,8
 stlf_slice,bench_load_sectors_per_cycle,4
 stlf_slice,bench_onebeat_groups_per_cycle,0.509
-stlf_slice,cell_area_um2,5354.26
+stlf_slice,cell_area_um2,5352.76
 stlf_slice,core_area_um2,10241.1
 stlf_slice,die_area_um2,10714.7
 stlf_slice,excepted_endpoints,1290
 stlf_slice,exceptions,9
-stlf_slice,hold_slack_ns,0.003977
+stlf_slice,hold_slack_ns,0.004175
 stlf_slice,max_delays_ns,10.909
 stlf_slice,period_ns,0.909
-stlf_slice,power_mw,20.1082
-stlf_slice,setup_slack_ns,0.000206
+stlf_slice,power_mw,20.1072
+stlf_slice,setup_slack_ns,0.000706
 stlf_slice,synth_cells,26027
 stlf_slice,timed_endpoints,37083
-stlf_slice,wire_length_um,293242
+stlf_slice,wire_length_um,293000
