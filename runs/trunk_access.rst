@@ -155,12 +155,57 @@ the other nets left as routed wires, took every net of the slice into its track
 assignment (154,423 vertical wires, against 4,979 with the other nets held) and was
 stopped at 30% of its first iteration at 11.3 GB.
 
+Routed with the cut guides
+--------------------------
+
+The slice of the eighth pass (runs/eighth_pass.rst) was routed from global routing
+with ``STLF_TRUNK_GUIDES = 1``. The guides were cut as above (7,690 cut, 54 lifted),
+the detailed route converged to no marker, and ``make slice-rules`` reads 421 trunk
+segments below M5 on the final layout, against 476 on the sixth pass. This was the
+third attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - M2
+     - M3
+     - M4
+   * - under 0.2 um
+     - 0
+     - 5
+     - 42
+   * - 0.2 to 0.5 um
+     - 12
+     - 7
+     - 23
+   * - 0.5 to 1 um
+     - 132
+     - 55
+     - 65
+   * - 1 to 2 um
+     - 21
+     - 24
+     - 23
+   * - 2 um and more
+     - 5
+     - 2
+     - 5
+
+The nets with the most segments are the gated clocks of clock gate copies and their
+first buffers (``mask_clk`` 35 and 17, ``slot_clk_copy`` 34 and 28, ``e4_clk_copy``
+24, ``tag_clk`` 17 and 14). Their pins stand about a micron apart, and the router joins
+them on M2 or M4 outside the cut guides rather than climb to M5 and back. Since the
+router left the guides for these joins, cutting the guides further is not expected to
+close the report. The short M4 pieces are jogs within via stacks between M3 and M5.
+
 Open
 ----
 
-* Neither level has a trunk count on a layout routed with the cut guides. The slice
-  must be routed again from global routing with ``STLF_TRUNK_GUIDES = 1`` and
-  reported with ``make slice-rules``, then the top the same way.
+* The slice reads 421 and the top has not been routed with the cut guides. The
+  remaining segments call for a structural change: a clock gate copy that drives its
+  leaf cluster directly, so that its output is a leaf net and only its input, routed
+  from the trunk layers down to the gate, is a trunk net.
 * The trunk-only stage crashes in this OpenROAD build, so it is not part of the flow.
 * The gated clock nets at the top need their via stacks to reach M6 on both ends of
   a wire shorter than 2 um. Whether the router keeps to the cut guides there has not
