@@ -1,5 +1,5 @@
-# Hold repair on the routed layout. The threshold-voltage ECO left misses that only
-# added delay mends, so buffers go in here, are placed among locked cells and are
+# Slew and hold repair on the routed layout. The threshold-voltage ECO left hold misses
+# that only added delay mends, so buffers go in here, are placed among locked cells and are
 # routed with the nets that they split. The rest of the routing stays as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 set base $::env(STLF_ECO_BASE)
@@ -17,6 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(STLF_ROOT)/flow/common/final_rc.tcl
 source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 source $::env(STLF_ROOT)/flow/common/fastroute.tcl
+source $::env(STLF_ROOT)/flow/common/repair_reach.tcl
 
 # placement estimates first, so that new nets get them, then the extracted wires
 set ::clock_tree_built 1
@@ -66,6 +67,12 @@ foreach net [$block getNets] {
 puts "eco: notch band blocked from x [expr {$strip_x1 / 1000.0}] to [expr {$strip_x2 / 1000.0}] and y [expr {$strip_y / 1000.0}] to [expr {$notch_y / 1000.0}] um, [dict size $strip_nets] nets routed through it"
 
 global_route -start_incremental
+
+# Slew misses that the global route step's timing repair left behind (43 on the eighth
+# pass, among them slice inputs against their 60 ps limit, after buffers were removed
+# on critical paths) get buffers here, on the extracted wires.
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 rules_apply_padding
 repair_timing -hold -hold_margin $::env(STLF_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \

@@ -1,0 +1,166 @@
+Eighth pass: the slice closed at the boundary slew, trunk guides routed, port 3's forward registers
+=================================================================================================
+
+The eighth pass took the open items of the seventh (runs/seventh_pass.rst) at their
+causes. The slice was rebuilt from synthesis with the flow of commit 5874811. The top
+was placed three times from its global placement, each try judged at global routing,
+and the seventh pass's routed top got the two-session hold stage. Like the seventh,
+the pass ran one make target at a time in the working folder and is not a clean
+``make signoff`` run.
+
+Slice
+-----
+
+Two changes went into the slice's flow:
+
+* Its functional constraints set a 60 ps transition on every data input, the slew
+  that the top guarantees and that the timing views carry as their inputs'
+  ``max_transition``. Until now the flow closed the slice behind a BUFx4 driver, whose
+  slew into a slice pin is about 15 ps, and flat timing read S0's skid buffer clock
+  gate enables at -6.6 ps on the seventh pass.
+* ``STLF_TRUNK_GUIDES`` is on: after global routing each trunk guide below M5 is cut
+  to a square within 0.4 um of the pin that it serves, and a guide that spans routing
+  cells is lifted onto M5 and M6 (runs/trunk_access.rst).
+
+The flow's detailed route now takes ten threads, so that a top run fits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sixth pass
+     - Eighth pass
+   * - Global route, setup after repair (flow's view)
+     - +0.094 ps
+     - +0.094 ps
+   * - Global route, hold after repair
+     - +10.0 ps, 890 hold buffers
+     - +6.4 ps, 152 hold buffers (RSZ-0064 at the bank inputs within the 10 ps margin)
+   * - Trunk guides cut to the pin reach, lifted
+     - none
+     - 7,690 cut, 54 lifted
+   * - Detailed route
+     - 77 min on 14 threads, 16.4 GB; 8 iterations
+     - 95 min on 10 threads, 14.9 GB; violations 18,270, 3,058, 2,552, 132, 12, 8,
+       8, 0
+   * - Setup ECO (flow's view)
+     - -32.7 to +0.2 ps
+     - -38.9 to +0.7 ps, 113 cells to a faster flavour
+
+Fewer hold buffers were needed because the inputs' slew now delays the paths from the
+pins, which held most of the sixth pass's hold repair.
+
+``signoff run signoff/stlf_slice.toml --record -j 8`` on the final layout::
+
+    SIGNOFF PASS stlf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth pass
+     - Eighth pass
+   * - setup, func, SS, TT, FF
+     - +0.2, +197.0, +267.9 ps
+     - +0.7, +170.0, +224.9 ps
+   * - setup, shift, SS, TT, FF
+     - +3.83, +3.87, +3.89 ns
+     - +3.83, +3.87, +3.90 ns
+   * - hold, SS, TT, FF (both modes)
+     - +14.0, +10.2, +4.0 ps
+     - +14.4, +10.2, +4.2 ps
+   * - IR drop, VDD and VSS (feed at the top's M9 crossings)
+     - 1.11%, 1.07%
+     - 1.11%, 1.06%
+   * - clock latency, skew, port skew
+     - 262 ps, 37.5 ps, 22.9 ps
+     - 262 ps, 37.6 ps, 22.6 ps
+   * - trunk segments below M5
+     - 476 (M2 185, M3 107, M4 184)
+     - 421 (M2 170, M3 93, M4 158)
+   * - padding, reserved tracks
+     - clean
+     - clean
+   * - SLVT share, rows used
+     - 7.1%, 58.3%
+     - 7.2%, 58.3%
+
+The views' mean register arrivals moved by less than 3 ps (clk 252.2 ps at SS, 160.4
+ps at FF), and both abstracts are the same files as before, so the top's layouts stand
+against the new slice.
+
+The cut guides took the trunk segments from 476 to 421, not to zero. Of the 421, 132
+are M2 pieces 0.5 to 1 um long and 65 are M4 pieces of the same length, most on the
+nets from a clock gate copy to its first buffer (``mask_clk``, ``slot_clk_copy``,
+``e4_clk_copy``), whose two pins stand about a micron apart. The detailed router joins
+such pins on M2 outside the cut guides rather than climb to M5 and back. 42 M4 pieces
+are shorter than 0.2 um, jogs in the via stacks between M3 and M5. This is the third
+attempt on the trunk report (runs/trunk_access.rst gives the first two). The next is
+structural: a clock gate copy that drives its leaf cluster without a buffer, so that
+its output net is a leaf net and only its input comes from the trunk.
+
+Top
+---
+
+Four changes were made for the top:
+
+* Port 3's forward registers move west after global placement
+  (flow/top/forward_registers.tcl). They stood beside S3, 157 to 299 um from the
+  west edge, and their outputs missed their budget by 15.6 ps while their inputs had
+  390 ps to spare (the seventh pass's layout in the flow's view).
+* ``repair_design`` at the global route step now runs to its end. The resizer's own
+  legalization stopped it with DPL-0036 on a buffer over a slice, after 57,000 of
+  78,722 nets on the seventh pass, and the 21,722 nets that it had not reached kept
+  their slew misses to the routed layout (147 pins at SS, worst 0.695 ns at S3's
+  drain landing registers, behind a BUFx3 driving 146 um of wire). The command now
+  runs again after that error for the nets it had not reached.
+* The flow's global route keeps the 0.16 um band along the notch edge free on M2 to
+  M4, as the ECO route stage already did (the seventh pass's one router marker).
+* ``STLF_TRUNK_GUIDES`` is on.
+
+Each try started again from global placement and was judged at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Port 3's registers
+     - Global route
+   * - Seventh pass
+     - where global placement put them
+     - overflow 0; setup -148.4 ps before repair, +0.1 ps after
+   * - 1 (commit 5874811)
+     - every forward register's chain moved to the west core edge at its pin's
+       height (4,180 cells, 112.7 um on average)
+     - overflow 0; setup -202.6 ps before repair, -67.2 ps after at 58 endpoints in
+       the drain, the spine builder and the west builder; placement repair 4,082
+       buffers in 1,430 nets (2,154 in 834 before)
+   * - 2 (commit aab7492)
+     - moved onto the west column's east edge (x = 150.8 um) at their own height
+       (1,407 cells, 92.9 um on average)
+     - 93 overflows (M2 40, M4 31, M6 21, M5 1), all 89 congested cells between x =
+       140 and 160 um and y = 0 and 60 um; the step stops (GRT-0116)
+   * - 3 (commit 2e6abf1)
+     - moved into a band from 110.8 to 150.8 um in the order of their distance from
+       the edge (1,407 cells, 95.8 um on average)
+     - THIRD_TRY
+
+In try 1 the rerun of ``repair_design`` worked as intended. The first run repaired
+442 nets with 718 buffers and stopped after 70,000 of 80,538 nets (DPL-0036 on
+``wire37318`` and ``wire37299``). The second went through every net and repaired 215
+more with 278 buffers.
+
+Hold stage on the seventh pass's layout
+---------------------------------------
+
+The seventh pass's final layout (after the hold ECO by flavour) was given the hold
+stage in its two-session form (commit 7c25f4c), in a copy of the working folder, with
+the eighth pass's slice views. A first start with a 20 ps margin found 13,908
+endpoints to repair and was stopped; the stage keeps its 10 ps margin.
+
+HOLD_STAGE
+
+Open
+----
+
+OPEN_LIST
