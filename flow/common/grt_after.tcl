@@ -20,6 +20,7 @@ foreach entry $::trunk_guides {
 if {[info exists ::env(STLF_TRUNK_GUIDES)] && $::env(STLF_TRUNK_GUIDES)} {
   source $::env(STLF_ROOT)/flow/common/trunk_guides.tcl
   trunk_guides_tighten [lmap entry $::trunk_guides {lindex $entry 0}]
+  trunk_guides_connect [lmap entry $::trunk_guides {lindex $entry 0}]
 }
 foreach inst $::trunk_cells {
   $inst setPlacementStatus PLACED

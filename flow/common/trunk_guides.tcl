@@ -79,3 +79,53 @@ proc trunk_guides_tighten {nets} {
   }
   puts "trunks: $clipped lower guides cut to the pin reach and $lifted lifted onto $low and $high"
 }
+
+# A cut guide joins the trunk layers through a column of squares on every layer above
+# it, and a net whose guides all lay below the trunk layers gets a trunk layer guide
+# over its cut guides. Without them, the two pins of a gate copy and its first buffer,
+# about a micron apart, kept two squares on M2 that did not touch, and the detailed
+# router stopped with DRT-0218 (eighth pass, top).
+proc trunk_guides_connect {nets} {
+  set tech [ord::get_db_tech]
+  lassign [rules_trunk_layers] low high
+  set low_layer [$tech findLayer $low]
+  set high_layer [$tech findLayer $high]
+  set lowest [$low_layer getRoutingLevel]
+  set columns 0
+  set covers 0
+  foreach net $nets {
+    set lower {}
+    set trunk 0
+    foreach guide [$net getGuides] {
+      set level [[$guide getLayer] getRoutingLevel]
+      set box [$guide getBox]
+      if {$level >= $lowest} {
+        set trunk 1
+      } else {
+        lappend lower [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $lower]} {
+      continue
+    }
+    foreach entry $lower {
+      lassign $entry level x1 y1 x2 y2
+      for {set above [expr {$level + 1}]} {$above <= $lowest} {incr above} {
+        odb::dbGuide_create $net [$tech findRoutingLayer $above] [$tech findRoutingLayer $above] \
+          [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      }
+      incr columns
+    }
+    if {!$trunk} {
+      set x1 [tcl::mathfunc::min {*}[lmap entry $lower {lindex $entry 1}]]
+      set y1 [tcl::mathfunc::min {*}[lmap entry $lower {lindex $entry 2}]]
+      set x2 [tcl::mathfunc::max {*}[lmap entry $lower {lindex $entry 3}]]
+      set y2 [tcl::mathfunc::max {*}[lmap entry $lower {lindex $entry 4}]]
+      foreach layer [list $low_layer $high_layer] {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      }
+      incr covers
+    }
+  }
+  puts "trunks: $columns cut guides joined to $low by a column, $covers nets given a guide on $low and $high"
+}
