@@ -143,7 +143,9 @@ Each try started again from global placement and was judged at global routing.
    * - 3 (commit 2e6abf1)
      - moved into a band from 110.8 to 150.8 um in the order of their distance from
        the edge (1,407 cells, 95.8 um on average)
-     - THIRD_TRY
+     - overflow 0; setup -166.9 ps before repair, -32.3 ps after at one endpoint
+       (``u_load_port0.ld_data[220]``, behind a 585 ps slew); hold +10.0 ps; port
+       3's outputs at +168 ps and its registers' inputs at +176 ps
 
 In try 1 the rerun of ``repair_design`` worked as intended. The first run repaired
 442 nets with 718 buffers and stopped after 70,000 of 80,538 nets (DPL-0036 on
@@ -158,7 +160,19 @@ stage in its two-session form (commit 7c25f4c), in a copy of the working folder,
 the eighth pass's slice views. A first start with a 20 ps margin found 13,908
 endpoints to repair and was stopped; the stage keeps its 10 ps margin.
 
-HOLD_STAGE
+The stage's first session found 115 endpoints under the margin, inserted 47 hold
+buffers and took 220 nets to route again, among them the net with the router marker
+and the 6 nets through the notch band. The router's session ran on fourteen threads
+at about 31 GB, with 267, 29, 29, 4 and 4 markers after its first five iterations.
+In the sixth, its first on stubborn tiles, it grew to 45 GB and was killed by the
+kernel::
+
+    Out of memory: Killed process 6328 (openroad.bin) total-vm:58591944kB, anon-rss:45073400kB
+
+So the growth comes from the router's own workers, not from the timing data that the
+single-session form also held (killed at 48.9 GB in the same iteration). The router of
+the ECO stage now runs on six threads (commit 1ba6476). The stage was not repeated on
+the seventh pass's layout, since the machine went to the eighth pass's detailed route.
 
 Open
 ----

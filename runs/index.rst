@@ -349,3 +349,43 @@ the stage was not reached.
      - 2 router markers (one in sign-off's routing check)
      - 449.3 x 299.5 um, rows 29.4% used, 6.5% SLVT
      - seventh_pass.rst
+   * - slice eighth pass (working folder)
+     - stlf_slice
+     - GDS, ECO by flavour, sign-off run with --record; closed at a 60 ps input slew, trunk guides cut
+     - +0.7 (sign-off, SS); -38.9 before the ECO in the flow's view
+     - 0
+     - +4.2 at FF (sign-off); +6.4 after global route (152 buffers)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 130.3 x 82.2 um, rows 58.3% used, 7.2% SLVT; 421 trunk segments
+     - eighth_pass.rst
+   * - top eighth pass, try 1 (forward registers at the pins)
+     - stlf
+     - global route
+     - -202.6 before repair, -67.2 after (58 endpoints)
+     - -0.49
+     - +10.0
+     - 0
+     -
+     - 4,082 placement repair buffers
+     - eighth_pass.rst
+   * - top eighth pass, try 2 (forward registers on the column edge)
+     - stlf
+     - global route (overflow, stopped)
+     -
+     -
+     -
+     - 93
+     -
+     -
+     - eighth_pass.rst
+   * - top hold stage on the seventh pass's layout
+     - stlf
+     - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)
+     -
+     -
+     -
+     -
+     - 4 router markers when killed
+     -
+     - eighth_pass.rst

@@ -10,24 +10,24 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![the block on the final layouts of the seventh pass (top) and the sixth pass (slices): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
+![the block on the final layouts of the seventh pass (top) and the eighth pass (slices): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
 The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
-stlf_slice, 28 checks) on the layout that `make signoff` built from a clean checkout
-of commit 3d2cedb (the sixth pass, runs/sixth_pass.rst), with its IR feed points now
-at the top's M9 crossings (runs/ir_budget.rst). The top was rebuilt in the working
-folder in the seventh pass (runs/seventh_pass.rst, flow of commit 1759e19) with the
-closure fixes of this round: the load ports' clock gates take a registered enable,
-the slices' inputs are driven within the 60 ps their views are characterized at,
-the clock gates' scan enables have regional buffers, S1's grid reaches the channel
-rail and M9 crosses every bank column. Its sign-off now meets setup at every
-register and clock gate in both modes, and passes IR drop (0.69% VDD, 0.57% VSS
-against 0.8%), size, DRC, LVS and the clock checks. Open at the top are output setup at port 3 (-15.6 ps), hold at FF (-9.4 ps at 33
-inputs, the hold stage with buffers ran out of memory), slew at 147 pins, one router
-marker, flat timing (-8.3 ps at SS, -14.7 ps at FF) and the trunk reports at both
-levels. signoff/pending lists every miss with its cause. No clean `make signoff`
-run of the present commit has been made, and no release. Each row names the record
-that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
+stlf_slice, 28 checks) on the layout of the eighth pass (runs/eighth_pass.rst), rebuilt
+in the working folder with the flow of commit 5874811: it is now closed at the 60 ps
+input slew that its views state, and routed with its trunk guides cut to the pin reach.
+The top's signed-off figures come from the seventh pass (runs/seventh_pass.rst, flow
+of commit 1759e19): setup met at every register and clock gate in both modes, IR drop
+0.69% VDD and 0.57% VSS against 0.8%, size, DRC, LVS and the clock checks pass. Open
+at the top are output setup at port 3 (-15.6 ps), hold at FF (-9.4 ps at 33 inputs),
+slew at 147 pins, one router marker, flat timing (-8.3 ps at SS, -14.7 ps at FF) and
+the trunk reports at both levels (slice 421, top 944). The eighth pass's top, with
+port 3's forward registers moved west, repair_design run to its end and the notch band
+kept free, reached global routing with no overflow and one endpoint at -32.3 ps, and
+was in detailed routing when these figures were written. signoff/pending lists every
+miss with its cause. No clean `make signoff` run of the present commit has been made,
+and no release. Each row names the record that gives its figure;
+[runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
 
@@ -39,21 +39,21 @@ that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
 | Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (915 lines, 372 branches) | runs/function_closure.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
-| Slice setup slack, func, SS | not negative | +0.2 ps routed, after the ECO (-32.7 ps before it in the flow's view) | runs/sixth_pass.rst |
-| Slice hold slack | not negative | +4.0 ps at FF, +10.2 ps at TT, +14.0 ps at SS, routed | runs/sixth_pass.rst |
-| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/sixth_pass.rst |
+| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
+| Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
+| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
 | Top setup slack, func, SS | not negative | met at SS, TT and FF in both modes after the ECO (+0.1 ps at global route, -93.0 ps on the routed layout before the ECO in the flow's view); output setup -15.6 ps at 13 fw3_data outputs (open) | runs/seventh_pass.rst |
 | Top hold slack | not negative | -9.4 ps at FF at 33 ld3_data inputs (open: the hold stage with buffers ran out of memory) | runs/seventh_pass.rst |
-| Global route overflow | none | slice 0 (sixth pass); top 0 (seventh pass) | runs/sixth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.9 ps, clock slew 37.5 ps (sixth pass); flat through the top's final layout of the seventh pass: clk 402.5 to 484.4 ps, skew 82.0 ps at SS, clock pin slew at most 131.7 ps | runs/sixth_pass.rst, runs/seventh_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.1% (sixth pass), top 6.5% (seventh pass) of the final layouts | `make slice-rules`, `make top-rules`, runs/seventh_pass.rst |
-| Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/sixth_pass.rst |
+| Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); flat through the top's final layout of the seventh pass: clk 402.5 to 484.4 ps, skew 82.0 ps at SS, clock pin slew at most 131.7 ps | runs/eighth_pass.rst, runs/seventh_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 6.5% (seventh pass) of the final layouts | `make slice-rules`, `make top-rules`, runs/seventh_pass.rst |
+| Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 55,000 (ceiling 110,000) | 53,699 logic cells in sign-off's count (151,527 over both levels) | runs/seventh_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.07% (VSS) at 20.1 mW, fed only where the top's M9 straps cross its M8 pins; top 0.69% (VDD) and 0.57% (VSS) with each slice at its own power | runs/ir_budget.rst, runs/seventh_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 476 (sixth pass), top 944 (seventh pass) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/seventh_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.69% (VDD) and 0.57% (VSS) with each slice at its own power | runs/ir_budget.rst, runs/eighth_pass.rst, runs/seventh_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 944 (seventh pass) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eighth_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | 1 router marker in sign-off's routing check (M3 spacing in the notch strip, open); DRC and LVS pass | runs/seventh_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed); top SIGNOFF FAIL with 25 passed, run with the sixth pass's pending list (failed: routing, ir, slack; open: electrical), whose misses are now slack (output setup, hold), electrical and routing (signoff/pending) | runs/seventh_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF FAIL with 25 passed, run with the sixth pass's pending list (failed: routing, ir, slack; open: electrical), whose misses are now slack (output setup, hold), electrical and routing (signoff/pending) | runs/eighth_pass.rst, runs/seventh_pass.rst |
 
 ## Using the repository
 
@@ -71,7 +71,7 @@ slice and the synthesized top.
 command on each, then the project's own checks (rules reports, scan shift
 simulation, flat timing). The slice's sign-off runs beside the top's flow. It took
 4 h 57 min on 15 cores and 47 GB for the sixth pass and runs outside CI; detailed routing takes
-fourteen threads at both levels (the top's about 30 GB). The stages can be run one at
+ten threads in the slice and fourteen at the top (about 35 GB), and the top's ECO route six. The stages can be run one at
 a time:
 
 | Target | What it does |
@@ -82,7 +82,7 @@ a time:
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
-| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps, then hold buffers with a 10 ps margin, routed with the nets that they split; and its routed picture |
+| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps, then slew repair and hold buffers with a 10 ps margin, routed with the nets that they split in a session of their own on six threads; and its routed picture |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
