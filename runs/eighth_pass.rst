@@ -145,7 +145,9 @@ Each try started again from global placement and was judged at global routing.
        the edge (1,407 cells, 95.8 um on average)
      - overflow 0; setup -166.9 ps before repair, -32.3 ps after at one endpoint
        (``u_load_port0.ld_data[220]``, behind a 585 ps slew); hold +10.0 ps; port
-       3's outputs at +168 ps and its registers' inputs at +176 ps
+       3's outputs at +168 ps and its registers' inputs at +176 ps; the first
+       ``repair_design`` ran to its end (909 buffers in 606 nets); 43 slew misses
+       left after the timing repair, which removed 17 buffers
 
 In try 1 the rerun of ``repair_design`` worked as intended. The first run repaired
 442 nets with 718 buffers and stopped after 70,000 of 80,538 nets (DPL-0036 on
@@ -177,4 +179,46 @@ the seventh pass's layout, since the machine went to the eighth pass's detailed 
 Open
 ----
 
-OPEN_LIST
+Try 3 went on to detailed routing. It stopped at once::
+
+    [ERROR DRT-0218] Guide is not connected to design for net u_group_table.g_info\[6\].u_icg_entry.u_cell_copy3_gclk
+    [ERROR DRT-0218] Guide is not connected to design for net net31676
+
+On four nets from a clock gate copy to its first buffer the two pins lie in one
+routing cell, whose guide was on M2 only, and the cut guides left two squares that do
+not touch. Commit 746944b joins every cut guide to the lowest trunk layer by a column of
+squares, and gives a net with no trunk layer guide left (92 of 1,180) one over its cut
+guides. The column was added to the global route's database of try 3 by a script that
+runs the same procedure, and the detailed route started again from it. The slice of
+this pass was routed before that change, without the columns.
+
+The detailed route then converged to no marker in ten iterations (38,194, 7,917,
+6,430, 446, 56, 14, 5, 3, 3, 0) and 70 minutes on fourteen threads, with a clean-clone
+CI run beside it, at a peak of 34 GB, against 49 iterations and two markers left on the
+seventh pass, so the band along the notch edge took the marker away. ``make
+top-rules`` on the routed database (before fill)::
+
+    trunks: 1180 trunk nets on M6 and M7, 3432 pin access wires below them
+    trunks: 893 MISSES
+    padding: clean
+    reserved_tracks: clean
+    cells: 75228 standard cells, 3583 SLVT (4.8%, at most 28%)
+    cells: utilization 29.8% (12701 um2 of cells on 42618 um2 of rows)
+
+The trunk segments went from 944 to 893 (M2 582, M3 192, M4 55, M5 64). 523 of the M2
+pieces are 0.5 to 1 um long, the joins between a clock gate copy and its buffer that
+the slice shows as well.
+
+Open
+----
+
+* The top of the eighth pass has to finish its detailed route, the ECO stages (setup
+  by flavour, hold by flavour, slew and hold buffers routed on six threads) and its
+  sign-off run. Its global route figures above are the flow's.
+* Output setup at port 3, slew at the top and the router marker in the notch strip
+  are addressed in that pass and not yet measured on a routed layout.
+* Hold at FF at the top: the hold stage on six threads has not yet run to its end.
+* Flat timing at the top, with the slice closed at the 60 ps slew.
+* Trunk reports: slice 421, top not yet measured with the cut guides. The next step is
+  structural (runs/trunk_access.rst).
+* A clean ``make signoff`` of the closing commit.

@@ -379,6 +379,16 @@ the stage was not reached.
      -
      -
      - eighth_pass.rst
+   * - top eighth pass, try 3 (forward registers in a band west of the column edge)
+     - stlf
+     - detailed route, fill; ECO stages started
+     - -166.9 before repair, -32.3 after (one endpoint) at global route
+     - -0.03
+     - +10.0 after global route
+     - 0
+     - 0 router markers (ten iterations)
+     - rows 29.8% used, 4.8% SLVT; 893 trunk segments
+     - eighth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

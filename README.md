@@ -23,8 +23,9 @@ at the top are output setup at port 3 (-15.6 ps), hold at FF (-9.4 ps at 33 inpu
 slew at 147 pins, one router marker, flat timing (-8.3 ps at SS, -14.7 ps at FF) and
 the trunk reports at both levels (slice 421, top 944). The eighth pass's top, with
 port 3's forward registers moved west, repair_design run to its end and the notch band
-kept free, reached global routing with no overflow and one endpoint at -32.3 ps, and
-was in detailed routing when these figures were written. signoff/pending lists every
+kept free, reached global routing with no overflow and one endpoint at -32.3 ps, and its
+detailed route converged to no marker with 893 trunk segments (944 before). Its ECO
+stages and sign-off were still to run when these figures were written. signoff/pending lists every
 miss with its cause. No clean `make signoff` run of the present commit has been made,
 and no release. Each row names the record that gives its figure;
 [runs/index.rst](runs/index.rst) has the table of runs.
@@ -51,7 +52,7 @@ and no release. Each row names the record that gives its figure;
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 55,000 (ceiling 110,000) | 53,699 logic cells in sign-off's count (151,527 over both levels) | runs/seventh_pass.rst |
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.69% (VDD) and 0.57% (VSS) with each slice at its own power | runs/ir_budget.rst, runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 944 (seventh pass) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eighth_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 944 (seventh pass), 893 on the eighth pass's routed layout before its ECO (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eighth_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | 1 router marker in sign-off's routing check (M3 spacing in the notch strip, open); DRC and LVS pass | runs/seventh_pass.rst |
 | Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF FAIL with 25 passed, run with the sixth pass's pending list (failed: routing, ir, slack; open: electrical), whose misses are now slack (output setup, hold), electrical and routing (signoff/pending) | runs/eighth_pass.rst, runs/seventh_pass.rst |
 
