@@ -209,6 +209,29 @@ The trunk segments went from 944 to 893 (M2 582, M3 192, M4 55, M5 64). 523 of t
 pieces are 0.5 to 1 um long, the joins between a clock gate copy and its buffer that
 the slice shows as well.
 
+The ECO stages of ``make top-eco`` followed in the flow's view, with the extracted
+parasitics of the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seventh pass
+     - Eighth pass
+   * - Setup ECO by flavour
+     - -93.0 to +0.05 ps, 1,200 cells
+     - -72.6 to -22.1 ps, 1,618 cells; two endpoints left without a faster flavour
+   * - Hold ECO by flavour
+     - -1.7 to +1.3 ps
+     - -22.3 to -19.0 ps at FF, 214 cells; 163 endpoints below its 5 ps margin
+   * - Slew and hold buffers, routed on six threads
+     - killed (out of memory)
+     - started, and stopped by hand before its first session finished, when the
+       session's time ran out
+
+The hold misses at FF are larger than the seventh pass's. Neither they nor the two
+setup endpoints were traced to their causes before the session's time ran out.
+
 Open
 ----
 

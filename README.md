@@ -24,8 +24,9 @@ slew at 147 pins, one router marker, flat timing (-8.3 ps at SS, -14.7 ps at FF)
 the trunk reports at both levels (slice 421, top 944). The eighth pass's top, with
 port 3's forward registers moved west, repair_design run to its end and the notch band
 kept free, reached global routing with no overflow and one endpoint at -32.3 ps, and its
-detailed route converged to no marker with 893 trunk segments (944 before). Its ECO
-stages and sign-off were still to run when these figures were written. signoff/pending lists every
+detailed route converged to no marker with 893 trunk segments (944 before). Its setup
+ECO left -22.1 ps at two endpoints and its hold ECO by flavour -19.0 ps at FF in the
+flow's view; the slew and hold buffer stage and its sign-off have not run. signoff/pending lists every
 miss with its cause. No clean `make signoff` run of the present commit has been made,
 and no release. Each row names the record that gives its figure;
 [runs/index.rst](runs/index.rst) has the table of runs.
