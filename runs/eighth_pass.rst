@@ -226,11 +226,10 @@ parasitics of the routed layout:
      - -22.3 to -19.0 ps at FF, 214 cells; 163 endpoints below its 5 ps margin
    * - Slew and hold buffers, routed on six threads
      - killed (out of memory)
-     - started, and stopped by hand before its first session finished, when the
-       session's time ran out
+     - started; the run was stopped before its first part finished
 
 The hold misses at FF are larger than the seventh pass's. Neither they nor the two
-setup endpoints were traced to their causes before the session's time ran out.
+setup endpoints have been traced to their causes.
 
 Open
 ----
