@@ -20,7 +20,12 @@ foreach entry $::trunk_guides {
 if {[info exists ::env(STLF_TRUNK_GUIDES)] && $::env(STLF_TRUNK_GUIDES)} {
   source $::env(STLF_ROOT)/flow/common/trunk_guides.tcl
   trunk_guides_tighten [lmap entry $::trunk_guides {lindex $entry 0}]
-  trunk_guides_connect [lmap entry $::trunk_guides {lindex $entry 0}]
+  # The columns were added for the top, whose router stopped with DRT-0218 on cut guides
+  # whose pin squares did not touch. The slice was routed and signed off without them on
+  # the eighth pass, and has not been routed with them, so it keeps that form.
+  if {$::env(STLF_LEVEL) eq "top"} {
+    trunk_guides_connect [lmap entry $::trunk_guides {lindex $entry 0}]
+  }
 }
 foreach inst $::trunk_cells {
   $inst setPlacementStatus PLACED
