@@ -109,14 +109,14 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_GUARD ?= 10
 TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
-		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/eco_route_detail.tcl
+		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/hold_delay.tcl flow/top/eco_route_detail.tcl
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_vt.tcl RUN_LOG_NAME_STEM=eco_hold_vt
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
-		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail

@@ -77,6 +77,12 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 rules_apply_padding
 repair_timing -hold -hold_margin $::env(STLF_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -max_buffer_percent 5 -verbose
+source $::env(STLF_ROOT)/flow/top/hold_delay.tcl
+hold_delay_repair $::env(STLF_ECO_HOLD_MARGIN) $::env(STLF_ECO_SETUP_GUARD)
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns -max
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

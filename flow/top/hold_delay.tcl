@@ -1,0 +1,125 @@
+# Hold delay at the endpoints that the resizer's hold repair leaves below its margin.
+#
+# On the eighth pass the resizer's hold repair on the routed layout stopped at -17.3 ps
+# at FF on load port 3's data registers (ld3_data[207] and others), although their setup
+# slack at SS was +157.9 ps: the registers are clocked about 80 ps after the mean
+# register arrival at FF, against which the inputs' minimum delay of 0 counts, and the
+# resizer put no further buffer on these paths unless told to allow setup misses. With
+# that allowed, it mended every hold miss but took setup to -44.9 ps elsewhere.
+#
+# So each endpoint still under the margin gets hold buffers just before its pin: the
+# smallest hold buffer whose delay at FF covers what the margin needs, or a chain of
+# HB4xp67 where one is not enough, and only where its setup slack at SS keeps the guard
+# after the buffers' delay there. Where no choice keeps the guard for the full margin,
+# the same choice is made for a hold slack of +1 ps instead. Endpoints that fail both are
+# listed and left.
+#
+# The delays taken for each buffer are the kit's table values at FF for a 1.44 fF load
+# and a 20 ps input slew, rounded down (13, 20, 27 and 35 ps for HB1 to HB4), and at SS
+# the eighth pass's measured HB4xp67 delay on the ld3_data paths (114.9 to 125.9 ps,
+# against a table value of 84.6 ps) scaled to each buffer, rounded up (50, 75, 100 and
+# 130 ps). The slacks are measured again after each pass.
+
+# The resizer's insert_buffer stops with a segmentation fault in its naming of the new
+# instance on this flat netlist (odb::dbBlock::makeNewInstName), so the buffer is made
+# in the database: it takes the load pin from its net and drives it on a new net.
+proc hold_delay_insert {iterm master index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set name "hold_delay_$index"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    append name "_"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $iterm connect $out
+  set box [[$iterm getInst] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# the buffers for one endpoint: a list of masters, empty when none keeps the guard
+proc hold_delay_choice {hold setup margin guard} {
+  set kinds {{HB1xp67_ASAP7_75t_R 13.0 50.0} {HB2xp67_ASAP7_75t_R 20.0 75.0}
+    {HB3xp67_ASAP7_75t_R 27.0 100.0} {HB4xp67_ASAP7_75t_R 35.0 130.0}}
+  foreach target [list $margin 1.0] {
+    set need [expr {$target - $hold}]
+    if {$need <= 0} {
+      continue
+    }
+    foreach kind $kinds {
+      lassign $kind name ff ss
+      if {$ff >= $need && $setup - $ss >= $guard} {
+        return [list $name]
+      }
+    }
+    lassign [lindex $kinds end] name ff ss
+    set count [expr {int(ceil($need / $ff))}]
+    if {$count > 1 && $setup - $count * $ss >= $guard} {
+      return [lrepeat $count $name]
+    }
+  }
+  return {}
+}
+
+proc hold_delay_repair {margin guard} {
+  set inserted 0
+  set refused [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 0.01}] -sort_by_slack]
+    # The path ends go stale once the netlist changes, so every figure is read first.
+    set found {}
+    foreach path $paths {
+      lappend found [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set ends {}
+    foreach entry $found {
+      lassign $entry pin hold
+      if {$hold eq "" || $hold >= $margin} {
+        continue
+      }
+      lappend ends [list [get_full_name $pin] $hold [get_property $pin slack_max] [sta::sta_to_db_pin $pin]]
+    }
+    set count 0
+    foreach end $ends {
+      lassign $end name hold setup iterm
+      set choice {}
+      if {$setup ne "" && $iterm ne "" && $iterm ne "NULL"} {
+        set choice [hold_delay_choice $hold $setup $margin $guard]
+      }
+      if {![llength $choice]} {
+        dict set refused $name [list $hold $setup]
+        continue
+      }
+      foreach kind $choice {
+        set master [[ord::get_db] findMaster $kind]
+        if {$master eq "NULL"} {
+          error "hold delay: no $kind in the libraries"
+        }
+        hold_delay_insert $iterm $master $inserted
+        incr inserted
+      }
+      dict unset refused $name
+      incr count
+    }
+    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps, $count given buffers"
+    if {$count == 0} {
+      break
+    }
+  }
+  set negative 0
+  dict for {name entry} $refused {
+    lassign $entry hold setup
+    puts [format "hold delay: left %s, hold %.1f ps, setup %s ps" $name $hold $setup]
+    if {$hold < 0} {
+      incr negative
+    }
+  }
+  puts "hold delay: $inserted buffers inserted, [dict size $refused] endpoints left under the margin ($negative of them negative) for their setup slack or as ports"
+  return $inserted
+}
