@@ -1,5 +1,5 @@
 Eighth pass: the slice closed at the boundary slew, trunk guides routed, port 3's forward registers
-=================================================================================================
+===================================================================================================
 
 The eighth pass took the open items of the seventh (runs/seventh_pass.rst) at their
 causes. The slice was rebuilt from synthesis with the flow of commit 5874811. The top
@@ -224,23 +224,187 @@ parasitics of the routed layout:
    * - Hold ECO by flavour
      - -1.7 to +1.3 ps
      - -22.3 to -19.0 ps at FF, 214 cells; 163 endpoints below its 5 ps margin
-   * - Slew and hold buffers, routed on six threads
+   * - Slew and hold buffers, then the detailed route
      - killed (out of memory)
-     - started; the run was stopped before its first part finished
+     - hold -17.3 to +7.1 ps at FF in the flow's view (289 buffers), setup +0.24 ps; routed
+       again in full, no marker (below)
 
-The hold misses at FF are larger than the seventh pass's. Neither they nor the two
-setup endpoints have been traced to their causes.
+Top: the ECO stages to the end (commit 3598efe)
+-----------------------------------------------
+
+The ECO stages ran on the eighth pass's routed top (try 3) in the working folder, in
+the flow variant ``eco``, with the slice's views of the eighth pass.
+
+**Hold at FF.** The stage that inserts hold buffers read -19.0 ps at FF on entry, at 374
+endpoints under its 10 ps margin. The resizer's hold repair inserted 126 buffers and
+stopped at -17.3 ps (RSZ-0064) at ``u_load_port3.ld_data[207]``, whose path is::
+
+    ld3_data[207] (in)   hold34147 (HB4xp67)   input1177 (BUFx2)   D at 323.7 ps
+    clock at the register 329.7 ps at FF, the inputs' reference 249.9 ps: hold -17.3 ps
+    setup at SS on the same path: +157.9 ps
+
+The load port 3 registers are clocked about 80 ps after the mean register arrival at
+FF, against which the ports' minimum input delay of 0 counts, so each of these inputs
+needs 20 to 30 ps more. The setup slack is there, but the resizer put no further buffer
+on these paths. With ``-allow_setup_violations`` (a trial in a copy) it mended every
+hold miss with 384 buffers and took setup to -44.9 ps elsewhere, so that switch was not
+taken. ``flow/top/hold_delay.tcl`` now gives each endpoint still under the margin the
+smallest hold buffer whose delay at FF covers it (the kit's tables at 1.44 fF and 20 ps:
+13, 20, 27 and 35 ps for HB1 to HB4), where the setup slack at SS keeps 10 ps after the
+buffer's delay there (50 to 130 ps, from the measured HB4 delay on these paths), and
+else a hold slack of +1 ps. The resizer's ``insert_buffer`` stopped with a segmentation
+fault in its naming of the new instance on the flat netlist, so the stage makes the
+buffer in the database. In the flow's view: 163 buffers in three passes, hold +7.1 ps at
+FF (21 endpoints between 0 and 10 ps, none negative), setup +0.24 ps.
+
+**Detailed route of the ECO.** The router of the touched nets only (1,378 nets, on six
+threads) stopped in its third iteration, 79 minutes in, with::
+
+    [ERROR DRT-1231] Pin u_builder_spine.g_queue\[0\].u_queue.frag_data\[248\]$_DFF_P_/D does not have access point
+
+The register and its D net had been touched by no ECO stage: same cell, same place
+(240.246, 38.610) as the routed layout, its net routed. Pin access had reported every
+pin with an access point. The error came when the search and repair took that net up
+again. So the stage now clears the wires of every signal net and routes all of them
+again from their guides, on fourteen threads, as the route step does: 79,244 nets,
+markers 39,180, 7,947, 5,848, 247, 18, 2, 0 in 62 minutes at a peak of 34.2 GB.
+The issue asked for a route of the touched nets only; that form is not met and is
+listed.
+
+**Sign-off.** ``signoff run signoff/stlf.toml --record`` on the ECO's final layout
+(commit 3598efe with the eighth pass's build, 72 minutes) ended::
+
+    SIGNOFF FAIL stlf (not signed off): 26 passed; failed: routing, slack; open: electrical
+    figures: ... cell_area_um2=12779 wire_length_um=1.3997e+06 power_mw=108.62 period_ns=0.909
+             setup_slack_ns=-0.1346 hold_slack_ns=0.009247 timed_endpoints=79018 ...
+
+The routing check failed only on the pending list's row for the seventh pass's router
+marker, under which nothing fails any more; that row, and those for output setup and
+hold, are now removed from signoff/pending, and a setup row is added. Against the seventh
+pass, and against the same run on the routed layout before the ECO (``-D variant=base``,
+no record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Seventh pass, after its ECO
+     - Eighth pass, routed, before the ECO
+     - Eighth pass, after the ECO
+   * - Setup func SS
+     - output -15.6 ps (13 endpoints)
+     - -72.6 ps, 311 endpoints, -6.08 ns in all
+     - -134.6 ps, 77 endpoints, -3.29 ns in all
+   * - Setup func TT
+     - met
+     - met
+     - -30.2 ps at ``ld0_data[223]``, one endpoint
+   * - Hold, both modes, FF
+     - -9.4 ps, 33 endpoints
+     - -16.2 ps, 101 endpoints
+     - met (no item fails)
+   * - Slew at SS
+     - 147 pins, worst 0.695 ns
+     - 80 pins, worst 0.529 ns (and ``u_slice0/frag_age[0]`` 0.421 ns against 60 ps)
+     - 162 pins, worst 0.861 ns
+   * - Routing check
+     - 1 marker
+     -
+     - clean
+   * - IR drop
+     - VDD 0.69%, VSS 0.57%
+     -
+     - VDD 0.56%, VSS 0.49%
+   * - DRC, LVS
+     - pass
+     -
+     - pass
+
+The ECO took hold and the router marker away and cut the setup endpoints from 311 to 77,
+but its worst setup and its slew are worse than before it. The worst path shows why::
+
+    place21006/Y (BUFx3)       at (145.6, 86.4) um
+    wire36293/Y  (BUFx10)      at (146.2, 83.2) um, 54.7 fF
+    place21005/Y (BUFx3)       at (220.4, 57.5) um   net and cell 333.8 ps at SS
+    ...  u_builder_spine.g_queue[1].u_queue.g_stage.stage_word[220]/D   slack -134.6 ps
+
+``wire36293`` is one of the 294 buffers that the ECO's slew repair put on 358 nets (it
+is not in the layout before the ECO). Its output reaches a load 79 um away with 54.7 fF
+and 333.8 ps. The worst slew pins are driven the same way, each by a buffer of the ECO's
+slew repair standing 95 to 160 um from its load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load pin (slew at SS)
+     - Driver
+     - Distance
+   * - ``u_drain.g_slice[0].g_direct.g_entry[0].value[11]`` D (0.861 ns)
+     - wire36475, BUFx6f at (104.2, 206.6)
+     - 125 um
+   * - ``_51614_/A`` (0.773 ns)
+     - wire36422, BUFx10 at (228.5, 63.2)
+     - 99 um
+   * - ``place21015/A`` (0.749 ns)
+     - wire36292, BUFx6f at (146.4, 91.8)
+     - 101 um
+   * - ``u_load_port0.ld_data[223]`` D (0.636 ns)
+     - wire36571, BUFx12f at (92.6, 99.6)
+     - 160 um
+   * - ``u_drain.g_slice[3].g_landing.landing[165]`` D (0.617 ns)
+     - wire36503, BUFx6f at (230.3, 63.7)
+     - 95 um
+
+So the ECO's slew repair split long drain and spine nets and left segments of 95 to
+160 um behind buffers that stand at one end, and these segments read far more
+capacitance and delay on the routed layout than the resizer planned for. The routed
+length of these nets was not read, so whether the new nets were detoured by the
+incremental global route of the congested, routed layout, or only placed as the
+resizer's estimate put them, is not settled. Either way the repair on the extracted
+wires made these nets worse, not better. The next attempt keeps the slew repair before
+detailed routing (at the global route step, where the resizer runs on the global
+route's parasitics and the nets are routed with all others) and leaves the ECO stage
+only hold buffers, which stand beside their loads.
+
+The project's own checks on the ECO's final layout:
+
+.. code-block:: text
+
+    make top-rules:    trunks: 890 MISSES (1,180 trunk nets on M6 and M7)
+                       padding: clean; reserved_tracks: clean
+                       cells: 75919 standard cells, 5201 SLVT (6.9%), utilization 30.0%
+    make scan-shift-top:   SHIFT PASS 104 chains, 27796 bits compared; SCAN PASS
+    flat timing, func SS:  setup WNS -136.2 ps (11 endpoints, S0's skid buffer clock
+                           gate enables and the spine), hold +18.6 ps;
+                           clk 397.8 to 476.1 ps, skew 78.3 ps
+    flat timing, func FF:  setup -4.9 ps (ld0_data[223]), hold -3.4 ps (drain landing
+                           registers for S2, -2.5 ps; S0's ring node, -3.4 ps);
+                           clk 256.1 to 329.8 ps, skew 73.7 ps; clock pin slew 172.9 ps
+    flat timing, shift SS: PASS (setup +5.65 ns, hold +18.6 ps)
+    flat timing, shift FF: hold -3.4 ps (S0's ring node)
+
+Release run
+-----------
+
+A clean ``make signoff`` of commit 71cb2fc was started at 22:27 UTC in a fresh clone
+with an empty build folder, and stopped after 1 h 40 min, in the slice's detailed
+route (its first iteration). The stage times of this pass add up to more than a
+session: the slice's detailed route alone took 1 h 34 min on ten threads, the top's
+two detailed routes (the route step and the ECO's) 70 and 62 minutes, and the top's
+sign-off run 60 to 76 minutes, besides synthesis, placement, clock trees, global
+routes, the slice's sign-off and the own checks. No release run has finished.
 
 Open
 ----
 
-* The top of the eighth pass has to finish its detailed route, the ECO stages (setup
-  by flavour, hold by flavour, slew and hold buffers routed on six threads) and its
-  sign-off run. Its global route figures above are the flow's.
-* Output setup at port 3, slew at the top and the router marker in the notch strip
-  are addressed in that pass and not yet measured on a routed layout.
-* Hold at FF at the top: the hold stage on six threads has not yet run to its end.
-* Flat timing at the top, with the slice closed at the 60 ps slew.
-* Trunk reports: slice 421, top not yet measured with the cut guides. The next step is
-  structural (runs/trunk_access.rst).
-* A clean ``make signoff`` of the closing commit.
+* Top setup at SS: -134.6 ps at 77 endpoints after the ECO, behind the detoured nets of
+  the ECO's slew repair; -72.6 ps at 311 endpoints on the routed layout before it.
+* Top slew: 162 pins at SS after the ECO, 80 before it.
+* Flat timing: setup -136.2 ps at SS (S0's skid buffer clock gate enables, behind the
+  slew of the same long nets), hold -3.4 ps at FF (S0's ring node, the drain's landing
+  registers for S2).
+* The ECO's detailed route of the touched nets only stopped with DRT-1231 and is
+  replaced by a route of every net.
+* Trunk reports: slice 421, top 890. The next step is structural
+  (runs/trunk_access.rst).
+* A clean ``make signoff`` of the closing commit, and release 1.0.

@@ -389,6 +389,16 @@ the stage was not reached.
      - 0 router markers (ten iterations)
      - rows 29.8% used, 4.8% SLVT; 893 trunk segments
      - eighth_pass.rst
+   * - top eighth pass, ECO to the end (flow of commit 3598efe)
+     - stlf
+     - ECO: setup and hold by flavour, slew repair (294 buffers), hold buffers (126 by the resizer, 163 by hold_delay.tcl), every net routed again; sign-off run with --record
+     - -134.6 at 77 endpoints (sign-off, SS); -72.6 at 311 endpoints on the routed layout before the ECO (sign-off, -D variant=base)
+     - -3.29 (sign-off, SS); -6.08 before the ECO
+     - met at SS, TT and FF (sign-off); -16.2 at FF before the ECO
+     - 0
+     - 0 router markers (seven iterations); routing check, DRC and LVS pass; 162 slew pins at SS
+     - rows 30.0% used, 6.9% SLVT; 890 trunk segments; IR 0.56% VDD, 0.49% VSS
+     - eighth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)
