@@ -8,11 +8,13 @@ copies of the hardened slice ``stlf_slice``. The ports and their behaviour are
 given in the interface specification, and the sizes are derived in the
 specification, Floorplan.
 
-Every figure in this document comes from the sixth pass, the latest complete
-build of both levels, unless it says otherwise. Its run record is titled
-"Sixth pass: both levels rebuilt from a clean checkout", and the run table
-records its sign-off figures. The block is not signed off. The slice passes its sign-off, and the top is open on the items
-listed under Open items.
+Figures come from the sixth pass, the latest complete build of both levels from a
+clean checkout (its run record is titled "Sixth pass: both levels rebuilt from a clean
+checkout"), unless they name a later pass: the slice's IR drop and clock figures come
+from its eighth pass, and the top's IR drop, clock insertion and open items from the
+eighth pass's final layout (record "Eighth pass"), which was built one stage at a time
+in the working folder. The block is not signed off. The slice passes its sign-off, and
+the top is open on the items listed under Open items.
 
 Outline
 =======
@@ -177,14 +179,14 @@ analysis is fed only where the top's M9 straps cross its M8 pins, as the record
      - 20.1 mW at TT (0.7 V)
    * - ``stlf``
      - 0.8%
-     - VDD 0.69%, VSS 0.57%
-     - 108.1 mW at TT (0.7 V), each slice at its own 20.1 mW
+     - VDD 0.56%, VSS 0.49%
+     - 108.6 mW at TT (0.7 V), each slice at its own 20.1 mW
 
 The power is that of the testbench's run test=workload in mode ``func`` at
 1.1 GHz, with 1.2 mW for each fakeregfile_32x46 and 2.5 mW for each
 fakeram7_128x64 in place of the macros' own figures (see Estimates). The slice's
-figures come from its sign-off run with ``--record`` on the sixth pass's layout, the
-top's from the seventh pass (runs/seventh_pass.rst). At the earlier M9 pitch of
+figures come from its sign-off run with ``--record`` on the eighth pass's layout, the
+top's from the sign-off run on the eighth pass's final layout (runs/eighth_pass.rst). At the earlier M9 pitch of
 10.8 um the slice read up to 1.68% on VDD, because the straps crossed only one of
 its two bank columns (runs/ir_budget.rst).
 
@@ -210,19 +212,20 @@ the block's. Flat timing of both levels with their final parasitics gives:
      - Skew
    * - ``clk``
      - SS
-     - 401.2 to 482.9 ps (42,284 pins)
-     - 81.7 ps
+     - 397.8 to 476.1 ps (42,284 pins)
+     - 78.3 ps
    * - ``clk``
      - FF
-     - 250.1 to 338.8 ps
-     - 88.8 ps
+     - 256.1 to 329.8 ps
+     - 73.7 ps
    * - ``ring_clk``
      - SS
-     - 297.3 to 478.6 ps (1,476 pins)
-     - 181.3 ps
+     - 326.9 to 480.5 ps (1,476 pins)
+     - 153.6 ps
 
-The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of which at
-most 300 ps lie inside a slice (257.2 to 257.9 ps measured). The timing models
+These are the flat timing runs on the eighth pass's final layouts (``make
+flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of
+which at most 300 ps lie inside a slice (251.3 to 252.0 ps measured at SS). The timing models
 refer every arc to the clock pin with this insertion included, so the chip
 times its paths to the block against the pin. The port budgets below are
 measured from the clock edge at a block register of mean insertion, which is
@@ -453,8 +456,8 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-The top is not signed off. The items below are open at the sixth pass, each
-with its figure.
+The top is not signed off. The items below are open on the eighth pass's final
+layout (record "Eighth pass", section on the ECO stages), each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -462,33 +465,30 @@ with its figure.
 
    * - Item
      - State
-   * - Setup at the top, SS
-     - -16.5 ps at 11 clock gating checks of load port 0, from ``ld0_valid``,
-       and -1.1 ps at one ``fw3_data`` output. Until they are closed these
-       ports need that much more of the cycle than their budgets give.
-   * - Hold at the top, FF
-     - -11.4 ps at 112 ``ld3_data`` inputs. Until hold buffers are added
-       there, the chip must keep a minimum input delay of 11.4 ps on
-       ``ld3_data`` at FF, where the budget gives 0.
+   * - Setup at the top
+     - -134.6 ps at SS at 77 endpoints inside the block (spine and drain) and
+       -30.2 ps at TT at the input ``ld0_data[223]``, behind buffers of the ECO's
+       slew repair that drive long segments. Until it is closed, ``ld0_data[223]``
+       needs 30 ps more of the cycle at TT than its budget gives.
+   * - Slew at the top
+     - 162 pins over 320 ps at SS, worst 0.861 ns, from the same buffers.
    * - Flat timing through both levels
-     - -91.9 ps at SS at S0's skid buffer clock gates, behind a 207 ps slew
-       at a slice input that the slice's model does not see; -7.0 ps hold at
-       FF. These paths lie inside the block and are not in the top's model.
-   * - Scan enable slew
-     - 238 clock gate pins over the 320 ps limit at SS, worst 540 ps.
-       ``scan_en`` changes only between modes.
-   * - IR drop
-     - 1.11% on VSS against the top's 0.8%, along one channel row above S1.
-       Inside the slice, fed at the top's M9 crossings, 1.68% on VDD against
-       1.2%.
-   * - Changes since the sixth pass
-     - The flow has since taken the load port clock gate enables from the
-       registered ready, characterized the slice's models at a 60 ps input
-       slew that they carry as ``max_transition``, buffered the clock gates'
-       scan enables, narrowed S1's north grid halo to 0.5 um, added a hold
-       stage with buffers to the top's ECO, and halved the top's M9 pitch to
-       5.4 um so that a VDD strap crosses each bank column. None of these has
-       been through a complete build, so the figures above and the pin and
-       strap positions are those of the sixth pass.
+     - -136.2 ps at SS at S0's skid buffer clock gate enables and the spine,
+       behind the same nets; hold -3.4 ps at FF at S0's ring node and the
+       drain's landing registers for S2. These paths lie inside the block and
+       are not in the top's model.
+   * - Hold at the top
+     - Met at SS, TT and FF in both modes in the top's sign-off, so the ports'
+       minimum delay of 0 holds.
+   * - Trunk reports
+     - 890 clock trunk segments below M6 at the top and 421 below M5 in the
+       slice, against zero.
+   * - Views
+     - ``make views`` and ``make views-fault`` ran on the eighth pass's final
+       layouts in the working folder (commit 322f01d): every Liberty file,
+       SDC and abstract check passed at both levels, and every fault run
+       failed as it must. The port budgets, mean register arrivals and pin
+       positions in this document still name the views runs that they come
+       from.
    * - Footprint
      - The abstract's SIZE is the whole box (see Outline).

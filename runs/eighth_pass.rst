@@ -383,6 +383,24 @@ The project's own checks on the ECO's final layout:
     flat timing, shift SS: PASS (setup +5.65 ns, hold +18.6 ps)
     flat timing, shift FF: hold -3.4 ps (S0's ring node)
 
+Hand-off views
+--------------
+
+``make views views-fault`` on the eighth pass's final layouts (slice and top, working
+folder, commit 322f01d) built and checked every view in 30 min 46 s::
+
+    LIBERTY CHECK PASS stlf_slice_slow/typical/fast: 1424 ports as in the netlist, supplies VDD VSS
+    SDC CHECK PASS stlf_slice_func.sdc, stlf_slice_shift.sdc: 2 clocks
+    ABSTRACT CHECK PASS stlf_slice
+    LIBERTY CHECK PASS stlf_slow/typical/fast: 3469 ports as in the netlist, supplies VDD VSS
+    SDC CHECK PASS stlf_func.sdc, stlf_shift.sdc: 2 clocks
+    ABSTRACT CHECK PASS stlf
+
+All twelve fault inputs of ``views-fault`` (the abstract's layer, pin, reserved tracks,
+size, an unparsed line and a missing GDS; a Liberty port, a syntax error and a missing
+file; an SDC port that is not in the netlist, SDC units and a missing file) failed their
+checks as they must.
+
 Release run
 -----------
 
