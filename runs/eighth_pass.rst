@@ -282,7 +282,8 @@ The routing check failed only on the pending list's row for the seventh pass's r
 marker, under which nothing fails any more; that row, and those for output setup and
 hold, are now removed from signoff/pending, and a setup row is added. Against the seventh
 pass, and against the same run on the routed layout before the ECO (``-D variant=base``,
-no record):
+no record; it ended SIGNOFF FAIL with 26 passed, failed slack, routing on the same stale
+row and record, whose figures are those of the layout after the ECO):
 
 .. list-table::
    :header-rows: 1
@@ -309,15 +310,15 @@ no record):
      - 162 pins, worst 0.861 ns
    * - Routing check
      - 1 marker
-     -
+     - clean
      - clean
    * - IR drop
      - VDD 0.69%, VSS 0.57%
-     -
+     - VDD 0.56%, VSS 0.49%
      - VDD 0.56%, VSS 0.49%
    * - DRC, LVS
      - pass
-     -
+     - pass
      - pass
 
 The ECO took hold and the router marker away and cut the setup endpoints from 311 to 77,
