@@ -15,6 +15,14 @@ TOP_ROUTE_FLOW = TMPDIR=/tmp taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-dir
 	WORK_HOME=$(TOP_BUILD) \
 	NUM_CORES=14 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
+# The ECO's detailed route of the touched nets takes eight threads: on fourteen, the
+# seventh pass's grew from 31 to 45 GB and was killed.
+TOP_ECO_ROUTE_CPUS ?= 0-7
+TOP_ECO_ROUTE_FLOW = TMPDIR=/tmp taskset -c $(TOP_ECO_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_OPENROAD = TMPDIR=/tmp taskset -c $(TOP_CPUS) openroad -threads 4 -no_init -exit
 TOP_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	STLF_RESULTS=$(TOP_RESULTS) STLF_REPORTS=$(TOP_BUILD)/checks
@@ -109,7 +117,8 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_GUARD ?= 10
 TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
-		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/hold_delay.tcl flow/top/eco_route_detail.tcl
+		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/hold_delay.tcl flow/top/slew_size.tcl \
+		flow/top/eco_route_detail.tcl
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -118,8 +127,16 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spe
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
 		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
-	$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
-		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail
+	rm -f $(TOP_FINAL)/eco_route_extra_nets.txt
+	for try in 1 2 3; do \
+		if STLF_ECO_EXTRA_NETS=$(TOP_FINAL)/eco_route_extra_nets.txt \
+			STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log \
+			$(TOP_ECO_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_$$try; then \
+			break; \
+		fi; \
+		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log && test $$try -lt 3 || exit 1; \
+	done
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 
 # picture of the final layout with its wires

@@ -32,8 +32,10 @@ report_tns -min
 
 set block [ord::get_db_block]
 set before [dict create]
+set before_place [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before_place [$inst getName] [$inst getLocation]
 }
 
 # only new cells move
@@ -68,11 +70,6 @@ puts "eco: notch band blocked from x [expr {$strip_x1 / 1000.0}] to [expr {$stri
 
 global_route -start_incremental
 
-# Slew misses that the global route step's timing repair left behind (43 on the eighth
-# pass, among them slice inputs against their 60 ps limit, after buffers were removed
-# on critical paths) get buffers here, on the extracted wires.
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 rules_apply_padding
 repair_timing -hold -hold_margin $::env(STLF_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
@@ -83,6 +80,30 @@ report_worst_slack -min
 report_tns -min
 report_worst_slack -max
 report_tns -max
+
+# Slew misses that the global route step's repair left behind (80 pins at SS on the
+# eighth pass's routed layout) get stronger drivers, and no new net
+# (flow/top/slew_size.tcl, which says why). This comes after the resizer's last repair:
+# a swap marks the net's parasitics for a new estimate, and the resizer's hold repair
+# after the swaps stopped with EST-0104 (inconsistent parasitics state). On the eighth
+# pass's layout the swaps also took the two setup misses that the flavour ECO had left
+# (-22.1 ps), so the resizer's setup repair is not run.
+source $::env(STLF_ROOT)/flow/top/slew_size.tcl
+slew_size_repair
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns -max
+# cells that the stages above gave another size are placed again, with the new ones
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized cells of another size or flavour placed again"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -102,6 +123,45 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A pin beside a new, moved or resized cell can lose the access that its routed wire
+# used. On the eighth pass the route of the touched nets only stopped with DRT-1231 at a
+# register pin whose net no stage had touched. So the nets of every cell that abuts or
+# nearly abuts a changed cell in its row are routed again as well.
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set rows [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$master getName] ||
+      [dict get $before_place $name] ne [$inst getLocation]} {
+    lappend changed [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+}
+set neighbours 0
+foreach entry $changed {
+  lassign $entry y x1 x2
+  foreach cell [dict get $rows $y] {
+    lassign $cell cx1 cx2 inst
+    if {$cx2 < $x1 - $reach || $cx1 > $x2 + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] new, moved or resized cells, $neighbours nets of cells beside them to route again"
+
 # Nets that the detailed route left with markers are routed again with them. On the
 # seventh pass two M3 spacing markers stayed on a long repair net that the router had
 # squeezed into the strip between S2 and the notch edge.

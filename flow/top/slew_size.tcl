@@ -1,0 +1,146 @@
+# Slew repair on the routed layout by stronger drivers only.
+#
+# On the eighth pass the ECO's slew repair (repair_design on the extracted wires) put 294
+# buffers on 358 nets. Each stood at one end of a segment of 95 to 160 um, and the
+# segments read far more capacitance and delay on the routed layout than the resizer's
+# placement estimate had planned (wire36293: 54.7 fF and 333.8 ps at SS): setup went
+# from -72.6 to -134.6 ps and the slew misses from 80 to 162 pins. The nets behind the
+# misses are routed two to three times their pin box (wire29255's net: a 71 x 58 um box,
+# 358 um of wire), so an estimate of a new segment cannot be trusted there.
+#
+# So this stage adds no net. Each driver of a pin over its slew limit is swapped for the
+# strongest cell of the same function and threshold-voltage flavour that the flow may
+# use, and the swap stays only where the worst slew on the net's loads falls. The net
+# keeps its route apart from the access to the driver's pin.
+
+# pins over their slew limit at any corner, from the report
+proc slew_size_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the worst slew, in the libraries' unit, on the loads of an STA net at any corner
+proc slew_size_worst {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach kind {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $kind]
+      if {$value ne "" && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc slew_size_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The stronger cells of a driver's family (the name before its drive strength) and
+# flavour, strongest first, by the width of the cell. The resizer's table of equivalent
+# cells is not read here: sta::find_equiv_cells stopped the session with a segmentation
+# fault on this database.
+proc slew_size_candidates {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+[pf0-9]*)_ASAP7_75t_(R|L|SL)$} $name -> family strength flavour]} {
+    return {}
+  }
+  set own [[ord::get_db] findMaster $name]
+  if {$own eq "NULL"} {
+    return {}
+  }
+  set candidates [dict create]
+  foreach cell [get_lib_cells -quiet "*/${family}x*_ASAP7_75t_$flavour"] {
+    set other [get_name $cell]
+    if {$other eq $name || [dict exists $candidates $other] || [slew_size_dont_use $other] ||
+        ![regexp "^${family}x\[0-9\]+\[pf0-9\]*_ASAP7_75t_$flavour\$" $other]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $other]
+    if {$master eq "NULL" || [$master getWidth] <= [$own getWidth]} {
+      continue
+    }
+    dict set candidates $other [list $cell [$master getWidth]]
+  }
+  set result {}
+  foreach entry [lsort -integer -decreasing -index 1 [dict values $candidates]] {
+    lappend result [lindex $entry 0]
+  }
+  return $result
+}
+
+# The swap is made in the database, whose callbacks update the timing graph, and the
+# net keeps its extracted parasitics for the slews read here.
+proc slew_size_swap {db_inst name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "slew size: no master $name"
+  }
+  if {![$db_inst swapMaster $master]} {
+    error "slew size: [$db_inst getName] could not take $name"
+  }
+}
+
+proc slew_size_repair {} {
+  set before [slew_size_violators]
+  puts "slew size: [llength $before] pins over their limit"
+  set drivers [dict create]
+  foreach name $before {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "slew size: no pin $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] [list $inst $net]
+    }
+  }
+  set swapped 0
+  set kept {}
+  dict for {inst_name entry} $drivers {
+    lassign $entry inst net
+    set lib_cell [get_lib_cells -of_objects $inst]
+    set original [get_name $lib_cell]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set original_master [$db_inst getMaster]
+    set worst [slew_size_worst $net]
+    set best ""
+    foreach cell [slew_size_candidates $lib_cell] {
+      slew_size_swap $db_inst [get_name $cell]
+      set slew [slew_size_worst $net]
+      if {$slew < $worst} {
+        set worst $slew
+        set best $cell
+      }
+    }
+    if {$best eq ""} {
+      $db_inst swapMaster $original_master
+      lappend kept $inst_name
+      continue
+    }
+    slew_size_swap $db_inst [get_name $best]
+    incr swapped
+    puts [format "slew size: %s %s -> %s, worst load slew %.1f ps" $inst_name $original [get_name $best] $worst]
+  }
+  set after [slew_size_violators]
+  puts "slew size: [llength $before] pins over their limit on [dict size $drivers] drivers, $swapped drivers swapped, [llength $kept] without a stronger cell that helps; [llength $after] pins over their limit after"
+  return $swapped
+}
