@@ -32,9 +32,7 @@ foreach inst $::trunk_cells {
 }
 
 set block [ord::get_db_block]
-foreach entry $::reserved_blockages {
-  odb::dbObstruction_create $block {*}$entry
-}
+reserved_blockages_restore $::reserved_blockages
 puts "product rules: [llength $::reserved_blockages] reserved track blockages restored"
 
 # later incremental routes keep clock nets on the trunk layers

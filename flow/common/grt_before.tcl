@@ -20,38 +20,7 @@ set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # puts them back. The slice routes without overflow with them in place.
 set ::reserved_blockages {}
 if {$::env(STLF_LEVEL) eq "top"} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  foreach layer_name [rules_reserved_layers] {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set half [expr {[$layer getWidth] / 2}]
-    set horizontal [expr {[lindex [dict get $::rules_reserved $layer_name] 0] eq "y"}]
-    set tracks [dict create]
-    foreach position [rules_reserved_tracks $layer_name] {
-      dict set tracks $position 1
-    }
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[$box getTechLayer] ne $layer} {
-        continue
-      }
-      if {$horizontal} {
-        set along [list [$box xMin] [$box xMax]]
-        set span [list [$die xMin] [$die xMax]]
-        set low [$box yMin]
-        set high [$box yMax]
-      } else {
-        set along [list [$box yMin] [$box yMax]]
-        set span [list [$die yMin] [$die yMax]]
-        set low [$box xMin]
-        set high [$box xMax]
-      }
-      if {$along eq $span && $high - $low == 2 * $half && [dict exists $tracks [expr {$low + $half}]]} {
-        lappend ::reserved_blockages [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbObstruction_destroy $obstruction
-      }
-    }
-  }
+  set ::reserved_blockages [reserved_blockages_lift]
 }
 puts "product rules: [llength $::reserved_blockages] reserved track blockages lifted for global routing"
 

@@ -355,3 +355,50 @@ proc report_cells {} {
   }
   return $misses
 }
+
+# Blockages of the reserved tracks, lifted for a global route: the router counts them
+# against the tracks left beside them (a third of M7 at the top). Returns them as
+# {layer xmin ymin xmax ymax} for reserved_blockages_restore.
+proc reserved_blockages_lift {} {
+  set lifted {}
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer_name [rules_reserved_layers] {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set horizontal [expr {[lindex [dict get $::rules_reserved $layer_name] 0] eq "y"}]
+    set tracks [dict create]
+    foreach position [rules_reserved_tracks $layer_name] {
+      dict set tracks $position 1
+    }
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {$horizontal} {
+        set along [list [$box xMin] [$box xMax]]
+        set span [list [$die xMin] [$die xMax]]
+        set low [$box yMin]
+        set high [$box yMax]
+      } else {
+        set along [list [$box yMin] [$box yMax]]
+        set span [list [$die yMin] [$die yMax]]
+        set low [$box xMin]
+        set high [$box xMax]
+      }
+      if {$along eq $span && $high - $low == 2 * $half && [dict exists $tracks [expr {$low + $half}]]} {
+        lappend lifted [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
+  }
+  return $lifted
+}
+
+proc reserved_blockages_restore {lifted} {
+  set block [ord::get_db_block]
+  foreach entry $lifted {
+    odb::dbObstruction_create $block {*}$entry
+  }
+}

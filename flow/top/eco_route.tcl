@@ -68,6 +68,15 @@ foreach net [$block getNets] {
 }
 puts "eco: notch band blocked from x [expr {$strip_x1 / 1000.0}] to [expr {$strip_x2 / 1000.0}] and y [expr {$strip_y / 1000.0}] to [expr {$notch_y / 1000.0}] um, [dict size $strip_nets] nets routed through it"
 
+# The global router counts the blockages of the reserved M7 tracks against the tracks
+# beside them, as at the global route step (flow/common/grt_before.tcl), so they are
+# lifted for this route as well and put back before the detailed route. On the eighth
+# pass's layout with them in place, the nets that this stage routed again came out on
+# M2 to M5 only: S0's frag_valid input went from 129 um on M7 (slew 0.12 ns at SS) to
+# 238 um on M2 to M5 (0.46 ns), and setup reached -52.2 ps where the flow's view, with
+# the old wires, had read -1.0 ps.
+set reserved_lifted [reserved_blockages_lift]
+puts "eco: [llength $reserved_lifted] reserved track blockages lifted for the global route"
 global_route -start_incremental
 
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -199,6 +208,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+reserved_blockages_restore $reserved_lifted
 puts "eco: [dict size $touched] nets to route again"
 
 # The router runs in a session of its own (flow/top/eco_route_detail.tcl): with the
