@@ -127,16 +127,21 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spe
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
 		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
-	rm -f $(TOP_FINAL)/eco_route_extra_nets.txt
-	for try in 1 2 3; do \
+	rm -f $(TOP_FINAL)/eco_route_extra_nets.txt $(TOP_FINAL)/eco_route_done
+	for try in 1 2; do \
 		if STLF_ECO_EXTRA_NETS=$(TOP_FINAL)/eco_route_extra_nets.txt \
 			STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log \
 			$(TOP_ECO_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_$$try; then \
-			break; \
+			touch $(TOP_FINAL)/eco_route_done; break; \
 		fi; \
-		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log && test $$try -lt 3 || exit 1; \
-	done
+		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log || exit 1; \
+	done; \
+	test -f $(TOP_FINAL)/eco_route_done || \
+		STLF_ECO_EXTRA_NETS=$(TOP_FINAL)/eco_route_extra_nets.txt STLF_ECO_ROUTE_ALL=1 \
+		STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_all.log \
+		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_all
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 
 # picture of the final layout with its wires

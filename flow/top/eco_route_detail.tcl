@@ -11,8 +11,26 @@ read_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
 # point") on a net that no ECO stage had touched. The stage that writes the database now
 # also clears the nets of the cells beside each changed cell. Where the router still
 # stops so, the pin's net is added to STLF_ECO_EXTRA_NETS, the session ends with an
-# error, and the Makefile starts it again from the same database, at most three times.
+# error, and the Makefile starts it again from the same database with that net cleared.
+# On the ninth pass the second form of the ECO stopped so in the second iteration, 45
+# minutes in, at u_intake.g_skid[0].value[56]'s D pin, a register in the hub that no
+# changed cell stands beside. So the Makefile's last start (STLF_ECO_ROUTE_ALL = 1)
+# clears the wires of every signal net, as the eighth pass's stage did, and the router
+# takes them all from their guides on fourteen threads; that form has not stopped so.
 set block [ord::get_db_block]
+if {[info exists ::env(STLF_ECO_ROUTE_ALL)] && $::env(STLF_ECO_ROUTE_ALL)} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "eco: wires of all $all routed signal nets cleared for this start"
+}
 set extra_file $::env(STLF_ECO_EXTRA_NETS)
 set extra {}
 if {[file exists $extra_file]} {
