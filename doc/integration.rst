@@ -12,8 +12,8 @@ Figures come from the sixth pass, the latest complete build of both levels from 
 clean checkout (its run record is titled "Sixth pass: both levels rebuilt from a clean
 checkout"), unless they name a later pass: the slice's IR drop and clock figures come
 from its eighth pass, and the top's IR drop, clock insertion and open items from the
-eighth pass's final layout (record "Eighth pass"), which was built one stage at a time
-in the working folder. The block is not signed off. The slice passes its sign-off, and
+ninth pass's final layout (record "Ninth pass"), the eighth pass's routed layout after
+the ninth pass's ECO, which was built one stage at a time in the working folder. The block is not signed off. The slice passes its sign-off, and
 the top is open on the items listed under Open items.
 
 Outline
@@ -186,7 +186,7 @@ The power is that of the testbench's run test=workload in mode ``func`` at
 1.1 GHz, with 1.2 mW for each fakeregfile_32x46 and 2.5 mW for each
 fakeram7_128x64 in place of the macros' own figures (see Estimates). The slice's
 figures come from its sign-off run with ``--record`` on the eighth pass's layout, the
-top's from the sign-off run on the eighth pass's final layout (runs/eighth_pass.rst). At the earlier M9 pitch of
+top's from the sign-off run on the ninth pass's final layout (runs/ninth_pass.rst). At the earlier M9 pitch of
 10.8 um the slice read up to 1.68% on VDD, because the straps crossed only one of
 its two bank columns (runs/ir_budget.rst).
 
@@ -212,18 +212,18 @@ the block's. Flat timing of both levels with their final parasitics gives:
      - Skew
    * - ``clk``
      - SS
-     - 397.8 to 476.1 ps (42,284 pins)
-     - 78.3 ps
+     - 398.9 to 475.5 ps (42,284 pins)
+     - 76.7 ps
    * - ``clk``
      - FF
-     - 256.1 to 329.8 ps
-     - 73.7 ps
+     - 256.2 to 330.8 ps
+     - 74.5 ps
    * - ``ring_clk``
      - SS
-     - 326.9 to 480.5 ps (1,476 pins)
-     - 153.6 ps
+     - 325.8 to 477.2 ps (1,476 pins)
+     - 151.5 ps
 
-These are the flat timing runs on the eighth pass's final layouts (``make
+These are the flat timing runs on the ninth pass's final layouts (``make
 flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of
 which at most 300 ps lie inside a slice (251.3 to 252.0 ps measured at SS). The timing models
 refer every arc to the clock pin with this insertion included, so the chip
@@ -456,8 +456,8 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-The top is not signed off. The items below are open on the eighth pass's final
-layout (record "Eighth pass", section on the ECO stages), each with its figure.
+The top is not signed off. The items below are open on the ninth pass's final
+layout (record "Ninth pass"), each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -466,26 +466,27 @@ layout (record "Eighth pass", section on the ECO stages), each with its figure.
    * - Item
      - State
    * - Setup at the top
-     - -134.6 ps at SS at 77 endpoints inside the block (spine and drain) and
-       -30.2 ps at TT at the input ``ld0_data[223]``, behind buffers of the ECO's
-       slew repair that drive long segments. Until it is closed, ``ld0_data[223]``
-       needs 30 ps more of the cycle at TT than its budget gives.
+     - -8.8 ps at SS at 8 inputs of load port 2 (``ld2_data[60]`` the worst),
+       each behind two hold buffers of the ECO; met at TT and FF. Until it is
+       closed, these inputs need 9 ps more of the cycle at SS than their budget
+       gives.
    * - Slew at the top
-     - 162 pins over 320 ps at SS, worst 0.861 ns, from the same buffers.
+     - 28 pins over 320 ps at SS, worst 0.498 ns, on S3's forward chains in
+       the channel between S2 and S3 and on long spine nets, inside the block.
    * - Flat timing through both levels
-     - -136.2 ps at SS at S0's skid buffer clock gate enables and the spine,
-       behind the same nets; hold -3.4 ps at FF at S0's ring node and the
-       drain's landing registers for S2. These paths lie inside the block and
-       are not in the top's model.
+     - -17.2 ps at SS at S0's skid buffer clock gate enables and at
+       ``ld2_data[60]``; hold -5.0 ps at FF at S0's ring node. These paths lie
+       inside the block and are not in the top's model.
    * - Hold at the top
      - Met at SS, TT and FF in both modes in the top's sign-off, so the ports'
        minimum delay of 0 holds.
    * - Trunk reports
-     - 890 clock trunk segments below M6 at the top and 421 below M5 in the
+     - 889 clock trunk segments below M6 at the top and 421 below M5 in the
        slice, against zero.
    * - Views
      - ``make views`` and ``make views-fault`` ran on the eighth pass's final
-       layouts in the working folder (commit 322f01d): every Liberty file,
+       layouts in the working folder (commit 322f01d), not yet on the ninth
+       pass's top: every Liberty file,
        SDC and abstract check passed at both levels, and every fault run
        failed as it must. The port budgets, mean register arrivals and pin
        positions in this document still name the views runs that they come

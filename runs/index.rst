@@ -399,6 +399,36 @@ the stage was not reached.
      - 0 router markers (seven iterations); routing check, DRC and LVS pass; 162 slew pins at SS
      - rows 30.0% used, 6.9% SLVT; 890 trunk segments; IR 0.56% VDD, 0.49% VSS
      - eighth_pass.rst
+   * - top ninth pass, ECO first form (commit f47cbdc)
+     - stlf
+     - ECO on the eighth pass's routed layout: hold buffers (125 by the resizer, 163 by hold_delay.tcl), 55 stronger drivers for slew, route of 2,100 touched nets; sign-off run with --record
+     - -52.2 at 13 endpoints (sign-off, SS)
+     - -0.22 (sign-off, SS)
+     - met at SS, TT and FF (+6.8 at FF)
+     - 0
+     - 0 router markers (seven iterations, 58 min on 8 threads); routing check, DRC and LVS pass; 47 slew pins at SS
+     - rows 29.9% used, 6.9% SLVT; 889 trunk segments; IR 0.56% VDD
+     - ninth_pass.rst
+   * - top ninth pass, ECO second form (commit 509d8d5's flow)
+     - stlf
+     - as the first form, with the reserved M7 track blockages lifted for the ECO's global route; the router's first start stopped with DRT-1231, the second converged; sign-off run with --record
+     - -8.8 at 8 endpoints (sign-off, SS)
+     - -0.03 (sign-off, SS)
+     - met at SS, TT and FF (+6.8 at FF)
+     - 0
+     - 0 router markers (seven iterations, 54 min on 8 threads); routing check, DRC and LVS pass; 28 slew pins at SS
+     - rows 29.9% used, 6.9% SLVT; 889 trunk segments; IR 0.56% VDD, 0.49% VSS
+     - ninth_pass.rst
+   * - top ninth pass, S2 to S3 channel of 24 um (trial in a worktree)
+     - stlf
+     - global route
+     - -168.8 before repair, -30.7 after
+     - -7.58 after repair
+     - +10.0 after global route
+     - 0
+     -
+     - not taken: 759 slew misses before repair (612 with 10 um), forward chains' guides 343.5 um (331.0)
+     - ninth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

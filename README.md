@@ -10,26 +10,25 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![the block on the final layouts of the eighth pass (top after its ECO, and slices): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
+![the block on the final layouts (top after the ninth pass's ECO, slices of the eighth pass): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
 The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
 stlf_slice, 28 checks) on the layout of the eighth pass (runs/eighth_pass.rst), rebuilt
 in the working folder with the flow of commit 5874811: it is closed at the 60 ps input
 slew that its views state, and routed with its trunk guides cut to the pin reach.
-The top's latest sign-off run is on the eighth pass's final layout, made with the flow
-of commit 3598efe (SIGNOFF FAIL: slack; open: electrical). Its ECO stages took hold at
-FF from -16.2 ps to met, took the router marker and the output setup miss of the
-seventh pass away, and IR drop reads 0.56% VDD and 0.49% VSS against 0.8%, with DRC,
-LVS and the size check passing. Open at the top are setup (-134.6 ps at SS at 77
-endpoints) and slew (162 pins), both behind buffers that the ECO's slew repair put on
-long nets with segments of 95 to 160 um; before the ECO the routed layout read -72.6 ps
-at 311 endpoints and 80 slew pins. Also open: flat timing (-136.2 ps at SS, hold
--3.4 ps at FF), the trunk reports at both levels (slice 421, top 890) and mutant 11.
-signoff/pending lists every miss with its cause. A clean `make signoff` of commit
-71cb2fc was started and stopped after 1 h 40 min, since the stages of a full run take
-longer than a session; no clean run of the present commit has been made, and no
-release. Each row names the record that gives its figure;
-[runs/index.rst](runs/index.rst) has the table of runs.
+The top's latest sign-off run is on the ninth pass's final layout (runs/ninth_pass.rst),
+the eighth pass's routed layout after the ECO of commit 509d8d5: SIGNOFF OPEN, with
+two items open and listed. Setup misses by -8.8 ps at SS at 8 load port 2 inputs,
+behind hold buffers of the ECO, and 28 pins miss the slew limit at SS (worst 0.498 ns,
+S3's forward chains in the channel between S2 and S3). Hold is met at every corner in
+both modes, setup at TT and FF, and routing, DRC, LVS, IR drop (0.56% VDD, 0.49% VSS against 0.8%) and the size
+check pass. The ECO no longer adds nets for slew (the eighth pass's slew repair took
+setup to -134.6 ps), lifts the reserved-track blockages for its global route, and
+routes only the nets that it touched. Also open: flat timing (setup -17.2 ps at SS, hold -5.0 ps at FF), the trunk
+reports at both levels (slice 421, top 889) and mutant 11. signoff/pending lists every
+miss with its cause. A clean `make signoff` takes longer than a session (about 7 h 30
+min by its stages); none has finished, and there is no release. Each row names the
+record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
 
@@ -44,18 +43,18 @@ release. Each row names the record that gives its figure;
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
-| Top setup slack, func, SS | not negative | -134.6 ps at 77 endpoints after the ECO (-72.6 ps at 311 before it, routed); -30.2 ps at TT at one input (open); output setup met | runs/eighth_pass.rst |
-| Top hold slack | not negative | met at SS, TT and FF in both modes after the ECO (-16.2 ps at FF at 101 endpoints before it) | runs/eighth_pass.rst |
+| Top setup slack, func, SS | not negative | -8.8 ps at 8 load port 2 inputs on the ninth pass's final layout (open); met at TT (+82.2 ps) and FF (+113.3 ps); -72.6 ps at 311 endpoints on the routed layout before any ECO, -134.6 ps after the eighth pass's | runs/ninth_pass.rst |
+| Top hold slack | not negative | met at SS, TT and FF in both modes on the ninth pass's final layout (+23.0 ps at SS, +16.5 ps at TT, +6.8 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/ninth_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); flat through the top's final layout of the eighth pass: clk 397.8 to 476.1 ps, skew 78.3 ps at SS (256.1 to 329.8 ps, 73.7 ps at FF), clock pin slew at most 172.9 ps | runs/eighth_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.2%, top 6.9% of the final layouts (eighth pass) | `make slice-rules`, `make top-rules`, runs/eighth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); flat through the top's final layout of the ninth pass: clk 398.9 to 475.5 ps, skew 76.7 ps at SS (256.2 to 330.8 ps, 74.5 ps at FF), clock pin slew at most 182.2 ps | runs/ninth_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 6.9% (ninth pass, 5,201 of 75,624 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/ninth_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 55,000 (ceiling 110,000) | 53,699 logic cells in sign-off's count (151,527 over both levels) | runs/seventh_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.56% (VDD) and 0.49% (VSS) with each slice at its own power (eighth pass, after the ECO) | runs/ir_budget.rst, runs/eighth_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 890 on the eighth pass's final layout (944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eighth_pass.rst |
-| Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the ECO's route of every net); DRC and LVS pass | runs/eighth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF FAIL on the eighth pass's final layout (failed: slack; open: electrical) | runs/eighth_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.56% (VDD) and 0.49% (VSS) with each slice at its own power (ninth pass, 108.6 mW) | runs/ir_budget.rst, runs/ninth_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 889 on the ninth pass's final layout (890 on the eighth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/ninth_pass.rst |
+| Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the ECO's route of the touched nets); DRC and LVS pass | runs/ninth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF OPEN (27 passed; open: slack, electrical, both listed) on the ninth pass's final layout | runs/ninth_pass.rst |
 
 ## Using the repository
 
@@ -73,7 +72,8 @@ slice and the synthesized top.
 command on each, then the project's own checks (rules reports, scan shift
 simulation, flat timing). The slice's sign-off runs beside the top's flow. It took
 4 h 57 min on 15 cores and 47 GB for the sixth pass and runs outside CI; detailed routing takes
-ten threads in the slice and fourteen at the top (about 35 GB), for the route step and for the ECO's route of every net. The stages can be run one at
+ten threads in the slice and fourteen at the top (about 35 GB) for the route step, and
+eight for the ECO's route of the nets that it touched (about 32 GB). The stages can be run one at
 a time:
 
 | Target | What it does |
@@ -84,7 +84,7 @@ a time:
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
-| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps, then slew repair and hold buffers with a 10 ps margin (the resizer's, then flow/top/hold_delay.tcl where the resizer stops), and a detailed route of every net in a session of its own on fourteen threads; and its routed picture |
+| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps, hold buffers with a 10 ps margin (the resizer's, then flow/top/hold_delay.tcl where the resizer stops), stronger drivers for slew misses (flow/top/slew_size.tcl, no new net), an incremental global route with the reserved-track blockages lifted, and a detailed route of the touched nets and their neighbours in a session of its own on eight threads, started again with a net cleared where the router stops at a pin without access point, and as a route of every net on fourteen threads if it stops twice; and its routed picture |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
@@ -129,27 +129,25 @@ the top, and earlier versions of this file gave 374 of 375, which no report show
 
 ## Open items
 
-Each is also a row of signoff/pending, with its figure. The top's come from the eighth
-pass's final layout (runs/eighth_pass.rst), the slice's from its eighth pass.
+Each is also a row of signoff/pending, with its figure. The top's come from the ninth
+pass's final layout (runs/ninth_pass.rst), the slice's from its eighth pass.
 
-- Setup at the top: -134.6 ps at SS at 77 endpoints and -30.2 ps at TT at one input,
-  behind buffers of the ECO's slew repair that drive segments of 95 to 160 um of long
-  spine, drain and load port 0 nets. The next attempt repairs slew before detailed
-  routing only.
-- Slew at the top: 162 pins at SS over 320 ps, worst 0.861 ns, from the same buffers;
-  80 pins before the ECO.
-- Flat timing: setup -136.2 ps at SS at S0's skid buffer clock gate enables and the
-  spine, behind the same nets; hold -3.4 ps at FF (S0's ring node, the drain's landing
-  registers for S2).
-- The ECO's detailed route takes every net again: its form that routes only the nets
-  that the ECO touched stopped with DRT-1231 on an untouched register pin.
-- Trunk reports: 890 segments below M6 at the top and 421 below M5 in the slice.
+- Setup at the top: -8.8 ps at SS at 8 load port 2 inputs, each behind two HB4xp67
+  hold buffers that the resizer's hold repair put in the ECO (254 ps at SS on
+  `ld2_data[60]`); the ECO's own view read setup as met.
+- Slew at the top: 28 pins at SS over 320 ps, worst 0.498 ns, on S3's forward chains in
+  the channel between S2 and S3 and on long spine nets. A channel widened to 24 um did
+  not shorten those chains at global route.
+- Flat timing: setup -17.2 ps at SS (S0's skid buffer clock gate enables, then
+  `ld2_data[60]`); hold -5.0 ps at FF (S0's ring node).
+- Trunk reports: 889 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
   reaches `dr_err` through the descriptor. Top 97 and 102 are proved to change no
   output (`make proofs`), which sign-off does not read.
 - No clean `make signoff` of the present commit and no release: the full run takes
-  longer than a session (runs/eighth_pass.rst, Release run).
+  about 7 h 30 min by its stages, longer than a session (runs/eighth_pass.rst, Release
+  run).
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
   the path. Power and IR assume the specification's 1.2 mW for each bank and 2.5 mW
   for each descriptor macro: sign-off reads the memories' timing from copies of the
