@@ -116,6 +116,11 @@ top-eco: top-final
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_GUARD ?= 10
 TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
+# The routed ECO also sizes cells for setup to TOP_ECO_SETUP_MARGIN ps, and gives slice
+# pins TOP_ECO_BLOCK_HOLD_MARGIN ps of hold, for the gap between the slice's timing view
+# and flat timing (flow/top/eco_route.tcl).
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_BLOCK_HOLD_MARGIN ?= 25
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
 		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/hold_delay.tcl flow/top/slew_size.tcl \
 		flow/top/eco_route_detail.tcl
@@ -125,7 +130,8 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spe
 		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_vt.tcl RUN_LOG_NAME_STEM=eco_hold_vt
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
-		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) STLF_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		STLF_ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	rm -f $(TOP_FINAL)/eco_route_extra_nets.txt $(TOP_FINAL)/eco_route_done
 	for try in 1 2; do \

@@ -19,14 +19,25 @@ source $::env(STLF_ROOT)/flow/common/rules_reports.tcl
 source $::env(STLF_ROOT)/flow/common/fastroute.tcl
 source $::env(STLF_ROOT)/flow/common/repair_reach.tcl
 
-# placement estimates first, so that new nets get them, then the extracted wires
+# Placement estimates first, so that new nets get them, then the extracted wires.
+# The constraints are read after the extracted wires, since their port budgets count from
+# the register nearest the mean clock arrival, which the estimates misplace: read before,
+# they took u_drain.dr_data[98], whose extracted arrival lies 8.4 ps before the mean at
+# SS, and the ninth pass's ECO read setup on the load port inputs 8.9 ps better than
+# sign-off. The wires are read again after them for the output loads.
 set ::clock_tree_built 1
-read_sdc $::env(STLF_ROOT)/flow/sdc/$::env(DESIGN_NAME)_func.sdc
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $base/6_final.spef
 }
+read_sdc $::env(STLF_ROOT)/flow/sdc/$::env(DESIGN_NAME)_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $base/6_final.spef
+}
 set_propagated_clock [all_clocks]
+foreach name [array names ::clock_arrival::chosen] {
+  puts "eco: port budgets count from $name"
+}
 report_worst_slack -min
 report_tns -min
 
@@ -79,26 +90,44 @@ set reserved_lifted [reserved_blockages_lift]
 puts "eco: [llength $reserved_lifted] reserved track blockages lifted for the global route"
 global_route -start_incremental
 
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 rules_apply_padding
-repair_timing -hold -hold_margin $::env(STLF_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -max_buffer_percent 5 -verbose
 source $::env(STLF_ROOT)/flow/top/hold_delay.tcl
-hold_delay_repair $::env(STLF_ECO_HOLD_MARGIN) $::env(STLF_ECO_SETUP_GUARD)
+source $::env(STLF_ROOT)/flow/top/slew_size.tcl
+
+# Nets over their slew limit whose wire decides the slew get buffers along it, now that
+# the new nets' global route keeps to the upper layers (flow/top/slew_size.tcl).
+slew_size_wires
+report_worst_slack -max
+report_tns -max
+
+# Setup by cell sizes and flavours only, with margin. The top's view of a slice pin read
+# 14 ps better than flat timing at S0's fragment inputs (frag_age[7]: -2.8 ps in sign-off,
+# -17.2 ps flat), so the margin covers that.
+repair_timing -setup -setup_margin $::env(STLF_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -verbose
+report_worst_slack -max
+report_tns -max
+
+# Hold: the resizer's buffers where setup keeps the guard, then the stage's own. Ring
+# inputs of the slices read 17 ps less hold flat than in the top's view (S0's
+# ring_in[12]: +12.0 ps in sign-off at FF, -5.0 ps flat), so slice pins get a larger
+# margin.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin $::env(STLF_ECO_HOLD_MARGIN) -setup_margin $::env(STLF_ECO_SETUP_GUARD) \
+  -skip_pin_swap -skip_gate_cloning -max_buffer_percent 5 -verbose
+hold_delay_repair $::env(STLF_ECO_HOLD_MARGIN) $::env(STLF_ECO_SETUP_GUARD) $::env(STLF_ECO_BLOCK_HOLD_MARGIN)
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max
 report_tns -max
 
 # Slew misses that the global route step's repair left behind (80 pins at SS on the
-# eighth pass's routed layout) get stronger drivers, and no new net
-# (flow/top/slew_size.tcl, which says why). This comes after the resizer's last repair:
-# a swap marks the net's parasitics for a new estimate, and the resizer's hold repair
-# after the swaps stopped with EST-0104 (inconsistent parasitics state). On the eighth
-# pass's layout the swaps also took the two setup misses that the flavour ECO had left
-# (-22.1 ps), so the resizer's setup repair is not run.
-source $::env(STLF_ROOT)/flow/top/slew_size.tcl
+# eighth pass's routed layout) get stronger drivers, and slice inputs over their limit a
+# buffer beside the pin. This comes after the resizer's last repair: a swap marks the
+# net's parasitics for a new estimate, and the resizer's hold repair after the swaps
+# stopped with EST-0104 (inconsistent parasitics state).
 slew_size_repair
+slew_size_block_pins $::env(STLF_ECO_SETUP_GUARD)
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max
@@ -210,6 +239,26 @@ dict for {name net} $touched {
 global_route -end_incremental
 reserved_blockages_restore $reserved_lifted
 puts "eco: [dict size $touched] nets to route again"
+
+# the new routes' slews, read before the detailed route
+estimate_parasitics -global_routing
+set over {}
+set unread 0
+dict for {name net} $touched {
+  set sta_net [get_nets -quiet $name]
+  if {$sta_net eq ""} {
+    incr unread
+    continue
+  }
+  set slew [slew_size_worst $sta_net]
+  if {$slew > 320} {
+    lappend over [list $name $slew]
+  }
+}
+puts "eco: [llength $over] of the nets to route again over 320 ps at a load on their global routes, $unread not found by name"
+foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+  puts [format "eco:   %s %.1f ps" {*}$entry]
+}
 
 # The router runs in a session of its own (flow/top/eco_route_detail.tcl): with the
 # timing data of this one loaded as well, the seventh pass's ECO route grew past the

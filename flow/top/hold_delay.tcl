@@ -23,10 +23,10 @@
 # The resizer's insert_buffer stops with a segmentation fault in its naming of the new
 # instance on this flat netlist (odb::dbBlock::makeNewInstName), so the buffer is made
 # in the database: it takes the load pin from its net and drives it on a new net.
-proc hold_delay_insert {iterm master index} {
+proc hold_delay_insert {iterm master index {prefix hold_delay}} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set name "hold_delay_$index"
+  set name "${prefix}_$index"
   while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
     append name "_"
   }
@@ -36,7 +36,7 @@ proc hold_delay_insert {iterm master index} {
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
   $iterm connect $out
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
   return $inst
@@ -66,12 +66,16 @@ proc hold_delay_choice {hold setup margin guard} {
   return {}
 }
 
-proc hold_delay_repair {margin guard} {
+proc hold_delay_repair {margin guard {block_margin ""}} {
+  if {$block_margin eq ""} {
+    set block_margin $margin
+  }
+  set reach [expr {max($margin, $block_margin)}]
   set inserted 0
   set refused [dict create]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin - 0.01}] -sort_by_slack]
+      -slack_max [expr {$reach - 0.01}] -sort_by_slack]
     # The path ends go stale once the netlist changes, so every figure is read first.
     set found {}
     foreach path $paths {
@@ -80,17 +84,22 @@ proc hold_delay_repair {margin guard} {
     set ends {}
     foreach entry $found {
       lassign $entry pin hold
-      if {$hold eq "" || $hold >= $margin} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set target $margin
+      if {$iterm ne "" && $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+        set target $block_margin
+      }
+      if {$hold eq "" || $hold >= $target} {
         continue
       }
-      lappend ends [list [get_full_name $pin] $hold [get_property $pin slack_max] [sta::sta_to_db_pin $pin]]
+      lappend ends [list [get_full_name $pin] $hold [get_property $pin slack_max] $iterm $target]
     }
     set count 0
     foreach end $ends {
-      lassign $end name hold setup iterm
+      lassign $end name hold setup iterm target
       set choice {}
       if {$setup ne "" && $iterm ne "" && $iterm ne "NULL"} {
-        set choice [hold_delay_choice $hold $setup $margin $guard]
+        set choice [hold_delay_choice $hold $setup $target $guard]
       }
       if {![llength $choice]} {
         dict set refused $name [list $hold $setup]
@@ -107,7 +116,7 @@ proc hold_delay_repair {margin guard} {
       dict unset refused $name
       incr count
     }
-    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps, $count given buffers"
+    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps ($block_margin ps at slice pins), $count given buffers"
     if {$count == 0} {
       break
     }

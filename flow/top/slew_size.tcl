@@ -1,17 +1,16 @@
-# Slew repair on the routed layout by stronger drivers only.
+# Slew repair on the routed layout.
 #
 # On the eighth pass the ECO's slew repair (repair_design on the extracted wires) put 294
-# buffers on 358 nets. Each stood at one end of a segment of 95 to 160 um, and the
-# segments read far more capacitance and delay on the routed layout than the resizer's
-# placement estimate had planned (wire36293: 54.7 fF and 333.8 ps at SS): setup went
-# from -72.6 to -134.6 ps and the slew misses from 80 to 162 pins. The nets behind the
-# misses are routed two to three times their pin box (wire29255's net: a 71 x 58 um box,
-# 358 um of wire), so an estimate of a new segment cannot be trusted there.
+# buffers on 358 nets, and setup went from -72.6 to -134.6 ps and the slew misses from
+# 80 to 162 pins. The new nets had been routed on M2 to M5 only, because the ECO's global
+# route ran with the reserved M7 track blockages in place (runs/ninth_pass.rst). The ECO
+# now lifts them for that route, so buffers along a long wire are taken again, but only
+# on the nets whose loads are over their limit.
 #
-# So this stage adds no net. Each driver of a pin over its slew limit is swapped for the
-# strongest cell of the same function and threshold-voltage flavour that the flow may
-# use, and the swap stays only where the worst slew on the net's loads falls. The net
-# keeps its route apart from the access to the driver's pin.
+# Every other driver of a pin over its limit is swapped for the strongest cell of the
+# same function and threshold-voltage flavour that the flow may use, and the swap stays
+# only where the worst slew on the net's loads falls. The net keeps its route apart from
+# the access to the driver's pin.
 
 # pins over their slew limit at any corner, from the report
 proc slew_size_violators {} {
@@ -143,4 +142,66 @@ proc slew_size_repair {} {
   set after [slew_size_violators]
   puts "slew size: [llength $before] pins over their limit on [dict size $drivers] drivers, $swapped drivers swapped, [llength $kept] without a stronger cell that helps; [llength $after] pins over their limit after"
   return $swapped
+}
+
+# The resizer's repair_design on the nets over their limit only: every other signal net
+# is held by dont_touch while it runs.
+proc slew_size_wires {} {
+  set pins [slew_size_violators]
+  set targets [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set targets [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] || [dict exists $targets [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "slew size: [llength $pins] pins over their limit on [dict size $targets] nets, the resizer repairs these nets only"
+  repair_design -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "slew size: [llength [slew_size_violators]] pins over their limit after the resizer"
+}
+
+# Slice inputs are held to 60 ps, which the slice was closed at, against 320 ps on the
+# top's own pins. A slice input still over it gets a buffer beside the pin, so that the
+# long wire ends on the buffer's input, where setup at the pin keeps the guard and the
+# buffer's delay (30 ps at SS taken).
+proc slew_size_block_pins {guard} {
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  if {$master eq "NULL"} {
+    error "slew size: no BUFx6f_ASAP7_75t_SL in the libraries"
+  }
+  set count 0
+  foreach name [slew_size_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup - 30.0 < $guard} {
+      puts "slew size: left slice input $name, setup $setup ps"
+      continue
+    }
+    hold_delay_insert $iterm $master $count slew_buffer
+    incr count
+    puts "slew size: buffer beside slice input $name, setup $setup ps before it"
+  }
+  return $count
 }
