@@ -126,7 +126,7 @@ report_tns -max
 # buffer beside the pin. This comes after the resizer's last repair: a swap marks the
 # net's parasitics for a new estimate, and the resizer's hold repair after the swaps
 # stopped with EST-0104 (inconsistent parasitics state).
-slew_size_repair
+slew_size_repair $::env(STLF_ECO_SETUP_GUARD)
 slew_size_block_pins $::env(STLF_ECO_SETUP_GUARD)
 report_worst_slack -min
 report_tns -min

@@ -66,6 +66,59 @@ proc hold_delay_choice {hold setup margin guard} {
   return {}
 }
 
+# A buffer taken out again: its load goes back on its input net.
+proc hold_delay_remove {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+# The delays at SS taken above hold for a light load; into an SRAM data pin (5 fF) an
+# HB1xp67 took 98 ps, not 50. So setup is measured after each pass, and where it is under
+# the guard the endpoint's buffers are made smaller, the one nearest the pin first, or
+# taken out.
+proc hold_delay_settle {name insts guard} {
+  set smaller {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "hold delay: no pin $name"
+  }
+  set changed 0
+  foreach inst [lreverse $insts] {
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup >= $guard} {
+      break
+    }
+    set own [[$inst getMaster] getName]
+    set kept 0
+    foreach kind [lrange $smaller [expr {[lsearch $smaller $own] + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster $kind]
+      incr changed
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup >= $guard} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      hold_delay_remove $inst
+      incr changed
+    }
+  }
+  return $changed
+}
+
 proc hold_delay_repair {margin guard {block_margin ""}} {
   if {$block_margin eq ""} {
     set block_margin $margin
@@ -73,6 +126,7 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
   set reach [expr {max($margin, $block_margin)}]
   set inserted 0
   set refused [dict create]
+  set settled [dict create]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max [expr {$reach - 0.01}] -sort_by_slack]
@@ -89,12 +143,13 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
       if {$iterm ne "" && $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
         set target $block_margin
       }
-      if {$hold eq "" || $hold >= $target} {
+      if {$hold eq "" || $hold >= $target || [dict exists $settled [get_full_name $pin]]} {
         continue
       }
       lappend ends [list [get_full_name $pin] $hold [get_property $pin slack_max] $iterm $target]
     }
     set count 0
+    set given [dict create]
     foreach end $ends {
       lassign $end name hold setup iterm target
       set choice {}
@@ -110,13 +165,20 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
         if {$master eq "NULL"} {
           error "hold delay: no $kind in the libraries"
         }
-        hold_delay_insert $iterm $master $inserted
+        dict lappend given $name [hold_delay_insert $iterm $master $inserted]
         incr inserted
       }
       dict unset refused $name
       incr count
     }
-    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps ($block_margin ps at slice pins), $count given buffers"
+    set smaller 0
+    dict for {name insts} $given {
+      if {[hold_delay_settle $name $insts $guard]} {
+        incr smaller
+        dict set settled $name 1
+      }
+    }
+    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps ($block_margin ps at slice pins), $count given buffers, $smaller of them made smaller or taken out for setup"
     if {$count == 0} {
       break
     }

@@ -94,7 +94,26 @@ proc slew_size_swap {db_inst name} {
   }
 }
 
-proc slew_size_repair {} {
+# The worst setup slack of the paths through an instance: at the drivers of its input
+# nets, which a larger input load slows for every path through those nets.
+proc slew_size_setup {inst} {
+  set worst ""
+  foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set slack [get_property $driver slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc slew_size_repair {{guard ""}} {
   set before [slew_size_violators]
   puts "slew size: [llength $before] pins over their limit"
   set drivers [dict create]
@@ -121,10 +140,19 @@ proc slew_size_repair {} {
     set db_inst [sta::sta_to_db_inst $inst]
     set original_master [$db_inst getMaster]
     set worst [slew_size_worst $net]
+    set setup_before [slew_size_setup $inst]
     set best ""
     foreach cell [slew_size_candidates $lib_cell] {
       slew_size_swap $db_inst [get_name $cell]
       set slew [slew_size_worst $net]
+      # A stronger cell loads the stage before it, so it is taken only where setup through
+      # it stays above the guard, or gets no worse.
+      if {$guard ne "" && $setup_before ne ""} {
+        set setup [slew_size_setup $inst]
+        if {$setup ne "" && $setup < $guard && $setup < $setup_before} {
+          continue
+        }
+      }
       if {$slew < $worst} {
         set worst $slew
         set best $cell
