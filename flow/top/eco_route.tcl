@@ -121,6 +121,23 @@ report_tns -min
 report_worst_slack -max
 report_tns -max
 
+# The buffers made in the database leave the nets that they split on their old
+# parasitics, and their own nets on none: on the tenth pass an HB1xp67 into a descriptor
+# memory data pin read as met here and took setup at wd_in[35] to -13.4 ps in a fresh
+# session. So every net gets a placement estimate, the unchanged ones their extracted
+# wires again, and the hold buffers of endpoints under the setup guard are made smaller.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $base/6_final.spef
+}
+report_worst_slack -max
+report_tns -max
+hold_delay_setup_settle $::env(STLF_ECO_SETUP_GUARD)
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns -max
+
 # Slew misses that the global route step's repair left behind (80 pins at SS on the
 # eighth pass's routed layout) get stronger drivers, and slice inputs over their limit a
 # buffer beside the pin. This comes after the resizer's last repair: a swap marks the

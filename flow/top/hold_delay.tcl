@@ -66,59 +66,6 @@ proc hold_delay_choice {hold setup margin guard} {
   return {}
 }
 
-# A buffer taken out again: its load goes back on its input net.
-proc hold_delay_remove {inst} {
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
-}
-
-# The delays at SS taken above hold for a light load; into an SRAM data pin (5 fF) an
-# HB1xp67 took 98 ps, not 50. So setup is measured after each pass, and where it is under
-# the guard the endpoint's buffers are made smaller, the one nearest the pin first, or
-# taken out.
-proc hold_delay_settle {name insts guard} {
-  set smaller {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "hold delay: no pin $name"
-  }
-  set changed 0
-  foreach inst [lreverse $insts] {
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup >= $guard} {
-      break
-    }
-    set own [[$inst getMaster] getName]
-    set kept 0
-    foreach kind [lrange $smaller [expr {[lsearch $smaller $own] + 1}] end] {
-      $inst swapMaster [[ord::get_db] findMaster $kind]
-      incr changed
-      set setup [get_property $pin slack_max]
-      if {$setup ne "" && $setup >= $guard} {
-        set kept 1
-        break
-      }
-    }
-    if {!$kept} {
-      hold_delay_remove $inst
-      incr changed
-    }
-  }
-  return $changed
-}
-
 proc hold_delay_repair {margin guard {block_margin ""}} {
   if {$block_margin eq ""} {
     set block_margin $margin
@@ -126,7 +73,6 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
   set reach [expr {max($margin, $block_margin)}]
   set inserted 0
   set refused [dict create]
-  set settled [dict create]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max [expr {$reach - 0.01}] -sort_by_slack]
@@ -143,13 +89,12 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
       if {$iterm ne "" && $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
         set target $block_margin
       }
-      if {$hold eq "" || $hold >= $target || [dict exists $settled [get_full_name $pin]]} {
+      if {$hold eq "" || $hold >= $target} {
         continue
       }
       lappend ends [list [get_full_name $pin] $hold [get_property $pin slack_max] $iterm $target]
     }
     set count 0
-    set given [dict create]
     foreach end $ends {
       lassign $end name hold setup iterm target
       set choice {}
@@ -165,20 +110,13 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
         if {$master eq "NULL"} {
           error "hold delay: no $kind in the libraries"
         }
-        dict lappend given $name [hold_delay_insert $iterm $master $inserted]
+        hold_delay_insert $iterm $master $inserted
         incr inserted
       }
       dict unset refused $name
       incr count
     }
-    set smaller 0
-    dict for {name insts} $given {
-      if {[hold_delay_settle $name $insts $guard]} {
-        incr smaller
-        dict set settled $name 1
-      }
-    }
-    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps ($block_margin ps at slice pins), $count given buffers, $smaller of them made smaller or taken out for setup"
+    puts "hold delay: pass $pass, [llength $ends] endpoints under $margin ps ($block_margin ps at slice pins), $count given buffers"
     if {$count == 0} {
       break
     }
@@ -193,4 +131,70 @@ proc hold_delay_repair {margin guard {block_margin ""}} {
   }
   puts "hold delay: $inserted buffers inserted, [dict size $refused] endpoints left under the margin ($negative of them negative) for their setup slack or as ports"
   return $inserted
+}
+
+# Setup at SS on the estimates of the new nets: endpoints under the guard get the hold
+# buffers on their worst path made smaller, the one nearest the endpoint first, as long
+# as hold at the endpoint stays met. The stage reads the new nets'
+# estimates only after a fresh estimate (flow/top/eco_route.tcl): a net split by a buffer
+# in the database keeps its old parasitics until then.
+proc hold_delay_setup_settle {guard} {
+  set smaller {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max [expr {$guard - 0.01}] -sort_by_slack]
+  set ends {}
+  foreach path $paths {
+    set buffers {}
+    foreach pin [get_property $path pins] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst ne "" && [string match HB*xp67_* [get_name [get_lib_cells -of_objects $inst]]]} {
+        set name [get_full_name $inst]
+        if {$name ni $buffers} {
+          lappend buffers $name
+        }
+      }
+    }
+    lappend ends [list [get_full_name [get_property $path endpoint]] [lreverse $buffers]]
+  }
+  set changed 0
+  set settled 0
+  foreach end $ends {
+    lassign $end name buffers
+    set pin [get_pins $name]
+    foreach buffer $buffers {
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup >= $guard} {
+        break
+      }
+      set inst [[ord::get_db_block] findInst $buffer]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set own [[$inst getMaster] getName]
+      set stop 0
+      foreach kind [lrange $smaller [expr {[lsearch $smaller $own] + 1}] end] {
+        set previous [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $kind]
+        set hold [get_property $pin slack_min]
+        if {$hold ne "" && $hold < 0} {
+          $inst swapMaster [[ord::get_db] findMaster $previous]
+          set stop 1
+          break
+        }
+        incr changed
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup >= $guard} {
+          break
+        }
+      }
+      if {$stop} {
+        break
+      }
+    }
+    set setup [get_property $pin slack_max]
+    puts [format "hold delay: %s setup %s ps after its hold buffers were settled" $name $setup]
+    incr settled
+  }
+  puts "hold delay: [llength $ends] endpoints under the setup guard, $changed hold buffers made smaller"
+  return $changed
 }
