@@ -145,7 +145,8 @@ proc hold_delay_setup_settle {guard} {
   set ends {}
   foreach path $paths {
     set buffers {}
-    foreach pin [get_property $path pins] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
       set inst [get_cells -quiet -of_objects $pin]
       if {$inst ne "" && [string match HB*xp67_* [get_name [get_lib_cells -of_objects $inst]]]} {
         set name [get_full_name $inst]
