@@ -457,7 +457,10 @@ Open items
 ==========
 
 The top is not signed off. The items below are open on the ninth pass's final
-layout (record "Ninth pass"), each with its figure.
+layout (record "Ninth pass"), the best routed database, each with its figure. The
+tenth pass's layout (record "Tenth pass") met the load port 2 inputs and S0's
+fragment and ring inputs, but missed setup by -14.2 ps at four other endpoints and
+the slew limit at 40 pins, and is not taken.
 
 .. list-table::
    :header-rows: 1
@@ -484,12 +487,12 @@ layout (record "Ninth pass"), each with its figure.
      - 889 clock trunk segments below M6 at the top and 421 below M5 in the
        slice, against zero.
    * - Views
-     - ``make views`` and ``make views-fault`` ran on the eighth pass's final
-       layouts in the working folder (commit 322f01d), not yet on the ninth
-       pass's top: every Liberty file,
-       SDC and abstract check passed at both levels, and every fault run
-       failed as it must. The port budgets, mean register arrivals and pin
-       positions in this document still name the views runs that they come
-       from.
+     - ``make views`` and ``make views-fault`` ran on the ninth pass's final
+       layout of the top and the eighth pass's slice in the working folder
+       (the top's database named by ``VIEWS_TOP_DB``, with the flow of commit
+       11b08b3): every Liberty file, SDC and abstract check passed at both
+       levels, and every fault run failed as it must. The port budgets, mean
+       register arrivals and pin positions in this document still name the
+       views runs that they come from.
    * - Footprint
      - The abstract's SIZE is the whole box (see Outline).

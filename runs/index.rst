@@ -429,6 +429,26 @@ the stage was not reached.
      -
      - not taken: 759 slew misses before repair (612 with 10 um), forward chains' guides 343.5 um (331.0)
      - ninth_pass.rst
+   * - top tenth pass, ECO of commit 11b08b3 on the same layout (stage in the flow's view)
+     - stlf
+     - ECO stage: port budgets from the extracted wires, buffers on 58 nets over the slew limit, sizing for 20 ps (77 cells), hold buffers (114 by the resizer, 163 by hold_delay.tcl, 2 made smaller), 36 stronger drivers; 2,092 nets to route
+     - -10.4 (flow's extraction of ``ld0_data[223]``), then +7.8
+     -
+     - +9.2 (FF)
+     -
+     -
+     - 411 cells new, moved or resized
+     - tenth_pass.rst
+   * - top tenth pass, detailed route and sign-off
+     - stlf
+     - route of the touched nets stopped twice with DRT-1231; route of every net on 14 threads (66 min, 34.0 GB); sign-off run with --record
+     - -14.2 at 4 endpoints (sign-off, SS)
+     - -0.03 (sign-off, SS)
+     - met at SS, TT and FF (+6.1 at FF)
+     - 0
+     - 0 router markers; routing check and LVS pass; 40 slew pins at SS
+     - rows 29.9% used, 6.9% SLVT; 895 trunk segments; IR 0.56% VDD, 0.50% VSS; not taken
+     - tenth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

@@ -16,17 +16,21 @@ The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PAS
 stlf_slice, 28 checks) on the layout of the eighth pass (runs/eighth_pass.rst), rebuilt
 in the working folder with the flow of commit 5874811: it is closed at the 60 ps input
 slew that its views state, and routed with its trunk guides cut to the pin reach.
-The top's latest sign-off run is on the ninth pass's final layout (runs/ninth_pass.rst),
+The top's best routed database is the ninth pass's final layout (runs/ninth_pass.rst),
 the eighth pass's routed layout after the ECO of commit 509d8d5: SIGNOFF OPEN, with
 two items open and listed. Setup misses by -8.8 ps at SS at 8 load port 2 inputs,
 behind hold buffers of the ECO, and 28 pins miss the slew limit at SS (worst 0.498 ns,
 S3's forward chains in the channel between S2 and S3). Hold is met at every corner in
-both modes, setup at TT and FF, and routing, DRC, LVS, IR drop (0.56% VDD, 0.49% VSS against 0.8%) and the size
-check pass. The ECO no longer adds nets for slew (the eighth pass's slew repair took
-setup to -134.6 ps), lifts the reserved-track blockages for its global route, and
-routes only the nets that it touched. Also open: flat timing (setup -17.2 ps at SS, hold -5.0 ps at FF), the trunk
-reports at both levels (slice 421, top 889) and mutant 11. signoff/pending lists every
-miss with its cause. A clean `make signoff` takes longer than a session (about 7 h 30
+both modes, setup at TT and FF, and routing, DRC, LVS, IR drop (0.56% VDD, 0.49% VSS
+against 0.8%) and the size check pass. The tenth pass (runs/tenth_pass.rst) found why
+the ECO read those inputs as met (its port budgets counted from a register chosen on
+placement estimates, 8.4 ps early at SS) and changed the ECO, which is the flow of this
+commit: every endpoint that it aimed at then met its margin, but the route of the
+touched nets stopped twice at a pin without access point, and the route of every net
+that followed moved the misses elsewhere (setup -14.2 ps at 4 other endpoints, 40 slew
+pins). That layout is not taken. Also open: flat timing (setup -17.2 ps at SS, hold
+-5.0 ps at FF on the ninth pass), the trunk reports at both levels (slice 421, top 889)
+and mutant 11. signoff/pending lists every miss with its cause. A clean `make signoff` takes longer than a session (about 7 h 30
 min by its stages); none has finished, and there is no release. Each row names the
 record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
@@ -43,7 +47,7 @@ record that gives its figure; [runs/index.rst](runs/index.rst) has the table of 
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
-| Top setup slack, func, SS | not negative | -8.8 ps at 8 load port 2 inputs on the ninth pass's final layout (open); met at TT (+82.2 ps) and FF (+113.3 ps); -72.6 ps at 311 endpoints on the routed layout before any ECO, -134.6 ps after the eighth pass's | runs/ninth_pass.rst |
+| Top setup slack, func, SS | not negative | -8.8 ps at 8 load port 2 inputs on the ninth pass's final layout (open); met at TT (+82.2 ps) and FF (+113.3 ps); -72.6 ps at 311 endpoints on the routed layout before any ECO, -134.6 ps after the eighth pass's; -14.2 ps at 4 endpoints on the tenth pass's layout, not taken | runs/ninth_pass.rst, runs/tenth_pass.rst |
 | Top hold slack | not negative | met at SS, TT and FF in both modes on the ninth pass's final layout (+23.0 ps at SS, +16.5 ps at TT, +6.8 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/ninth_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
 | Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); flat through the top's final layout of the ninth pass: clk 398.9 to 475.5 ps, skew 76.7 ps at SS (256.2 to 330.8 ps, 74.5 ps at FF), clock pin slew at most 182.2 ps | runs/ninth_pass.rst |
@@ -54,7 +58,7 @@ record that gives its figure; [runs/index.rst](runs/index.rst) has the table of 
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.56% (VDD) and 0.49% (VSS) with each slice at its own power (ninth pass, 108.6 mW) | runs/ir_budget.rst, runs/ninth_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 889 on the ninth pass's final layout (890 on the eighth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/ninth_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the ECO's route of the touched nets); DRC and LVS pass | runs/ninth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF OPEN (27 passed; open: slack, electrical, both listed) on the ninth pass's final layout | runs/ninth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF OPEN (27 passed; open: slack, electrical, both listed) on the ninth pass's final layout; the tenth pass's layout open on the same two items (not taken) | runs/ninth_pass.rst, runs/tenth_pass.rst |
 
 ## Using the repository
 
@@ -84,7 +88,7 @@ a time:
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
-| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps, hold buffers with a 10 ps margin (the resizer's, then flow/top/hold_delay.tcl where the resizer stops), stronger drivers for slew misses (flow/top/slew_size.tcl, no new net), an incremental global route with the reserved-track blockages lifted, and a detailed route of the touched nets and their neighbours in a session of its own on eight threads, started again with a net cleared where the router stops at a pin without access point, and as a route of every net on fourteen threads if it stops twice; and its routed picture |
+| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps; then, on the extracted wires with the port budgets counted from them, buffers along the nets over their slew limit (the resizer on those nets only), sizing for a 20 ps setup margin, hold buffers with a 10 ps margin (25 ps at slice pins; the resizer's, then flow/top/hold_delay.tcl), hold buffers made smaller where setup misses its guard on fresh estimates, and stronger drivers for slew (flow/top/slew_size.tcl); an incremental global route with the reserved-track blockages lifted, and a detailed route of the touched nets and their neighbours in a session of its own on eight threads, started again with a net cleared where the router stops at a pin without access point, and as a route of every net on fourteen threads if it stops twice; and its routed picture |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
@@ -130,14 +134,22 @@ the top, and earlier versions of this file gave 374 of 375, which no report show
 ## Open items
 
 Each is also a row of signoff/pending, with its figure. The top's come from the ninth
-pass's final layout (runs/ninth_pass.rst), the slice's from its eighth pass.
+pass's final layout (runs/ninth_pass.rst), the best routed database, and the tenth
+pass's (runs/tenth_pass.rst); the slice's from its eighth pass.
 
 - Setup at the top: -8.8 ps at SS at 8 load port 2 inputs, each behind two HB4xp67
   hold buffers that the resizer's hold repair put in the ECO (254 ps at SS on
-  `ld2_data[60]`); the ECO's own view read setup as met.
+  `ld2_data[60]`); the ECO's own view read setup as met, since its port budgets counted
+  from a register chosen on placement estimates. The tenth pass's ECO met those inputs
+  (+130.8 ps), but its layout, routed anew net by net, missed by -14.2 ps elsewhere.
 - Slew at the top: 28 pins at SS over 320 ps, worst 0.498 ns, on S3's forward chains in
-  the channel between S2 and S3 and on long spine nets. A channel widened to 24 um did
-  not shorten those chains at global route.
+  the channel between S2 and S3 and on long spine nets. Stronger drivers (ninth pass),
+  a channel widened to 24 um (judged at global route) and the resizer's buffers on the
+  nets over the limit (tenth pass, 40 pins after a route of every net) did not bring
+  those chains under the limit.
+- The ECO's route of the touched nets stopped with DRT-1231 at untouched register pins
+  in four of its six starts on this layout; its fall-back, the route of every net,
+  moves the misses.
 - Flat timing: setup -17.2 ps at SS (S0's skid buffer clock gate enables, then
   `ld2_data[60]`); hold -5.0 ps at FF (S0's ring node).
 - Trunk reports: 889 segments below M6 at the top and 421 below M5 in the slice.
