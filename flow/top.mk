@@ -102,7 +102,10 @@ top-final: top-final-grt
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) finish
 
 # timing ECO on the filled layout, the slice's script on the top's database, in the
-# flow variant eco, whose final database sign-off and the project's checks read
+# flow variant eco1; a second round on its routed layout, read on sign-off's own
+# extraction of it, in the flow variant eco, whose final database sign-off and the
+# project's checks read
+TOP_ECO1 := $(TOP_BUILD)/results/asap7/stlf/eco1
 TOP_FINAL := $(TOP_BUILD)/results/asap7/stlf/eco
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
@@ -121,33 +124,79 @@ TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
 # and flat timing (flow/top/eco_route.tcl).
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_BLOCK_HOLD_MARGIN ?= 25
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
+# The second round gives endpoints of paths out of a slice TOP_ECO_SLICE_OUT_HOLD_MARGIN
+# ps of hold in the top's view, for the gap to flat timing (flow/top/eco_slew.tcl): on
+# the tenth pass's layout the top's view read +12.2 ps at FF at S2's landing register
+# landing[9], flat timing -1.5 ps. Its
+# flavour swaps for setup take paths under TOP_ECO_VT_SETUP_MARGIN ps at SS and keep
+# TOP_ECO_VT_HOLD_GUARD ps of hold at FF (flow/top/eco_setup_vt.tcl). They read the
+# same extraction as sign-off; the setup margin covers the port budgets of flat timing,
+# which count from a register inside a slice, about 7 ps later than sign-off's
+# (ld2_addr[43] on the eleventh pass: +5.3 ps in sign-off, -1.7 ps flat).
+TOP_ECO_SLICE_OUT_HOLD_MARGIN ?= 20
+TOP_ECO_VT_SETUP_MARGIN ?= 10
+TOP_ECO_VT_HOLD_GUARD ?= 5
+
+# The ECO's detailed route in flow variant $(1): the nets that it touched first, started
+# again with the nets at which the router stopped with DRT-1231 cleared as well, up to
+# four starts while each stop comes within 20 minutes, then every net from its guides.
+# The stops of the tenth pass came 50 minutes in, those of the eleventh 3 minutes in.
+define top_eco_detail
+	rm -f $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_extra_nets.txt $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_done
+	for try in 1 2 3 4; do \
+		start=$$(date +%s); \
+		if STLF_ECO_EXTRA_NETS=$(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_extra_nets.txt \
+			STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/$(1)/eco_route_detail_$$try.log \
+			$(TOP_ECO_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=$(1) run \
+			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_$$try; then \
+			touch $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_done; break; \
+		fi; \
+		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/$(1)/eco_route_detail_$$try.log || exit 1; \
+		test $$(( $$(date +%s) - start )) -lt 1200 || break; \
+	done; \
+	test -f $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_done || \
+		STLF_ECO_EXTRA_NETS=$(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_extra_nets.txt STLF_ECO_ROUTE_ALL=1 \
+		STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/$(1)/eco_route_detail_all.log \
+		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=$(1) run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_all
+endef
+
+$(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
 		flow/top/eco_hold_vt.tcl flow/top/eco_route.tcl flow/top/hold_delay.tcl flow/top/slew_size.tcl \
 		flow/top/eco_route_detail.tcl
-	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco1 run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco1 run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_vt.tcl RUN_LOG_NAME_STEM=eco_hold_vt
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_RESULTS) STLF_ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
 		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) STLF_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		STLF_ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		STLF_ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) $(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco1 run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
-	rm -f $(TOP_FINAL)/eco_route_extra_nets.txt $(TOP_FINAL)/eco_route_done
-	for try in 1 2; do \
-		if STLF_ECO_EXTRA_NETS=$(TOP_FINAL)/eco_route_extra_nets.txt \
-			STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log \
-			$(TOP_ECO_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
-			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_$$try; then \
-			touch $(TOP_FINAL)/eco_route_done; break; \
-		fi; \
-		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_$$try.log || exit 1; \
-	done; \
-	test -f $(TOP_FINAL)/eco_route_done || \
-		STLF_ECO_EXTRA_NETS=$(TOP_FINAL)/eco_route_extra_nets.txt STLF_ECO_ROUTE_ALL=1 \
-		STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/eco/eco_route_detail_all.log \
+	$(call top_eco_detail,eco1)
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco1 do-6_report do-gds
+
+# The second round reads sign-off's extraction of the first round's layout (its
+# parasitics check alone, in a folder of its own): repeaters on the nets whose loads are
+# over their slew limit and buffers beside slice inputs over theirs, routed with the
+# nets beside them (flow/top/eco_slew.tcl); then, on sign-off's extraction of that
+# routed layout, faster flavours of the same footprint on paths under the setup margin
+# (flow/top/eco_setup_vt.tcl), which need a new GDS only.
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds flow/top/eco_slew.tcl flow/top/eco_setup_vt.tcl \
+		flow/top/hold_delay.tcl flow/top/slew_size.tcl flow/top/eco_route_detail.tcl
+	signoff run signoff/stlf.toml -D variant=eco1 --only parasitics --out build/signoff/stlf_eco1_rc
+	mkdir -p $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/stlf/eco
+	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_ECO1) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_eco1_rc/parasitics \
+		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) STLF_ECO_SLICE_OUT_HOLD_MARGIN=$(TOP_ECO_SLICE_OUT_HOLD_MARGIN) \
 		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
-		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_all
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew
+	$(call top_eco_detail,eco)
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
+	signoff run signoff/stlf.toml -D variant=eco --only parasitics --out build/signoff/stlf_eco_rc
+	env $(TOP_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_eco_rc/parasitics \
+		STLF_ECO_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(TOP_ECO_VT_HOLD_GUARD) \
+		$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_setup_vt.tcl RUN_LOG_NAME_STEM=eco_setup_vt
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 
 # picture of the final layout with its wires
