@@ -11,10 +11,11 @@ specification, Floorplan.
 Figures come from the sixth pass, the latest complete build of both levels from a
 clean checkout (its run record is titled "Sixth pass: both levels rebuilt from a clean
 checkout"), unless they name a later pass: the slice's IR drop and clock figures come
-from its eighth pass, and the top's IR drop, clock insertion and open items from the
-ninth pass's final layout (record "Ninth pass"), the eighth pass's routed layout after
-the ninth pass's ECO, which was built one stage at a time in the working folder. The block is not signed off. The slice passes its sign-off, and
-the top is open on the items listed under Open items.
+from its eighth pass, and the top's IR drop, clock insertion, slack and open items from
+the eleventh pass's final layout (record "Eleventh pass"), the second ECO round on the
+tenth pass's routed layout, built one stage at a time in the working folder. Both
+levels pass the sign-off command on these layouts; the block is not released, and the
+items that the project's own checks still list are under Open items.
 
 Outline
 =======
@@ -179,14 +180,14 @@ analysis is fed only where the top's M9 straps cross its M8 pins, as the record
      - 20.1 mW at TT (0.7 V)
    * - ``stlf``
      - 0.8%
-     - VDD 0.56%, VSS 0.49%
+     - VDD 0.557%, VSS 0.495%
      - 108.6 mW at TT (0.7 V), each slice at its own 20.1 mW
 
 The power is that of the testbench's run test=workload in mode ``func`` at
 1.1 GHz, with 1.2 mW for each fakeregfile_32x46 and 2.5 mW for each
 fakeram7_128x64 in place of the macros' own figures (see Estimates). The slice's
 figures come from its sign-off run with ``--record`` on the eighth pass's layout, the
-top's from the sign-off run on the ninth pass's final layout (runs/ninth_pass.rst). At the earlier M9 pitch of
+top's from the sign-off run with ``--record`` on the eleventh pass's final layout (runs/eleventh_pass.rst). At the earlier M9 pitch of
 10.8 um the slice read up to 1.68% on VDD, because the straps crossed only one of
 its two bank columns (runs/ir_budget.rst).
 
@@ -212,18 +213,18 @@ the block's. Flat timing of both levels with their final parasitics gives:
      - Skew
    * - ``clk``
      - SS
-     - 398.9 to 475.5 ps (42,284 pins)
-     - 76.7 ps
+     - 397.8 to 474.9 ps (42,284 pins)
+     - 77.2 ps
    * - ``clk``
      - FF
-     - 256.2 to 330.8 ps
-     - 74.5 ps
+     - 256.0 to 331.0 ps
+     - 75.0 ps
    * - ``ring_clk``
      - SS
-     - 325.8 to 477.2 ps (1,476 pins)
-     - 151.5 ps
+     - 324.5 to 478.6 ps (1,476 pins)
+     - 154.1 ps
 
-These are the flat timing runs on the ninth pass's final layouts (``make
+These are the flat timing runs on the eleventh pass's final layouts (``make
 flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of
 which at most 300 ps lie inside a slice (251.3 to 252.0 ps measured at SS). The timing models
 refer every arc to the clock pin with this insertion included, so the chip
@@ -456,11 +457,9 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-The top is not signed off. The items below are open on the ninth pass's final
-layout (record "Ninth pass"), the best routed database, each with its figure. The
-tenth pass's layout (record "Tenth pass") met the load port 2 inputs and S0's
-fragment and ring inputs, but missed setup by -14.2 ps at four other endpoints and
-the slew limit at 40 pins, and is not taken.
+Both levels pass the sign-off command: the slice on its eighth pass's layout, the top
+on the eleventh pass's final layout (record "Eleventh pass"). The block is not
+released; the items below are still listed, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -468,31 +467,27 @@ the slew limit at 40 pins, and is not taken.
 
    * - Item
      - State
-   * - Setup at the top
-     - -8.8 ps at SS at 8 inputs of load port 2 (``ld2_data[60]`` the worst),
-       each behind two hold buffers of the ECO; met at TT and FF. Until it is
-       closed, these inputs need 9 ps more of the cycle at SS than their budget
-       gives.
+   * - Setup and hold at the top
+     - Met at SS, TT and FF in both modes in the top's sign-off (setup +10.8 ps at SS,
+       hold +6.1 ps at FF), so the port budgets below and the ports' minimum delay of
+       0 hold.
    * - Slew at the top
-     - 28 pins over 320 ps at SS, worst 0.498 ns, on S3's forward chains in
-       the channel between S2 and S3 and on long spine nets, inside the block.
+     - Met: no pin over its limit at any corner; the worst is 0.318 ns at SS against
+       0.32 ns, inside the block.
    * - Flat timing through both levels
-     - -17.2 ps at SS at S0's skid buffer clock gate enables and at
-       ``ld2_data[60]``; hold -5.0 ps at FF at S0's ring node. These paths lie
-       inside the block and are not in the top's model.
-   * - Hold at the top
-     - Met at SS, TT and FF in both modes in the top's sign-off, so the ports'
-       minimum delay of 0 holds.
+     - Hold -1.5 ps at FF at three landing registers of S2's drain, fed from S2's
+       ``drd_data`` registers; the top's model of S2 reads +12.2 ps there. These paths
+       lie inside the block and are not in the top's model. Setup passes at SS
+       (+0.7 ps).
    * - Trunk reports
-     - 889 clock trunk segments below M6 at the top and 421 below M5 in the
+     - 895 clock trunk segments below M6 at the top and 421 below M5 in the
        slice, against zero.
    * - Views
-     - ``make views`` and ``make views-fault`` ran on the ninth pass's final
-       layout of the top and the eighth pass's slice in the working folder
-       (the top's database named by ``VIEWS_TOP_DB``, with the flow of commit
-       11b08b3): every Liberty file, SDC and abstract check passed at both
-       levels, and every fault run failed as it must. The port budgets, mean
-       register arrivals and pin positions in this document still name the
-       views runs that they come from.
+     - ``make views`` and ``make views-fault`` ran on the eleventh pass's final
+       layout of the top and the eighth pass's slice in the working folder (the top's
+       database named by ``VIEWS_TOP_DB``, with the flow of commit 98254ee): every
+       Liberty file, SDC and abstract check passed at both levels, and every fault run
+       failed as it must. The port budgets, mean register arrivals and pin positions
+       in this document still name the views runs that they come from.
    * - Footprint
      - The abstract's SIZE is the whole box (see Outline).

@@ -449,6 +449,26 @@ the stage was not reached.
      - 0 router markers; routing check and LVS pass; 40 slew pins at SS
      - rows 29.9% used, 6.9% SLVT; 895 trunk segments; IR 0.56% VDD, 0.50% VSS; not taken
      - tenth_pass.rst
+   * - top eleventh pass, second ECO round on the tenth pass's layout (eco11)
+     - stlf
+     - on sign-off's extraction: 28 repeaters on 24 nets and a buffer beside a slice input; 240 nets routed again (DRT-1231 once at 3 min, then 37.5 min on 8 threads, 33.5 GB); 6 flavour swaps (5 ps margin)
+     - +5.7 (sign-off, SS)
+     - 0
+     - met at SS, TT and FF (+6.1 at FF)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass; 0 slew pins; failed only on the two stale pending rows and the record
+     - 895 trunk segments; 6.9% SLVT; IR 0.557% VDD, 0.495% VSS; flat -1.7 ps SS, hold -1.5 ps FF
+     - eleventh_pass.rst
+   * - top eleventh pass, the swaps again with a 10 ps margin (eco11b)
+     - stlf
+     - 15 flavour swaps on the same routed layout; sign-off run with --record
+     - +10.8 (sign-off, SS); +123.6 TT, +153.3 FF
+     - 0
+     - met at SS, TT and FF (+6.1 at FF)
+     - 0
+     - SIGNOFF PASS stlf, 29 passed; 0 slew pins (worst 0.318 ns)
+     - 75,561 cells; IR 0.557% VDD, 0.495% VSS; 108.57 mW
+     - eleventh_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

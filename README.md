@@ -10,29 +10,22 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![the block on the final layouts (top after the ninth pass's ECO, slices of the eighth pass): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
+![the block on the final layouts (top after the eleventh pass's second ECO round, slices of the eighth pass): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
-The design is **not signed off**. The slice passes its sign-off run (SIGNOFF PASS
-stlf_slice, 28 checks) on the layout of the eighth pass (runs/eighth_pass.rst), rebuilt
-in the working folder with the flow of commit 5874811: it is closed at the 60 ps input
-slew that its views state, and routed with its trunk guides cut to the pin reach.
-The top's best routed database is the ninth pass's final layout (runs/ninth_pass.rst),
-the eighth pass's routed layout after the ECO of commit 509d8d5: SIGNOFF OPEN, with
-two items open and listed. Setup misses by -8.8 ps at SS at 8 load port 2 inputs,
-behind hold buffers of the ECO, and 28 pins miss the slew limit at SS (worst 0.498 ns,
-S3's forward chains in the channel between S2 and S3). Hold is met at every corner in
-both modes, setup at TT and FF, and routing, DRC, LVS, IR drop (0.56% VDD, 0.49% VSS
-against 0.8%) and the size check pass. The tenth pass (runs/tenth_pass.rst) found why
-the ECO read those inputs as met (its port budgets counted from a register chosen on
-placement estimates, 8.4 ps early at SS) and changed the ECO, which is the flow of this
-commit: every endpoint that it aimed at then met its margin, but the route of the
-touched nets stopped twice at a pin without access point, and the route of every net
-that followed moved the misses elsewhere (setup -14.2 ps at 4 other endpoints, 40 slew
-pins). That layout is not taken. Also open: flat timing (setup -17.2 ps at SS, hold
--5.0 ps at FF on the ninth pass), the trunk reports at both levels (slice 421, top 889)
-and mutant 11. signoff/pending lists every miss with its cause. A clean `make signoff` takes longer than a session (about 7 h 30
-min by its stages); none has finished, and there is no release. Each row names the
-record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
+Both levels pass the sign-off command: the slice on the layout of its eighth pass
+(SIGNOFF PASS stlf_slice, 28 checks, runs/eighth_pass.rst), the top on the layout of its
+eleventh pass (SIGNOFF PASS stlf, 29 checks, runs/eleventh_pass.rst), the second ECO
+round of the flow of commit 98254ee on the tenth pass's routed layout, in the working
+folder. That round reads the first round's layout on sign-off's own extraction, puts
+repeaters on the nets over their slew limit (40 pins before, none after), routes only
+the nets it touched, and swaps flavours for setup (-14.2 ps before, +10.8 ps after).
+The block is **not released**: the project's own checks still list three items,
+each a row of signoff/pending with its cause. Flat timing misses hold at FF by -1.5 ps
+at three landing registers of S2's drain, the trunk reports read 895 segments at the
+top and 421 in the slice against zero, and top mutant 11 has neither a killing test nor
+a proof. A clean `make signoff` takes longer than a session (about 9 h by its stages
+with the second ECO round); none has finished, and there is no release. Each row names
+the record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
 
@@ -47,18 +40,18 @@ record that gives its figure; [runs/index.rst](runs/index.rst) has the table of 
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
-| Top setup slack, func, SS | not negative | -8.8 ps at 8 load port 2 inputs on the ninth pass's final layout (open); met at TT (+82.2 ps) and FF (+113.3 ps); -72.6 ps at 311 endpoints on the routed layout before any ECO, -134.6 ps after the eighth pass's; -14.2 ps at 4 endpoints on the tenth pass's layout, not taken | runs/ninth_pass.rst, runs/tenth_pass.rst |
-| Top hold slack | not negative | met at SS, TT and FF in both modes on the ninth pass's final layout (+23.0 ps at SS, +16.5 ps at TT, +6.8 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/ninth_pass.rst |
+| Top setup slack, func, SS | not negative | +10.8 ps on the eleventh pass's final layout (eco11b), +123.6 ps at TT, +153.3 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
+| Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.7 ps at SS, +15.6 ps at TT, +6.1 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); flat through the top's final layout of the ninth pass: clk 398.9 to 475.5 ps, skew 76.7 ps at SS (256.2 to 330.8 ps, 74.5 ps at FF), clock pin slew at most 182.2 ps | runs/ninth_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 6.9% (ninth pass, 5,201 of 75,624 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/ninth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 75.0 ps at FF), clock pin slew at most 184.7 ps | runs/eleventh_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 6.9% (eleventh pass, 5,249 of 75,561 cells, first run eco11) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 55,000 (ceiling 110,000) | 53,699 logic cells in sign-off's count (151,527 over both levels) | runs/seventh_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.56% (VDD) and 0.49% (VSS) with each slice at its own power (ninth pass, 108.6 mW) | runs/ir_budget.rst, runs/ninth_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 889 on the ninth pass's final layout (890 on the eighth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/ninth_pass.rst |
-| Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the ECO's route of the touched nets); DRC and LVS pass | runs/ninth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF OPEN (27 passed; open: slack, electrical, both listed) on the ninth pass's final layout; the tenth pass's layout open on the same two items (not taken) | runs/ninth_pass.rst, runs/tenth_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.557% (VDD) and 0.495% (VSS) with each slice at its own power (eleventh pass, 108.6 mW) | runs/ir_budget.rst, runs/eleventh_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 895 on the eleventh pass's final layout (889 on the ninth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eleventh_pass.rst |
+| Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the second ECO round's route of the nets it touched); DRC and LVS pass | runs/eleventh_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout (eco11b), `signoff run signoff/stlf.toml -D variant=eco11b --record`, flow of commit 98254ee; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst |
 
 ## Using the repository
 
@@ -88,7 +81,7 @@ a time:
 | `make macro-power` | copies of the memories' Liberty without their power, which sign-off reads, so that each memory counts with the specification's power |
 | `make top-place`, `top-timing` | top placement with a boundary model of the slice, and its worst paths |
 | `make top-final-place`, `top-final-cts`, `top-final-grt`, `top-final` | the top's full pass with the slice's views, up to each stage |
-| `make top-eco`, `top-route-image` | timing ECO on the routed top (flow variant eco, the final layout): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps; then, on the extracted wires with the port budgets counted from them, buffers along the nets over their slew limit (the resizer on those nets only), sizing for a 20 ps setup margin, hold buffers with a 10 ps margin (25 ps at slice pins; the resizer's, then flow/top/hold_delay.tcl), hold buffers made smaller where setup misses its guard on fresh estimates, and stronger drivers for slew (flow/top/slew_size.tcl); an incremental global route with the reserved-track blockages lifted, and a detailed route of the touched nets and their neighbours in a session of its own on eight threads, started again with a net cleared where the router stops at a pin without access point, and as a route of every net on fourteen threads if it stops twice; and its routed picture |
+| `make top-eco`, `top-route-image` | timing ECO on the routed top in two rounds. The first (flow variant eco1): setup by faster threshold-voltage flavours, hold by slower ones where setup keeps 10 ps; then, on the extracted wires with the port budgets counted from them, the resizer's buffers on the nets over their slew limit, sizing for a 20 ps setup margin, hold buffers with a 10 ps margin (25 ps at slice pins), hold buffers made smaller where setup misses its guard, and stronger drivers for slew. The second (flow variant eco, the final layout), on sign-off's own extraction of the first round's layout (`signoff run --only parasitics`): a repeater or two on each net over its slew limit, a buffer beside slice inputs over theirs and hold buffers to 20 ps on paths out of a slice (flow/top/eco_slew.tcl); then, on sign-off's extraction of that routed layout, faster flavours of the same footprint on paths under 10 ps of setup (flow/top/eco_setup_vt.tcl), which need only a new GDS. Each round routes globally by increments with the reserved-track blockages lifted, and routes in detail only the nets that it touched and their neighbours, on eight threads in a session of its own, started again with a net cleared where the router stops at a pin without access point (up to four starts while each stop comes within 20 minutes), and as a route of every net on fourteen threads after that; and its routed picture |
 | `make slice-rules`, `top-rules` | trunk, padding and reserved-track reports |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-fault` | a pattern through every chain; the fault run must fail |
 | `make flat-timing` | timing across the hierarchy with clock insertion, skew and clock-pin slew |
@@ -133,33 +126,29 @@ the top, and earlier versions of this file gave 374 of 375, which no report show
 
 ## Open items
 
-Each is also a row of signoff/pending, with its figure. The top's come from the ninth
-pass's final layout (runs/ninth_pass.rst), the best routed database, and the tenth
-pass's (runs/tenth_pass.rst); the slice's from its eighth pass.
+Each is also a row of signoff/pending, with its figure. The top's come from the
+eleventh pass's final layout (runs/eleventh_pass.rst); the slice's from its eighth pass.
+Sign-off passes at both levels; these are the project's own checks and one function
+item.
 
-- Setup at the top: -8.8 ps at SS at 8 load port 2 inputs, each behind two HB4xp67
-  hold buffers that the resizer's hold repair put in the ECO (254 ps at SS on
-  `ld2_data[60]`); the ECO's own view read setup as met, since its port budgets counted
-  from a register chosen on placement estimates. The tenth pass's ECO met those inputs
-  (+130.8 ps), but its layout, routed anew net by net, missed by -14.2 ps elsewhere.
-- Slew at the top: 28 pins at SS over 320 ps, worst 0.498 ns, on S3's forward chains in
-  the channel between S2 and S3 and on long spine nets. Stronger drivers (ninth pass),
-  a channel widened to 24 um (judged at global route) and the resizer's buffers on the
-  nets over the limit (tenth pass, 40 pins after a route of every net) did not bring
-  those chains under the limit.
-- The ECO's route of the touched nets stopped with DRT-1231 at untouched register pins
-  in four of its six starts on this layout; its fall-back, the route of every net,
-  moves the misses.
-- Flat timing: setup -17.2 ps at SS (S0's skid buffer clock gate enables, then
-  `ld2_data[60]`); hold -5.0 ps at FF (S0's ring node).
-- Trunk reports: 889 segments below M6 at the top and 421 below M5 in the slice.
+- Flat timing: hold -1.5 ps at FF (both modes) at three landing registers of S2's drain
+  (`u_drain.g_slice[2].g_landing.landing[9]` and two more), fed from S2's `drd_data`
+  registers, where the top's view of S2 reads +12.2 ps: the slice's timing view reads
+  its outputs' hold 13.7 ps better than flat timing. The second ECO round now gives
+  paths out of a slice 20 ps of hold in the top's view; its run on this layout is
+  recorded in runs/eleventh_pass.rst.
+- Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
   reaches `dr_err` through the descriptor. Top 97 and 102 are proved to change no
   output (`make proofs`), which sign-off does not read.
+- Slew at the top passes with 1.7 ps to spare at its worst pin (0.318 ns at SS at
+  `u_drain.g_slice[0].g_direct.g_entry[0].value[41]`'s D pin, limit 0.32 ns).
+- The route of the touched nets still stops at DRT-1231 on untouched register pins (once
+  in each of the eleventh pass's routes, three minutes in); the Makefile starts it again
+  with that net cleared.
 - No clean `make signoff` of the present commit and no release: the full run takes
-  about 7 h 30 min by its stages, longer than a session (runs/eighth_pass.rst, Release
-  run).
+  about 9 h by its stages with the second ECO round, longer than a session.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
   the path. Power and IR assume the specification's 1.2 mW for each bank and 2.5 mW
   for each descriptor macro: sign-off reads the memories' timing from copies of the
