@@ -218,11 +218,11 @@ the block's. Flat timing of both levels with their final parasitics gives:
    * - ``clk``
      - FF
      - 256.0 to 331.0 ps
-     - 75.0 ps
+     - 74.9 ps
    * - ``ring_clk``
      - SS
-     - 324.5 to 478.6 ps (1,476 pins)
-     - 154.1 ps
+     - 324.5 to 478.4 ps (1,476 pins)
+     - 153.9 ps
 
 These are the flat timing runs on the eleventh pass's final layouts (``make
 flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of
@@ -457,9 +457,10 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-Both levels pass the sign-off command: the slice on its eighth pass's layout, the top
-on the eleventh pass's final layout (record "Eleventh pass"). The block is not
-released; the items below are still listed, each with its figure.
+Both levels pass the sign-off command, the slice on its eighth pass's layout and the
+top on the eleventh pass's final layout (record "Eleventh pass"), and flat timing
+through both passes. The block is not released; the items below are still listed or
+worth the chip team's attention, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -468,17 +469,17 @@ released; the items below are still listed, each with its figure.
    * - Item
      - State
    * - Setup and hold at the top
-     - Met at SS, TT and FF in both modes in the top's sign-off (setup +10.8 ps at SS,
-       hold +6.1 ps at FF), so the port budgets below and the ports' minimum delay of
+     - Met at SS, TT and FF in both modes in the top's sign-off (setup +10.1 ps at SS,
+       hold +6.2 ps at FF), so the port budgets below and the ports' minimum delay of
        0 hold.
    * - Slew at the top
      - Met: no pin over its limit at any corner; the worst is 0.318 ns at SS against
        0.32 ns, inside the block.
    * - Flat timing through both levels
-     - Hold -1.5 ps at FF at three landing registers of S2's drain, fed from S2's
-       ``drd_data`` registers; the top's model of S2 reads +12.2 ps there. These paths
-       lie inside the block and are not in the top's model. Setup passes at SS
-       (+0.7 ps).
+     - Passes at SS and FF in both modes: setup +0.7 ps at SS, hold +3.2 ps at FF.
+       The slice's model reads the hold of its outputs up to 13.7 ps better than flat
+       timing, so the top gives paths out of a slice 20 ps of hold in its own view.
+       These paths lie inside the block and are not in the top's model.
    * - Trunk reports
      - 895 clock trunk segments below M6 at the top and 421 below M5 in the
        slice, against zero.

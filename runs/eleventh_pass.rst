@@ -136,8 +136,8 @@ flat misses are not the flow's extraction:
   hold at +12.2 ps at FF on the tenth pass's layout, flat timing -1.5 ps, a gap of
   13.7 ps on the slice's outputs.
 
-Both are now in the round: a 10 ps setup margin for the flavour swaps, and hold buffers
-to 20 ps in the top's view on paths out of a slice.
+Both are now in the round: a 10 ps setup margin for the flavour swaps (second run), and
+hold buffers to 20 ps in the top's view on paths out of a slice (third run).
 
 Second run (flow variant eco11b): the swaps again with a 10 ps margin
 ---------------------------------------------------------------------
@@ -196,7 +196,8 @@ two rows):
      - pass
      - pass (0 router markers, 0 DRC)
 
-The top is signed off on this layout. The figures in runs/signoff.csv are this run's.
+The top passed sign-off on this layout. Its --record wrote runs/signoff.csv, which the
+third run's --record then replaced.
 
 The project's checks on the eco11b layout (working folder):
 
@@ -216,3 +217,122 @@ The project's checks on the eco11b layout (working folder):
                            LIBERTY CHECK PASS stlf_slow, _typical, _fast: 3469 ports;
                            stlf_slice_*: 1424 ports; SDC CHECK PASS (4 files, 2 clocks);
                            ABSTRACT CHECK PASS stlf, stlf_slice; 12 faults failed as expected
+
+Third run (flow variant eco12): the round as committed, with the slice output hold step
+----------------------------------------------------------------------------------------
+
+The flow of commit 98254ee: the stage of the first run with hold buffers on paths out
+of a slice to 20 ps in the top's view, and the flavour swaps with a 10 ps margin, again
+on the tenth pass's layout and sign-off's extraction of it. Two earlier starts of the
+stage stopped in its own session: a path's properties read after the repeaters stopped
+it with an assertion in the timer's vertex table, and setup slacks read between path
+figures freed the paths (segmentation fault); the stage now reads every path figure
+first, before any edit. With the 12 ps margin that the stage first had, no endpoint
+qualified: the top's view reads ``landing[9]`` at +12.2 ps.
+
+.. code-block:: text
+
+    eco slew: 40 pins over their slew limit on sign-off's extraction
+    eco slew: 29 cells made, 1 of them beside slice inputs
+    eco slew: u_drain.g_slice[2].g_landing.landing[9]$_DFF_P_/D from u_slice2, hold 12.2 ps, setup 632.4 ps: HB1xp67_ASAP7_75t_R
+    eco slew: u_drain.g_slice[2].g_landing.landing[8]$_DFF_P_/D from u_slice2, hold 12.8 ps, ...
+    eco slew: ... landing[76] 13.4 ps, landing[84] 14.5 ps, landing[27] 15.4 ps
+    eco slew: 5 endpoints of paths out of a slice under 20 ps of hold at FF, 5 hold buffers
+    eco slew: 111 nets of cells beside the new ones and 91 nets with wires over them to route again
+    eco slew: 267 nets to route again
+
+The route stopped once more at the same pin, ``spare_word[195]``'s SE, three minutes in,
+and converged on the second start: markers 3,361, 127, 59, 9, 4, 0 in 37.5 minutes, peak
+32.9 GB. Sign-off's extraction of the routed layout read setup -18.1 ps at SS (the new
+routes differ from the first run's), hold +6.06 ps and no slew pin over its limit; the
+swaps changed 17 cells (``_56695_`` OA21x2 R to L: -18.1 to -8.3 ps; ``eco_slew_4``
+BUFx12f L to SL; the load port 2 input buffers as in eco11b), to +10.1 ps.
+
+``signoff run signoff/stlf.toml -D variant=eco12 --record`` (signoff/pending without the
+setup and slew rows):
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS 0.010108 ns, beat_offset[2][1] to g_queue[1].u_queue.g_stage.stage_word[24]
+            setup/func/TT 0.1055 ns, setup/func/FF 0.13442 ns (ld0_data[223])
+            hold/func/SS 0.01634 ns, hold/func/TT 0.015596 ns, hold/func/FF 0.006187 ns (ld2_data[66])
+    PASS  electrical   13 of 13 items passed
+            slew/func/SS 0 pins over; worst g_direct.g_entry[0].value[41] D 0.3183 ns (at most 0.32)
+    PASS  ir           drop/VDD 0.557 %, drop/VSS 0.495 % (at most 0.8)
+    PASS  clocks       port_skew/func/SS/clk 0.039889 ns (at most 0.04545); clock pin slew at TT 47.2 ps
+    PASS  drc, lvs, routing, parasitics, power, gatesim, equiv, rtl, mutants, sdc, ...
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS stlf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks on this layout:
+
+.. code-block:: text
+
+    make top-rules:        trunks: 895 MISSES; padding, reserved tracks clean;
+                           75,566 standard cells, 5,254 SLVT (7.0%, at most 28%)
+    make scan-shift-top:   SHIFT PASS 104 chains, 27796 bits compared; SCAN PASS
+    flat timing, func SS:  PASS, setup +0.7 ps (ld2_addr[43]), hold +18.6 ps;
+                           clk 397.8 to 474.9 ps, skew 77.2 ps; ring_clk 324.5 to 478.4 ps,
+                           skew 153.9 ps; clock pin slew at most 184.1 ps
+    flat timing, func FF:  PASS, setup +124.8 ps, hold +3.2 ps (S2's drd_data[59] to its
+                           landing register); clk 256.0 to 331.0 ps, skew 74.9 ps
+    flat timing, shift SS: PASS;  shift FF: PASS, hold +3.2 ps
+    make views, views-fault (VIEWS_TOP_DB naming this layout):
+                           LIBERTY CHECK PASS stlf_slow, _typical, _fast: 3469 ports;
+                           stlf_slice_*: 1424 ports; SDC CHECK PASS (4 files, 2 clocks);
+                           ABSTRACT CHECK PASS stlf, stlf_slice; 12 faults failed as expected
+
+This is the final layout: it is the round of the committed flow, and it passes flat
+timing as well. It is copied to the flow variant ``eco`` in the working folder (the
+tenth pass's layout to ``eco1``, the ninth pass's to ``eco9``), runs/signoff.csv holds
+this run's figures, and the block picture is drawn from it. The flat timing row is
+removed from signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tenth pass (the round's input)
+     - Eleventh pass, final (eco12)
+   * - Setup func SS, TT, FF
+     - -14.2, +53.7, +80.4 ps
+     - +10.1, +105.5, +134.4 ps
+   * - Hold SS, TT, FF (both modes)
+     - +16.8, +15.6, +6.1 ps
+     - +16.3, +15.6, +6.2 ps
+   * - Shift setup SS
+     - +5.71 ns
+     - +5.71 ns
+   * - Slew pins over the limit, SS / TT / FF
+     - 40 / 33 / 32 (worst 0.505 ns)
+     - 0 / 0 / 0 (worst 0.318 ns at SS)
+   * - Flat timing, func SS setup / FF hold
+     - -14.2 / -1.6 ps
+     - +0.7 / +3.2 ps
+   * - IR drop VDD, VSS
+     - 0.56%, 0.50%
+     - 0.557%, 0.495%
+   * - Cells, SLVT, power
+     - 75,532, 6.9%, 108.57 mW
+     - 75,566, 7.0%, 108.57 mW
+   * - Trunk segments below M6
+     - 895
+     - 895
+   * - Routing, DRC, LVS
+     - pass
+     - pass (0 router markers, 0 DRC)
+
+What is still open
+------------------
+
+* The trunk reports: 895 segments below M6 at the top, 421 below M5 in the slice.
+* Top mutant 11 (signoff/pending).
+* The route of the touched nets stops at DRT-1231 at ``spare_word[195]``'s SE pin,
+  19 um from the nearest new cell, in every start of this pass; the Makefile's second
+  start clears that net and converges. Why the router loses that pin's access point in
+  an incremental route is not known.
+* Margins are thin where they pass: slew 1.7 ps under the limit at its worst pin, flat
+  setup +0.7 ps at SS, flat hold +3.2 ps at FF.
+* No clean ``make signoff`` of this commit: with the second round the stages add up to
+  about 9 h, more than a session.

@@ -469,6 +469,16 @@ the stage was not reached.
      - SIGNOFF PASS stlf, 29 passed; 0 slew pins (worst 0.318 ns)
      - 75,561 cells; IR 0.557% VDD, 0.495% VSS; 108.57 mW
      - eleventh_pass.rst
+   * - top eleventh pass, final: the committed round with hold buffers on paths out of a slice (eco12)
+     - stlf
+     - 28 repeaters, 1 slice pin buffer, 5 hold buffers; 267 nets routed again (DRT-1231 once at 3 min, then 37.5 min, 32.9 GB); 17 flavour swaps (10 ps margin); sign-off run with --record
+     - +10.1 (sign-off, SS); +105.5 TT, +134.4 FF
+     - 0
+     - met at SS, TT and FF (+6.2 at FF)
+     - 0
+     - SIGNOFF PASS stlf, 29 passed; 0 slew pins (worst 0.318 ns); flat timing passes (SS setup +0.7, FF hold +3.2)
+     - 75,566 cells, 7.0% SLVT; 895 trunk segments; IR 0.557% VDD, 0.495% VSS; 108.57 mW
+     - eleventh_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

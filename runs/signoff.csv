@@ -3,20 +3,20 @@ stlf,bench_cycles,4943
 stlf,bench_load_latency_cycles,8
 stlf,bench_load_sectors_per_cycle,4
 stlf,bench_onebeat_groups_per_cycle,0.509
-stlf,cell_area_um2,12742.5
+stlf,cell_area_um2,12742.8
 stlf,core_area_um2,132915
 stlf,die_area_um2,134568
 stlf,excepted_endpoints,1200
 stlf,exceptions,16
-stlf,hold_slack_ns,0.006108
+stlf,hold_slack_ns,0.006187
 stlf,max_delays_ns,10.909
 stlf,multicycles,3
 stlf,period_ns,0.909
-stlf,power_mw,108.574
-stlf,setup_slack_ns,0.010801
+stlf,power_mw,108.575
+stlf,setup_slack_ns,0.010108
 stlf,synth_cells,57545
 stlf,timed_endpoints,79018
-stlf,wire_length_um,1.38393e+06
+stlf,wire_length_um,1.38402e+06
 stlf_slice,bench_cycles,4943
 stlf_slice,bench_load_latency_cycles,8
 stlf_slice,bench_load_sectors_per_cycle,4

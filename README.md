@@ -14,18 +14,18 @@ outline whose north-east third belongs to the core's scalar unit.
 
 Both levels pass the sign-off command: the slice on the layout of its eighth pass
 (SIGNOFF PASS stlf_slice, 28 checks, runs/eighth_pass.rst), the top on the layout of its
-eleventh pass (SIGNOFF PASS stlf, 29 checks, runs/eleventh_pass.rst), the second ECO
-round of the flow of commit 98254ee on the tenth pass's routed layout, in the working
-folder. That round reads the first round's layout on sign-off's own extraction, puts
-repeaters on the nets over their slew limit (40 pins before, none after), routes only
-the nets it touched, and swaps flavours for setup (-14.2 ps before, +10.8 ps after).
-The block is **not released**: the project's own checks still list three items,
-each a row of signoff/pending with its cause. Flat timing misses hold at FF by -1.5 ps
-at three landing registers of S2's drain, the trunk reports read 895 segments at the
-top and 421 in the slice against zero, and top mutant 11 has neither a killing test nor
-a proof. A clean `make signoff` takes longer than a session (about 9 h by its stages
-with the second ECO round); none has finished, and there is no release. Each row names
-the record that gives its figure; [runs/index.rst](runs/index.rst) has the table of runs.
+eleventh pass (SIGNOFF PASS stlf, 29 checks, runs/eleventh_pass.rst): the second ECO
+round of the flow of commit 98254ee on the tenth pass's routed layout, built stage by
+stage in the working folder. That round reads the first round's layout on sign-off's own
+extraction, puts repeaters on the nets over their slew limit (40 pins before, none
+after) and hold buffers on paths out of a slice, routes only the nets it touched, and
+swaps flavours for setup (-14.2 ps before, +10.1 ps after). Flat timing through both
+levels passes at SS and FF in both modes. The block is **not released**: two items stay
+listed in signoff/pending with their causes, the trunk reports (895 segments at the top
+and 421 in the slice against zero) and top mutant 11, and no clean `make signoff` has
+run (about 9 h by its stages with the second ECO round, more than a session). Each row
+names the record that gives its figure; [runs/index.rst](runs/index.rst) has the table of
+runs.
 
 ## Targets and results
 
@@ -40,18 +40,18 @@ the record that gives its figure; [runs/index.rst](runs/index.rst) has the table
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
-| Top setup slack, func, SS | not negative | +10.8 ps on the eleventh pass's final layout (eco11b), +123.6 ps at TT, +153.3 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
-| Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.7 ps at SS, +15.6 ps at TT, +6.1 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
+| Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
+| Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 75.0 ps at FF), clock pin slew at most 184.7 ps | runs/eleventh_pass.rst |
-| SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 6.9% (eleventh pass, 5,249 of 75,561 cells, first run eco11) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps | runs/eleventh_pass.rst |
+| SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 7.0% (eleventh pass, 5,254 of 75,566 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
 | Cells, top | about 55,000 (ceiling 110,000) | 53,699 logic cells in sign-off's count (151,527 over both levels) | runs/seventh_pass.rst |
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.557% (VDD) and 0.495% (VSS) with each slice at its own power (eleventh pass, 108.6 mW) | runs/ir_budget.rst, runs/eleventh_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 895 on the eleventh pass's final layout (889 on the ninth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eleventh_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the second ECO round's route of the nets it touched); DRC and LVS pass | runs/eleventh_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout (eco11b), `signoff run signoff/stlf.toml -D variant=eco11b --record`, flow of commit 98254ee; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst |
 
 ## Using the repository
 
@@ -126,27 +126,21 @@ the top, and earlier versions of this file gave 374 of 375, which no report show
 
 ## Open items
 
-Each is also a row of signoff/pending, with its figure. The top's come from the
-eleventh pass's final layout (runs/eleventh_pass.rst); the slice's from its eighth pass.
-Sign-off passes at both levels; these are the project's own checks and one function
-item.
+Each of the first two is a row of signoff/pending, with its figure. The top's figures
+come from the eleventh pass's final layout (runs/eleventh_pass.rst), the slice's from its
+eighth pass. Sign-off and flat timing pass at both levels.
 
-- Flat timing: hold -1.5 ps at FF (both modes) at three landing registers of S2's drain
-  (`u_drain.g_slice[2].g_landing.landing[9]` and two more), fed from S2's `drd_data`
-  registers, where the top's view of S2 reads +12.2 ps: the slice's timing view reads
-  its outputs' hold 13.7 ps better than flat timing. The second ECO round now gives
-  paths out of a slice 20 ps of hold in the top's view; its run on this layout is
-  recorded in runs/eleventh_pass.rst.
 - Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
   reaches `dr_err` through the descriptor. Top 97 and 102 are proved to change no
   output (`make proofs`), which sign-off does not read.
-- Slew at the top passes with 1.7 ps to spare at its worst pin (0.318 ns at SS at
-  `u_drain.g_slice[0].g_direct.g_entry[0].value[41]`'s D pin, limit 0.32 ns).
-- The route of the touched nets still stops at DRT-1231 on untouched register pins (once
-  in each of the eleventh pass's routes, three minutes in); the Makefile starts it again
-  with that net cleared.
+- Thin margins where the checks pass: slew 0.318 ns at SS against 0.32 ns at
+  `u_drain.g_slice[0].g_direct.g_entry[0].value[41]`'s D pin, flat setup +0.7 ps at SS
+  (`ld2_addr[43]`), flat hold +3.2 ps at FF.
+- The route of the touched nets stops with DRT-1231 at an untouched register pin
+  (`spare_word[195]`'s SE, three minutes in, in every start of the eleventh pass); the
+  Makefile starts it again with that net cleared, which converged.
 - No clean `make signoff` of the present commit and no release: the full run takes
   about 9 h by its stages with the second ECO round, longer than a session.
 - Figures rest on typical-only SRAM models, so they are estimates where a macro is on
