@@ -323,6 +323,13 @@ removed from signoff/pending.
      - pass
      - pass (0 router markers, 0 DRC)
 
+The slice
+---------
+
+The slice is unchanged (eighth pass). ``signoff run signoff/stlf_slice.toml`` on commit
+dece23a, in a folder of its own, gave ``SIGNOFF PASS stlf_slice: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``.
+
 What is still open
 ------------------
 

@@ -13,7 +13,8 @@ outline whose north-east third belongs to the core's scalar unit.
 ![the block on the final layouts (top after the eleventh pass's second ECO round, slices of the eighth pass): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
 Both levels pass the sign-off command: the slice on the layout of its eighth pass
-(SIGNOFF PASS stlf_slice, 28 checks, runs/eighth_pass.rst), the top on the layout of its
+(SIGNOFF PASS stlf_slice, 29 passed when run again on commit dece23a; runs/eighth_pass.rst,
+runs/eleventh_pass.rst), the top on the layout of its
 eleventh pass (SIGNOFF PASS stlf, 29 checks, runs/eleventh_pass.rst): the second ECO
 round of the flow of commit 98254ee on the tenth pass's routed layout, built stage by
 stage in the working folder. That round reads the first round's layout on sign-off's own
@@ -51,7 +52,7 @@ runs.
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.557% (VDD) and 0.495% (VSS) with each slice at its own power (eleventh pass, 108.6 mW) | runs/ir_budget.rst, runs/eleventh_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 895 on the eleventh pass's final layout (889 on the ninth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eleventh_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the second ECO round's route of the nets it touched); DRC and LVS pass | runs/eleventh_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed, eighth pass); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (eighth pass's layout; 29 passed in `signoff run signoff/stlf_slice.toml` on commit dece23a); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst |
 
 ## Using the repository
 
