@@ -218,7 +218,8 @@ specification state the result.
        reads fall behind, so the block takes 0.366 groups a cycle against
        the required 0.5.
      - serious
-     - Four-group prefetch buffer. The block takes 0.514 groups a cycle.
+     - Four-group prefetch buffer. The block takes one-beat groups at one
+       group every two cycles at best.
      - test=onebeat
    * - 4
      - A squash while a slice is full of entries of the squashed groups. A

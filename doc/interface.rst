@@ -401,7 +401,8 @@ Load return and forwarded sectors
 =================================
 
 A sector is taken at a transfer on ``ldk_valid`` and ``ldk_ready``.
-``ldk_ready`` is a register. The merged sector leaves on ``fwk_`` of the same
+``ldk_ready`` is a register. L2 may raise and lower ``ldk_valid`` freely, and
+a sector that is not taken has no effect. The merged sector leaves on ``fwk_`` of the same
 port, with ``fwk_tag`` equal to ``ldk_tag``, for one cycle and without
 back-pressure. Sectors leave each port in the order in which they were
 accepted. Ports are independent, and there is no order between them.
@@ -450,7 +451,9 @@ wrote gives exactly one write:
 
 L2 answers each accepted write with one ``dr_ack`` pulse, in the order of the
 writes, in the cycle after the transfer or later. The writes of the next group
-can leave before the earlier ones are acknowledged.
+can leave before the earlier ones are acknowledged. At most 31 writes are
+outstanding, so L2 must acknowledge each write without waiting for a later
+one.
 
 Ring
 ====
@@ -488,7 +491,8 @@ valid word.
 A write to address 0 or 1 sets the configuration register, which reads back at
 once and takes effect in the ``clk`` domain within 20 ``ring_clk`` cycles. A
 write to addresses 2 to 7 is ignored. A read of a status register returns the
-ring-side copy, which is at most 20 ``ring_clk`` cycles old. Counters are in
+ring-side copy, which is at most 20 ``ring_clk`` cycles old, except the hub's
+status4 to status7 (see the hub's registers). Counters are in
 the ``clk`` domain, wrap at the width of their field and are cleared by
 ``rst_n``.
 
@@ -546,13 +550,15 @@ the ``clk`` domain, wrap at the width of their field and are cleared by
    * - 3
      - status3
      - [31:24] 0, [23:16] groups in flight (first beat accepted to
-       ``st_done``), [15:8] next expected age, [7:0] age of the oldest group
-       in flight, equal to the next age when none is.
+       ``st_done``), [15:8] the age that the next group's first beat must
+       carry (the open group's age + 1 while a group is open), [7:0] age of
+       the oldest group in flight, equal to [15:8] when none is.
    * - 4 to 7
      - status4 to status7
      - Descriptor bits [31:0], [63:32], [95:64] and [127:96] of group
-       config0[6:0], read from the descriptor memory in a cycle when it is
-       free. The layout is given in the specification, Descriptor.
+       config0[6:0]. They are copied when the descriptor memory has a free
+       cycle, so while it is busy in every cycle they can be of any age. The
+       layout is given in the specification, Descriptor.
 
 Reset
 =====
@@ -620,9 +626,9 @@ R4
   commit older groups while a beat waits on ``st_ready``.
 
 R5
-  After ``st_squash`` the core presents no beat and no further squash until
-  ``st_squash_done`` has pulsed. The first beat after it carries the squash
-  age.
+  After ``st_squash`` the core presents no beat and no further squash before
+  the cycle after the ``st_squash_done`` pulse. The first beat after it
+  carries the squash age.
 
 Requests that meet
 ==================

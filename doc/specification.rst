@@ -189,7 +189,8 @@ while younger groups reuse its age.
 A bank whose four bytes are taken from k > 1 different entries costs k - 1
 extra passes. The pass count of a load is 1 plus the largest k - 1 over its
 eight banks, so at most 4. During extra passes the load stays in E4, E2 and E3
-hold, and the E1 queue keeps taking arrivals. ``ld_ready`` is a register and
+hold, and the E1 queue keeps taking arrivals. E2 is the head of the E1 queue,
+so a sector that reaches the head during extra passes waits there. ``ld_ready`` is a register and
 counts both sectors that can still arrive. It is set high for the next cycle
 only when the places free in E1 after the edge, less one if ``ld_ready`` is
 high in this cycle and one if it was high in the previous cycle, leave at
@@ -223,7 +224,9 @@ are ``st_data`` bytes 8i to 8i + ``st_size``, the low bytes of the element's
 eight-byte slot, so an element is 1 to 8 bytes long. An element that crosses a
 32-byte sector boundary is split in two. Pieces that fall in one sector within
 one beat are merged into one fragment, and a later element wins on a byte that
-two elements write.
+two elements write. The fragments of one beat for a slice are sent in the
+order of the first element piece that each holds: element 0's piece, its
+spill, element 1's piece, and so on.
 
 A fragment consists of the sector address [47:5], the group age, a 32-bit byte
 mask and 256 bits of data in sector position. It goes to slice k = address
@@ -255,8 +258,11 @@ memory has one port, and a group costs one write (on completion) and one read
 stream of one-beat groups with the drain running is therefore taken at one
 group every two cycles at best. The drain reads descriptors into a four-group
 prefetch buffer, so its reads can wait for the write cycles without starving
-the ``dr_`` port. test=onebeat measures 0.514 groups a cycle (figure
-``onebeat_groups_per_cycle``, limit 0.5).
+the ``dr_`` port. A stream of one-element groups sent to the slices in turn
+runs at exactly one group every two cycles. When the slices are picked at
+random, runs of groups in one slice meet the two reads outstanding to that
+slice (see Drain), and the rate can fall slightly below one group every two
+cycles.
 
 Descriptor
 ----------
@@ -348,9 +354,10 @@ each slice. The younger place of the buffers of S2 and S3 is the landing
 register beside the slice (see Units). The slice itself accepts up to four
 outstanding reads. Each entry leaves as one ``dr_`` write, the slices in the
 order 0, 1, 2, 3 and the entries of a slice in allocation order, so the answers
-of later slices wait in their buffers. A group spread over the slices drains at about one write a
-cycle. A group held in one slice drains at about two writes in six cycles,
-because only two reads to that slice are outstanding at a time.
+of later slices wait in their buffers. A group with at most two entries in
+each slice drains at about one write a cycle. Further entries of a slice drain
+at about two writes in six cycles, because only two reads to that slice are
+outstanding at a time, as for a group held in one slice.
 
 ``dr_data`` is taken from ``drd_data`` without a mask. The slice clears every
 byte of ``drd_data`` whose ``drd_mask`` bit is clear, and the top relies on
@@ -654,7 +661,8 @@ hang.
        first group after reset).
      - The beat is taken with the expected age.
      - hub status2[15:0]
-   * - ``st_attr`` that differs from the group's first beat.
+   * - ``st_attr`` that differs from the group's first beat, counted once
+       for each beat that differs.
      - The group keeps the first beat's attributes.
      - hub status2[15:0]
    * - ``st_commit`` with no uncommitted group that has a beat accepted.
@@ -1043,8 +1051,11 @@ ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
        fragment queue ahead of the squash mark.
      - ``st_written_age`` and ``st_squash_done`` order, no hang
    * - test=onebeat
-     - A stream of one-beat groups with the drain running.
-     - ``onebeat_groups_per_cycle`` (at least 0.5, measured 0.514), drain
+     - A stream of one-beat groups of 32 contiguous bytes at random sectors,
+       each committed at once, with ``dr_ready`` high and the drain running.
+       The figure counts the groups taken in 800 cycles that start 300
+       cycles into the stream, so neither the start nor the end is in it.
+     - ``onebeat_groups_per_cycle`` (at least 0.5), drain
        progress
    * - test=order
      - A younger load in the cycle after ``st_written``, an acknowledge
@@ -1075,9 +1086,10 @@ pin wait under R1.
 Signoff runs the testbench on RTL and netlists, coverage, mutants, equivalence,
 clock-domain crossings, timing, physical checks and IR drop. The project's own
 scripts add a short four-state simulation in Icarus (no control output unknown
-after reset) and the floorplan checks (``make check-floorplan-slice`` and
-``make check-floorplan-top``). A scan shift simulation through every chain and
-flat timing across the hierarchy are still to be written.
+after reset), the floorplan checks (``make check-floorplan-slice`` and
+``make check-floorplan-top``), a scan shift simulation through every chain
+(``make scan-shift-slice`` and ``make scan-shift-top``) and flat timing across
+the hierarchy (``make flat-timing``).
 
 Open items
 ==========
@@ -1096,7 +1108,3 @@ Open items
        report, so the mark always reaches the port. test=squash reaches the
        state in slices 0 and 3 and passes. A slice used without the top's
        queue cut would need the cut inside the slice.
-   * - Cell counts above the plan at both levels.
-     - Measured under Floorplan, Measured size. The slice and top outlines
-       are being reworked, and the figures of the trial placement will
-       change.
