@@ -149,13 +149,11 @@ foreach clock [dict keys $insertions] {
   set skew [expr {$high - $low}]
   line [format "clock %s: %d register clock pins, insertion max %.1f ps (%s), min %.1f ps (%s), skew %.1f ps" \
     $clock [llength $sorted] $high $high_pin $low $low_pin $skew]
-  if {$clock eq "clk"} {
-    if {$high > $insertion_limit} {
-      lappend failures [format "clk insertion %.1f ps over %.0f ps" $high $insertion_limit]
-    }
-    if {$skew > $skew_limit} {
-      lappend failures [format "clk skew %.1f ps over %.0f ps" $skew $skew_limit]
-    }
+  if {$high > $insertion_limit} {
+    lappend failures [format "%s insertion %.1f ps over %.0f ps" $clock $high $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
   }
 }
 
