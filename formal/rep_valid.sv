@@ -9,11 +9,11 @@ module rep_valid_proof #(
 ) (
   input logic         clk,
   input logic         free_rst_n,
-  input logic [409:0] free_inputs
+  input logic [415:0] free_inputs
 );
 
   logic         rst_n;
-  logic [409:0] inputs;
+  logic [415:0] inputs;
 
   always_ff @(posedge clk) begin
     rst_n <= free_rst_n;
@@ -116,6 +116,7 @@ module rep_valid_proof #(
     .match_addr         (inputs[400:360]),
     .match_age          (inputs[408:401]),
     .free_head          (inputs[409]),
+    .free_count         (inputs[415:410]),
     .entry_valid        (),
     .entry_addr         (),
     .entry_age          (),

@@ -106,6 +106,7 @@ module stlf_slice #(
   logic [5:0]               occupancy;
   logic [ENTRIES-1:0]       pin;
   logic                     free_head;
+  logic [5:0]               free_count;
   logic                     pin_stall;
   logic [4:0]               bank_write_address;
   logic [31:0]              bank_write_mask;
@@ -114,7 +115,6 @@ module stlf_slice #(
   logic                     overflow_event;
 
   logic         head_valid;
-  logic         head_open;
   logic [47:7]  head_addr;
   logic [7:0]   head_age;
   logic [7:0]   head_tag;
@@ -136,10 +136,11 @@ module stlf_slice #(
     .next_squash        (mark_behind),
     .next_age           (mark_age),
     .pin                (pin),
-    .match_valid        (head_valid && head_open),
+    .match_valid        (head_valid),
     .match_addr         (head_addr),
     .match_age          (head_age),
     .free_head          (free_head),
+    .free_count         (free_count),
     .entry_valid        (entry_valid),
     .entry_addr         (entry_addr),
     .entry_age          (entry_age),
@@ -177,13 +178,13 @@ module stlf_slice #(
     .pin_stall   (pin_stall),
     .drain_force (drain_force),
     .head_valid  (head_valid),
-    .head_open   (head_open),
     .head_addr   (head_addr),
     .head_age    (head_age),
     .head_tag    (head_tag),
     .head_data   (head_data),
     .head_pop    (head_pop),
-    .free_head   (free_head)
+    .free_head   (free_head),
+    .free_count  (free_count)
   );
 
   // E2 to E5 control
@@ -206,7 +207,6 @@ module stlf_slice #(
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .head_valid   (head_valid),
-    .head_open    (head_open),
     .head_addr    (head_addr),
     .head_age     (head_age),
     .head_tag     (head_tag),

@@ -20,6 +20,7 @@ module stlf_slice_entries #(
   input  logic [47:7]                match_addr,
   input  logic [7:0]                 match_age,
   input  logic                       free_head,
+  input  logic [5:0]                 free_count,
 
   output logic [ENTRIES-1:0]         entry_valid,
   output logic [ENTRIES-1:0][47:7]   entry_addr,
@@ -139,9 +140,27 @@ module stlf_slice_entries #(
 
   assign frag_pop = coalesce || allocate || drop || cut || is_end || squash_done;
 
-  logic free_now;
+  // head run freed by the acknowledges, never past the valid entries
+  logic [5:0]         free_limit;
+  logic [ENTRIES-1:0] free_run;
 
-  assign free_now = free_head && (occupancy != 6'd0);
+  assign free_limit = (free_count < occupancy) ? free_count : occupancy;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_free
+    logic [5:0] distance;
+
+    assign distance = (PW'(entry) >= head) ? 6'(entry) - 6'(head) : 6'(entry + ENTRIES) - 6'(head);
+    assign free_run[entry] = distance < free_limit;
+  end
+
+  // free_head comes late from the E4 pass logic, so it only selects between precomputed values
+  logic [5:0]    head_sum;
+  logic [PW-1:0] head_freed;
+  logic [5:0]    occupancy_freed;
+
+  assign head_sum = 6'(head) + free_limit;
+  assign head_freed = (head_sum >= 6'(ENTRIES)) ? PW'(head_sum - 6'(ENTRIES)) : PW'(head_sum);
+  assign occupancy_freed = free_head ? occupancy - free_limit : occupancy;
 
   // entry fields
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -188,7 +207,7 @@ module stlf_slice_entries #(
         valid_q <= 1'b0;
       end else if (load_tag) begin
         valid_q <= 1'b1;
-      end else if ((free_now && (head == PW'(entry))) || (squash_kill && (tail_prev == PW'(entry)))) begin
+      end else if ((free_head && free_run[entry]) || (squash_kill && (tail_prev == PW'(entry)))) begin
         valid_q <= 1'b0;
       end
     end
@@ -213,8 +232,8 @@ module stlf_slice_entries #(
       tail_prev <= PW'(ENTRIES - 1);
       occupancy <= '0;
     end else begin
-      if (free_now) begin
-        head <= step_up(head);
+      if (free_head) begin
+        head <= head_freed;
       end
       if (allocate) begin
         tail <= step_up(tail);
@@ -223,7 +242,7 @@ module stlf_slice_entries #(
         tail <= tail_prev;
         tail_prev <= step_down(tail_prev);
       end
-      occupancy <= occupancy + 6'(allocate) - 6'(free_now) - 6'(squash_kill);
+      occupancy <= occupancy_freed + 6'(allocate) - 6'(squash_kill);
     end
   end
 

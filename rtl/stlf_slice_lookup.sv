@@ -7,7 +7,6 @@ module stlf_slice_lookup #(
   input  logic                     scan_en,
 
   input  logic                     head_valid,
-  input  logic                     head_open,
   input  logic [47:7]              head_addr,
   input  logic [7:0]               head_age,
   input  logic [7:0]               head_tag,
@@ -47,7 +46,7 @@ module stlf_slice_lookup #(
 
   logic hold;
 
-  assign head_pop = head_valid && head_open && !hold;
+  assign head_pop = head_valid && !hold;
 
   // E3 register
   logic               e3_valid;
@@ -161,7 +160,7 @@ module stlf_slice_lookup #(
     if (!rst_n) begin
       pin <= '0;
     end else begin
-      pin <= ((head_valid && head_open) ? match : '0) | (e3_valid ? e3_match : '0) | (e4_valid ? e4_match : '0);
+      pin <= (head_valid ? match : '0) | (e3_valid ? e3_match : '0) | (e4_valid ? e4_match : '0);
     end
   end
 

@@ -15,13 +15,13 @@ module stlf_slice_queue (
   input  logic         drain_force,
 
   output logic         head_valid,
-  output logic         head_open,
   output logic [47:7]  head_addr,
   output logic [7:0]   head_age,
   output logic [7:0]   head_tag,
   output logic [255:0] head_data,
   input  logic         head_pop,
-  output logic         free_head
+  output logic         free_head,
+  output logic [5:0]   free_count
 );
 
   localparam int SLOTW = 41 + 8 + 8 + 256;
@@ -31,7 +31,7 @@ module stlf_slice_queue (
   logic [2:0]            count;
   logic [3:0][SLOTW-1:0] slot;
   logic [3:0][5:0]       slot_acks;
-  logic [5:0]            acks_due;
+  logic                  ack_due;
   logic                  ready_delayed;
 
   // slots
@@ -72,19 +72,18 @@ module stlf_slice_queue (
     end
   end
 
-  // Each acknowledge is counted on the youngest load that arrived up to its cycle. It becomes
-  // due when that load leaves E2, and E2 takes no further load until every due one is applied.
+  // Each acknowledge is counted on the youngest load that arrived up to its cycle, and the
+  // acknowledges of a load free their entries together at the edge at which it leaves E2. One
+  // that finds E1 empty frees at the next edge, which no load can reach E2 before.
   logic       ack_on_youngest;
   logic       ack_loose;
-  logic [5:0] pop_acks;
   logic [1:0] youngest;
 
   assign youngest = write_pointer - 1'b1;
   assign ack_on_youngest = ld_ack && !ld_valid && (count > 3'd1 || (count == 3'd1 && !head_pop));
   assign ack_loose = ld_ack && !ld_valid && (count == 3'd0 || (count == 3'd1 && head_pop));
-  assign pop_acks = head_pop ? slot_acks[read_pointer] : 6'd0;
-  assign free_head = (acks_due != 6'd0) || (pop_acks != 6'd0);
-  assign head_open = acks_due == 6'd0;
+  assign free_head = head_pop || ack_due;
+  assign free_count = ack_due ? 6'd1 : slot_acks[read_pointer];
 
   for (genvar index = 0; index < 4; index++) begin : g_acks
     always_ff @(posedge clk) begin
@@ -98,9 +97,9 @@ module stlf_slice_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acks_due <= '0;
+      ack_due <= 1'b0;
     end else begin
-      acks_due <= acks_due + pop_acks + 6'(ack_loose) - 6'(free_head);
+      ack_due <= ack_loose;
     end
   end
 
