@@ -587,7 +587,8 @@ domain keeps running. Its configuration copy becomes all zero within 20
 ``ring_clk`` cycles after ``ring_rst_n`` rises, and status reads show the
 counters again once the next copy has crossed. A ``rst_n`` alone leaves the
 ring running, and a status read may show values from before or during the
-reset until the next copy.
+reset until the counters have crossed again, within 20 ``ring_clk`` cycles
+after ``rst_n`` rises.
 
 In silicon a synchronizer can take one more edge, which moves each bound by
 one cycle. The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8

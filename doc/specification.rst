@@ -579,7 +579,8 @@ registers have no reset.
        configuration, which reads as all zero until it is reloaded from the
        ring side within 20 ``ring_clk`` cycles after ``rst_n`` rises. The ring
        keeps working. A status read may show values from before or during the
-       reset until the next status copy.
+       reset until the counters have crossed again, within the same 20
+       ``ring_clk`` cycles.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - The ring registers, configuration registers and status copies are
@@ -594,8 +595,13 @@ registers at the sixth, since the synchronizer takes two edges and the reset
 pipeline one at the top and two more for the slices. A ``rst_n`` of 16 cycles
 covers that with margin and is longer than one ``ring_clk`` period (11
 ``clk`` cycles), so the ring side of each handshake always samples the ``clk``
-side in its reset state. In silicon the synchronizer can take one more edge. Resets may be
-asserted in any cycle, alone or together, in any order. What the ports do
+side in its reset state. After a ``rst_n`` alone the toggles of the ``clk``
+side no longer match the ring side's, and a status copy or configuration answer
+of the ring side may still be due. The ``clk`` side of both handshakes
+therefore waits 64 cycles after ``rst_n`` rises before it captures status or
+copies the configuration, which covers a full round trip. In silicon the
+synchronizer can take one more edge. Resets may be asserted in any cycle, alone
+or together, in any order. What the ports do
 during and after a reset is given in the interface specification, Reset.
 
 Scan

@@ -120,11 +120,24 @@ module stlf_ring_node (
     config_hold <= {config1, config0};
   end
 
+  // clk side settle after rst_n
+  // A clk reset alone flips the clk side's toggles while the ring side may still be answering
+  // or copying. Both crossings wait 64 cycles after reset, which covers a full round trip, so
+  // neither side ever samples a hold register that is changing.
+  logic [6:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (!settle[6]) begin
+      settle <= settle + 7'd1;
+    end
+  end
+
   // configuration crossing, clk side requests and copies
-  logic       config_answer_clk;
-  logic [6:0] config_settle;
-  logic       config_copy;
-  logic       config_out_clk;
+  logic config_answer_clk;
+  logic config_copy;
+  logic config_out_clk;
 
   stlf_sync #(.WIDTH(1)) u_sync_config_answer (
     .clk (clk),
@@ -132,17 +145,7 @@ module stlf_ring_node (
     .q   (config_answer_clk)
   );
 
-  // A clk reset alone can flip the request while the ring side is still answering the old one.
-  // The copy waits 64 cycles after reset, which covers a full round trip, so it never samples a changing hold.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      config_settle <= '0;
-    end else if (!config_settle[6]) begin
-      config_settle <= config_settle + 7'd1;
-    end
-  end
-
-  assign config_copy = rst_n && config_settle[6] && (config_answer_clk == config_request);
+  assign config_copy = rst_n && settle[6] && (config_answer_clk == config_request);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,7 +184,7 @@ module stlf_ring_node (
     .q   (status_request_clk)
   );
 
-  assign status_capture = rst_n && (status_request_clk != status_answer);
+  assign status_capture = rst_n && settle[6] && (status_request_clk != status_answer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
