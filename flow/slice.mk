@@ -1,21 +1,23 @@
 SLICE_BUILD := $(CURDIR)/build/slice
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/stlf_slice/base
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SLICE_FLOW = taskset -c 0-5 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_CPUS ?= 0-5
+SLICE_FLOW = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_BUILD) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 # detailed routing takes ten threads, always the same number so that it repeats, and
 # leaves four cores to a top run beside it; the other steps keep six
-SLICE_ROUTE_FLOW = taskset -c 0-9 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_ROUTE_CPUS ?= 0-9
+SLICE_ROUTE_FLOW = taskset -c $(SLICE_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_BUILD) \
 	NUM_CORES=10 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 	STLF_REPORTS=$(SLICE_BUILD)/checks TMPDIR=/tmp
-SLICE_OPENROAD = env $(SLICE_ENV) taskset -c 0-5 openroad -threads 6 -no_init -exit
+SLICE_OPENROAD = env $(SLICE_ENV) taskset -c $(SLICE_CPUS) openroad -threads 6 -no_init -exit
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-gpl slice-place slice-abstract \
 	slice-route slice-final slice-eco slice-views \
