@@ -77,7 +77,8 @@
    "+test=squash",
    "+test=onebeat",
    "+test=order",
-   "+test=ring"
+   "+test=ring",
+   "+test=status_reset"
   ]
  },
  "spec": "doc/specification.rst",
