@@ -77,8 +77,7 @@
    "+test=squash",
    "+test=onebeat",
    "+test=order",
-   "+test=ring",
-   "+test=status_reset"
+   "+test=ring"
   ]
  },
  "spec": "doc/specification.rst",

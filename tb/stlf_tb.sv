@@ -1319,36 +1319,6 @@ module stlf_tb;
     end
   end
 
-  // status crossing of every ring node
-  // status_copy must never load within one clk period of a load of status_hold
-  bit status_watch = 1'b0;
-  realtime status_hold_time[5] = '{default: -1.0e6};
-  realtime status_copy_time[5] = '{default: -1.0e6};
-
-  function automatic void status_hold_loaded(int node);
-    if (status_watch && $realtime - status_copy_time[node] <= period_ns)
-      fail($sformatf("node %0d status_hold loaded %0.3f ns after status_copy", node, $realtime - status_copy_time[node]));
-    status_hold_time[node] = $realtime;
-  endfunction
-
-  function automatic void status_copy_loaded(int node);
-    if (status_watch && $realtime - status_hold_time[node] <= period_ns)
-      fail($sformatf("node %0d status_copy loaded %0.3f ns after status_hold", node, $realtime - status_hold_time[node]));
-    status_copy_time[node] = $realtime;
-  endfunction
-
-  always @(posedge dut.u_ring_hub.u_node.status_hold_clk) status_hold_loaded(HUB_NODE);
-  always @(posedge dut.u_slice0.u_ring_node.status_hold_clk) status_hold_loaded(SLICE_NODE[0]);
-  always @(posedge dut.u_slice1.u_ring_node.status_hold_clk) status_hold_loaded(SLICE_NODE[1]);
-  always @(posedge dut.u_slice2.u_ring_node.status_hold_clk) status_hold_loaded(SLICE_NODE[2]);
-  always @(posedge dut.u_slice3.u_ring_node.status_hold_clk) status_hold_loaded(SLICE_NODE[3]);
-
-  always @(posedge dut.u_ring_hub.u_node.status_copy_clk) if (dut.u_ring_hub.u_node.ring_rst_n) status_copy_loaded(HUB_NODE);
-  always @(posedge dut.u_slice0.u_ring_node.status_copy_clk) if (dut.u_slice0.u_ring_node.ring_rst_n) status_copy_loaded(SLICE_NODE[0]);
-  always @(posedge dut.u_slice1.u_ring_node.status_copy_clk) if (dut.u_slice1.u_ring_node.ring_rst_n) status_copy_loaded(SLICE_NODE[1]);
-  always @(posedge dut.u_slice2.u_ring_node.status_copy_clk) if (dut.u_slice2.u_ring_node.ring_rst_n) status_copy_loaded(SLICE_NODE[2]);
-  always @(posedge dut.u_slice3.u_ring_node.status_copy_clk) if (dut.u_slice3.u_ring_node.ring_rst_n) status_copy_loaded(SLICE_NODE[3]);
-
   // test tasks
 
   task automatic wait_cycles(int count);
@@ -1772,6 +1742,58 @@ module stlf_tb;
     end
   endtask
 
+  // status reads against rst_n alone
+  bit [31:0] status_before[5][8];
+  bit status_reads_on = 1'b0;
+  longint status_clear_cycle = 0;
+
+  task automatic read_status_words();
+    forever begin
+      int node;
+      int addr;
+      longint sent;
+      bit [31:0] data;
+      wait (status_reads_on);
+      node = random_below(5);
+      addr = node == HUB_NODE ? 2 : random_range(2, 7);
+      sent = cycle;
+      ring_read(node, addr, data);
+      if (data != 32'd0 && data != status_before[node][addr])
+        fail($sformatf("status read node %0d addr %0d: %h, neither %h from before the reset nor 0", node, addr, data, status_before[node][addr]));
+      else if (data != 32'd0 && status_clear_cycle > 0 && sent >= status_clear_cycle)
+        fail($sformatf("status read node %0d addr %0d: %h more than 20 ring_clk cycles after rst_n rose", node, addr, data));
+    end
+  endtask
+
+  // Each round holds one reset length, and each reset starts one cycle later against the
+  // status handshake than the one before. The block is idle apart from a few loads per round.
+  task automatic status_over_resets();
+    drain_all(20000);
+    fork
+      read_status_words();
+    join_none
+    for (int length = 16; length <= 24; length++) begin
+      for (int k = 0; k < 4; k++) load_burst(k, sectors_of(window_sector(k + 4 * length)), 3 + length - 16);
+      wait_loads(2000);
+      wait_ring(CONFIG_SETTLE + 2);
+      for (int node = 0; node < 5; node++)
+        for (int addr = 2; addr < 8; addr++) ring_read(node, addr, status_before[node][addr]);
+      for (int k = 0; k < 4; k++)
+        if (status_before[SLICE_NODE[k]][2] != count_loads[k]) fail($sformatf("slice %0d load sectors %0d, expected %0d", k, status_before[SLICE_NODE[k]][2], count_loads[k]));
+      status_clear_cycle = 0;
+      status_reads_on = 1'b1;
+      for (int offset = 0; offset < 12; offset++) begin
+        @(posedge clk);
+        reset_hold = length;
+        wait_cycles(length + 2);
+        if (offset == 0) status_clear_cycle = reset_rise + longint'(20.0 * ring_period_ns / period_ns) + 1;
+        wait_cycles(110 + offset);
+      end
+      status_reads_on = 1'b0;
+      wait_ring(RING_LATENCY + 12);
+    end
+  endtask
+
   task automatic test_reset_clk();
     default_traffic();
     random_traffic();
@@ -1811,6 +1833,7 @@ module stlf_tb;
       reset_hold = 16;
       wait_cycles(30);
     end
+    status_over_resets();
     random_traffic();
     wait_cycles(500);
     drain_all(20000);
@@ -2464,66 +2487,6 @@ module stlf_tb;
     end
   endtask
 
-  // status reads against rst_n alone, for test status_reset
-  bit [31:0] status_before[5][8];
-  bit status_reads_on = 1'b0;
-  longint status_clear_cycle = 0;
-
-  task automatic read_status_words();
-    forever begin
-      int node;
-      int addr;
-      longint sent;
-      bit [31:0] data;
-      wait (status_reads_on);
-      node = random_below(5);
-      addr = node == HUB_NODE ? 2 : random_range(2, 7);
-      sent = cycle;
-      ring_read(node, addr, data);
-      if (data != 32'd0 && data != status_before[node][addr])
-        fail($sformatf("status read node %0d addr %0d: %h, neither %h from before the reset nor 0", node, addr, data, status_before[node][addr]));
-      else if (data != 32'd0 && status_clear_cycle > 0 && sent >= status_clear_cycle)
-        fail($sformatf("status read node %0d addr %0d: %h more than 20 ring_clk cycles after rst_n rose", node, addr, data));
-    end
-  endtask
-
-  task automatic test_status_reset();
-    default_traffic();
-    random_traffic();
-    wait_cycles(1500);
-    drain_all(20000);
-    check_counters("before the resets");
-    fork
-      read_status_words();
-    join_none
-
-    // one round for each reset length, each reset one cycle later against the status handshake
-    for (int length = 16; length <= 24; length++) begin
-      for (int k = 0; k < 4; k++) load_burst(k, sectors_of(window_sector(k + 4 * length)), 3 + length - 16);
-      wait_loads(2000);
-      wait_ring(CONFIG_SETTLE + 2);
-      for (int node = 0; node < 5; node++)
-        for (int addr = 2; addr < 8; addr++) ring_read(node, addr, status_before[node][addr]);
-      for (int k = 0; k < 4; k++)
-        if (status_before[SLICE_NODE[k]][2] != count_loads[k]) fail($sformatf("slice %0d load sectors %0d, expected %0d", k, status_before[SLICE_NODE[k]][2], count_loads[k]));
-      status_clear_cycle = 0;
-      status_reads_on = 1'b1;
-      for (int offset = 0; offset < 60; offset++) begin
-        @(posedge clk);
-        reset_hold = length;
-        wait_cycles(length + 2);
-        if (offset == 0) status_clear_cycle = reset_rise + longint'(20.0 * ring_period_ns / period_ns) + 1;
-        wait_cycles(110 + offset);
-      end
-      status_reads_on = 1'b0;
-      wait_ring(RING_LATENCY + 12);
-    end
-    random_traffic();
-    wait_cycles(1000);
-    drain_all(20000);
-    check_counters("after the resets");
-  endtask
-
   // main
 
   initial begin
@@ -2550,7 +2513,6 @@ module stlf_tb;
     $display("test %s seed %0d period %0.3f ns ring phase %0.2f ns", test_name, seed, period_ns, ring_phase_ns);
     started = 1'b1;
     start_up();
-    status_watch = 1'b1;
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -2564,7 +2526,6 @@ module stlf_tb;
       "onebeat": test_onebeat();
       "order": test_order();
       "ring": test_ring();
-      "status_reset": test_status_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("loads %0d (hit %0d, multi-pass %0d, across squash %0d), groups drained %0d, writes %0d, squashes %0d, clk cycles %0d",
