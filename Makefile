@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: all ci lint bench bench-top bench-slice mutants early model pytest fourstate signoff clean macro-power
+.PHONY: all ci lint bench bench-top bench-slice bench-node mutants early model pytest fourstate signoff clean macro-power
 
 all: ci
 
@@ -39,6 +39,16 @@ bench-slice: macro-power
 bench-top: macro-power
 	signoff run signoff/stlf.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
 
+# Both crossings of one ring node against rst_n alone. The check times loads of the
+# hold and copy registers inside the node, which the sign-off benches may not reach.
+bench-node:
+	mkdir -p build/bench_node
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir build/bench_node --top-module stlf_ring_node_tb \
+	  tb/icarus/icg_model.v rtl/stlf_sync.sv rtl/stlf_icg.sv rtl/stlf_ring_node.sv tb/stlf_ring_node_tb.sv
+	build/bench_node/Vstlf_ring_node_tb | tee build/bench_node/run.log
+	grep -q "^BENCH PASS" build/bench_node/run.log
+
 mutants: macro-power
 	signoff run signoff/stlf.toml --only mutants -j 4 --out build/signoff/ci_top_mutants
 
@@ -57,7 +67,7 @@ pytest:
 fourstate:
 	bash tb/icarus/run.sh
 
-ci: pytest fourstate bench mutants proofs proofs-fault early check-floorplan-slice
+ci: pytest fourstate bench bench-node mutants proofs proofs-fault early check-floorplan-slice
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on each. The slice's sign-off and checks run beside the top's
