@@ -77,7 +77,8 @@
    "+test=squash",
    "+test=onebeat",
    "+test=order",
-   "+test=ring"
+   "+test=ring",
+   "+test=acks"
   ]
  },
  "spec": "doc/specification.rst",

@@ -370,10 +370,10 @@ reaches the slice together with the load accepted at the pins in the same
 cycle. In the slice an ``ld_ack`` of cycle t rides on the sector of cycle t,
 or on the youngest sector in the E1 queue when there is none. Each E1 place
 counts the acknowledges that ride on it (up to ``ENTRIES``), and they free
-head entries when that place enters E2, after its match. When the E1 queue is
-empty after the edge, the acknowledge frees the head entry at that edge.
-``st_done`` pulses for the group once all of its writes are acknowledged at
-the pins.
+that many head entries together at the edge at which that place enters E2,
+after its match. When the E1 queue is empty after the edge, the acknowledge
+frees the head entry at that edge. ``st_done`` pulses for the group once all
+of its writes are acknowledged at the pins.
 
 Hazards
 =======
@@ -1072,6 +1072,11 @@ ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
    * - test=ring
      - Each ring register read and written, and the ring latency.
      - latency (6 ``ring_clk`` cycles), values
+   * - test=acks
+     - Acknowledges that ride on one sector held in E1 by four-pass sectors
+       ahead of it, from 2 up to 13 (the most that can ride one place), with
+       the next sector taken in the cycle before the held one enters E2.
+     - leave cycle of every sector, 8 cycles for the next one
 
 The group protocol and the slice pipeline are also model-checked in Murphi by
 ``make model``, outside CI. The message model ``model/murphi/group_protocol.m``

@@ -220,6 +220,7 @@ module stlf_tb;
   int dr_ready_percent = 100;
   int visible_percent = 60;
   int ack_mode = 2;
+  int ack_budget = -1;
   int l2_delay_min = 1;
   int l2_delay_max = 6;
   int offer_gap_percent = 10;
@@ -252,6 +253,7 @@ module stlf_tb;
   bit commit_bogus = 1'b0;
   bit commit_first_beat = 1'b0;
   store_group squash_target;
+  load_item ack_after;
 
   load_item outstanding[$];
   load_item expected[4][$];
@@ -616,6 +618,7 @@ module stlf_tb;
       end
     end
     latency = int'(cycle - load.accept_cycle);
+    load.leave_cycle = cycle;
     if (fw_tag[port] != load.tag) begin
       fail($sformatf("fw%0d_tag %0d, expected %0d (accepted cycle %0d)", port, fw_tag[port], load.tag, load.accept_cycle));
       return;
@@ -935,6 +938,12 @@ module stlf_tb;
       if (reset_noise && !clk_ignored() && !rst_n) dr_ack = chance(20);
       return;
     end
+    // acknowledges held for a directed test
+    if (ack_after != null) begin
+      if (offered[ack_after.port] != ack_after) return;
+      ack_after = null;
+    end
+    if (ack_budget == 0) return;
     if (writes.size() > 0) begin
       drain_write write;
       write = writes[0];
@@ -965,6 +974,7 @@ module stlf_tb;
         if (allowed && write.allowed_cycle < 0) write.allowed_cycle = cycle;
         if (allowed && cycle >= write.allowed_cycle + write.delay) begin
           dr_ack = 1'b1;
+          if (ack_budget > 0) ack_budget--;
           if (waited && cycle == write.allowed_cycle) stat_early_acks++;
         end
       end
@@ -1572,6 +1582,7 @@ module stlf_tb;
     dr_ready_percent = 100;
     visible_percent = 60;
     ack_mode = 2;
+    ack_budget = -1;
     l2_delay_min = 1;
     l2_delay_max = 6;
     offer_gap_percent = 10;
@@ -2487,6 +2498,118 @@ module stlf_tb;
     end
   endtask
 
+  // loads on port 0 offered from the given cycles, each younger than every group
+  function automatic load_queue port_zero_loads(sector_queue sectors, longint ready_cycles[$]);
+    load_queue loads;
+    foreach (sectors[i]) begin
+      if (!issue_load(0, sectors[i], 1'b1)) bench_bug("no load age free");
+      loads.push_back(requests[0][requests[0].size()-1]);
+      loads[i].ready_cycle = ready_cycles[i];
+    end
+    return loads;
+  endfunction
+
+  // leave cycles of back-to-back loads on one port, from the load pipeline of the specification
+  task automatic check_leave_cycles(load_queue loads, string where);
+    longint leave;
+    leave = 0;
+    foreach (loads[i]) begin
+      leave = (loads[i].accept_cycle + 7 > leave ? loads[i].accept_cycle + 7 : leave) + loads[i].passes;
+      if (loads[i].leave_cycle != leave)
+        fail($sformatf("%s: load %0d of %0d (%0d passes, accepted in cycle %0d) left in cycle %0d, expected %0d",
+          where, i + 1, loads.size(), loads[i].passes, loads[i].accept_cycle, loads[i].leave_cycle, leave));
+    end
+  endtask
+
+  // committed groups of slice 0, sent on dr_ and left unacknowledged
+  task automatic drained_unacknowledged(store_group list[$]);
+    int waited;
+    send_groups(list);
+    wait_written(4000);
+    commit_force = 1'b1;
+    while (!list[list.size()-1].committed) wait_cycles(1);
+    commit_force = 1'b0;
+    waited = 0;
+    while (writes.size() < list.size() && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (writes.size() != list.size()) fail($sformatf("%0d of %0d drain writes sent", writes.size(), list.size()));
+  endtask
+
+  task automatic test_acks();
+    store_group list[$];
+    load_queue loads;
+    longint start;
+    int room;
+    sector_t x_sector;
+    default_traffic();
+    window_base = 48'h0000_3ac0_0000;
+    x_sector = window_sector(0);
+    l2_delay_min = 1;
+    l2_delay_max = 1;
+    offer_gap_percent = 0;
+    visible_percent = 100;
+    ack_mode = 0;
+
+    // Six acknowledges from the cycle of Q on, while a four-pass load X holds Q in E1. All but
+    // the last ride on Q, so W must still leave eight cycles after it was taken.
+    ack_budget = 0;
+    for (int i = 1; i <= 6; i++) list.push_back(byte_group(sectors_of(window_sector(4 * i)), 9, 4'(i)));
+    drained_unacknowledged(list);
+    list.delete();
+    for (int offset = 0; offset < 4; offset++) list.push_back(byte_group(sectors_of(x_sector), offset, 4'(offset)));
+    send_groups(list);
+    wait_written(4000);
+    start = cycle + 4;
+    loads = port_zero_loads('{x_sector, window_sector(40), window_sector(44), window_sector(48), window_sector(52)},
+      '{start, start + 1, start + 2, start + 3, start + 8});
+    ack_after = loads[3];
+    ack_budget = 6;
+    wait_loads(200);
+    check_leave_cycles(loads, "six acknowledges behind a four-pass load");
+    ack_budget = -1;
+    drain_all(4000);
+
+    // From two acknowledges on one waiting load Q up to the most that can ride one place. Four
+    // four-pass loads and a single-pass one ahead of Q hold it in E1 for twelve cycles, so
+    // thirteen acknowledges ride on it. The next load is taken in the cycle before Q leaves E2.
+    // The slice is full of drained entries, the four of X first.
+    room = 2;
+    for (int acks = 2; acks <= room; acks++) begin
+      list.delete();
+      for (int offset = 0; offset < 4; offset++) list.push_back(byte_group(sectors_of(x_sector), offset, 4'(offset)));
+      for (int i = 4; i < ENTRIES; i++) list.push_back(byte_group(sectors_of(window_sector(4 * i)), 9, 4'(i)));
+      ack_budget = 0;
+      drained_unacknowledged(list);
+      start = cycle + 4;
+      loads = port_zero_loads('{x_sector, x_sector, x_sector, x_sector, window_sector(196), window_sector(200), window_sector(204)},
+        '{start, start + 1, start + 2, start + 3, start + 4, start + 5, start + 1000});
+      ack_after = loads[5];
+      ack_budget = acks;
+      while (loads[5].accept_cycle == 0) wait_cycles(1);
+      begin
+        longint leave;
+        longint e2_cycle;
+        // Q leaves E2 when the load ahead of it enters E4
+        leave = 0;
+        for (int i = 0; i < 5; i++) leave = (loads[i].accept_cycle + 7 > leave ? loads[i].accept_cycle + 7 : leave) + loads[i].passes;
+        e2_cycle = leave - 4 - loads[4].passes;
+        if (loads[5].accept_cycle + 2 > e2_cycle) e2_cycle = loads[5].accept_cycle + 2;
+        loads[6].ready_cycle = e2_cycle - 1;
+        if (acks == 2) room = int'(e2_cycle - 1 - loads[5].accept_cycle);
+      end
+      wait_loads(400);
+      check_leave_cycles(loads, $sformatf("%0d acknowledges on one waiting load", acks));
+      if (trace) $display("trace %0d: %0d acknowledges, waiting load taken in cycle %0d, next in %0d and left in %0d",
+        cycle, acks, loads[5].accept_cycle, loads[6].accept_cycle, loads[6].leave_cycle);
+      ack_budget = -1;
+      drain_all(4000);
+    end
+    if (room != 13) fail($sformatf("%0d acknowledges could ride the waiting load, expected 13", room));
+    check_counters("acks");
+  endtask
+
   // main
 
   initial begin
@@ -2526,6 +2649,7 @@ module stlf_tb;
       "onebeat": test_onebeat();
       "order": test_order();
       "ring": test_ring();
+      "acks": test_acks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("loads %0d (hit %0d, multi-pass %0d, across squash %0d), groups drained %0d, writes %0d, squashes %0d, clk cycles %0d",

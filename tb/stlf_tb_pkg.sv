@@ -132,6 +132,7 @@ package stlf_tb_pkg;
     longint ready_cycle;
     longint offer_cycle;
     longint accept_cycle;
+    longint leave_cycle;
     bit [255:0] expect_data;
     bit [31:0] expect_hit;
     bit expect_err;
@@ -141,6 +142,8 @@ package stlf_tb_pkg;
     bit breaks_r1;
     bit timed;
   endclass
+
+  typedef load_item load_queue[$];
 
   class drain_write;
     sector_t sector;
