@@ -77,8 +77,7 @@
    "+test=squash",
    "+test=onebeat",
    "+test=order",
-   "+test=ring",
-   "+test=acks"
+   "+test=ring"
   ]
  },
  "spec": "doc/specification.rst",

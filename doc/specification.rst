@@ -1067,16 +1067,14 @@ ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
      - A younger load in the cycle after ``st_written``, an acknowledge
        behind a multi-pass load, and L2 reads around an acknowledge. Loads
        that break R1 and keep the open group's entry pinned, to reach the
-       pin wait limit of a coalesce.
-     - every byte checked
+       pin wait limit of a coalesce. From 2 up to 13 acknowledges (the most
+       that can ride one place) on a sector held in E1 by four-pass sectors,
+       with the next sector taken in the cycle before the held one enters
+       E2 (also alone as test=acks).
+     - every byte checked, leave cycle of each of those sectors
    * - test=ring
      - Each ring register read and written, and the ring latency.
      - latency (6 ``ring_clk`` cycles), values
-   * - test=acks
-     - Acknowledges that ride on one sector held in E1 by four-pass sectors
-       ahead of it, from 2 up to 13 (the most that can ride one place), with
-       the next sector taken in the cycle before the held one enters E2.
-     - leave cycle of every sector, 8 cycles for the next one
 
 The group protocol and the slice pipeline are also model-checked in Murphi by
 ``make model``, outside CI. The message model ``model/murphi/group_protocol.m``

@@ -2647,7 +2647,10 @@ module stlf_tb;
       "capacity": test_capacity();
       "squash": test_squash();
       "onebeat": test_onebeat();
-      "order": test_order();
+      "order": begin
+        test_order();
+        test_acks();
+      end
       "ring": test_ring();
       "acks": test_acks();
       default: fail($sformatf("unknown test %s", test_name));
