@@ -254,7 +254,10 @@ module stlf_intake (
 
   assign {head_addr, head_stride} = skid[skid_read_pointer][BEAT_WIDTH-1 -: 80];
   assign {head_size, head_count, head_last, head_data} = skid[skid_read_pointer][BEAT_WIDTH-81:0];
-  assign {head_first, head_age, head_attr} = side[skid_read_pointer];
+  // A beat with no side word yet is the one the tracker sees now, so it takes the tracker's
+  // word and can leave the cycle after its transfer.
+  assign {head_first, head_age, head_attr} = (side_count == 2'd0) ? {beat_first, beat_age, beat_attr}
+                                                                   : side[skid_read_pointer];
 
   // The element adders run on both skid entries, so the read pointer selects their sums and
   // does not sit in front of the carry chains.
@@ -292,7 +295,7 @@ module stlf_intake (
 
   // the returned credit is used in the cycle it lands, so the hub register adds no cycle to the four-beat loop
   assign cmd_free = (!cmd_west_valid || cmd_west_ready) && ((spine_credit != 3'd0) || spine_credit_back);
-  assign beat_go = (side_count != 2'd0) && cmd_free && (!head_first || info_room);
+  assign beat_go = ((side_count != 2'd0) || track_beat) && cmd_free && (!head_first || info_room);
   assign squash_go = squash_pending && !track_squash && (skid_count == 2'd0) && !track_beat
                      && cmd_free && info_room;
   assign squash_start = squash_go && squash_valid;
