@@ -37,29 +37,30 @@ module stlf_frag_queue #(
 
   if (STAGE) begin : g_stage
     // A push lands in a stage register beside the builder and moves on to the slice side in
-    // the next cycle without fail. The slice side holds three words, the head and two behind
-    // it, and the builder pushes against credits for them. A freed place comes back one cycle
-    // after the head leaves, so nothing the slice's ready decides has to reach the builder in
-    // the same cycle, and three credits keep one push a cycle.
+    // the next cycle without fail. The slice side holds four words, the head and three behind
+    // it, and the builder pushes against credits for them. A place freed at the head is
+    // registered beside the slice and reaches the credit count beside the builder a cycle
+    // later, so a credit takes four cycles around the loop and four credits keep one push a
+    // cycle.
     logic             stage_valid;
     logic [WIDTH-1:0] stage_word;
     logic             stage_clk;
-    logic [1:0]       credit;
+    logic [2:0]       credit;
     logic             freed;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage_valid <= 1'b0;
-        credit <= 2'd3;
+        credit <= 3'd4;
         freed <= 1'b0;
       end else begin
         stage_valid <= push;
-        credit <= credit - {1'b0, push} + {1'b0, freed};
+        credit <= credit - {2'd0, push} + {2'd0, freed};
         freed <= frag_valid && head_free;
       end
     end
 
-    assign room = credit != 2'd0;
+    assign room = credit != 3'd0;
 
     stlf_icg u_icg_stage (
       .clk     (clk),
@@ -74,9 +75,10 @@ module stlf_frag_queue #(
 
     // The stage word is written behind the head in every cycle that it is valid. The place is
     // free then, or it is the older word that moves to the head in the same cycle.
-    logic [WIDTH-1:0] behind [2];
-    logic             write_pointer;
-    logic             read_pointer;
+    logic [WIDTH-1:0] behind [3];
+    logic [WIDTH-1:0] behind_head;
+    logic [2:0]       write_select;
+    logic [2:0]       read_select;
     logic [1:0]       waiting;
     logic             direct;
     logic             behind_pop;
@@ -84,18 +86,19 @@ module stlf_frag_queue #(
     assign direct = head_free && (waiting == 2'd0);
     assign behind_pop = head_free && (waiting != 2'd0);
 
+    // one-hot pointers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
+        write_select <= 3'd1;
+        read_select <= 3'd1;
         waiting <= '0;
         frag_valid <= 1'b0;
       end else begin
         if (stage_valid && !direct) begin
-          write_pointer <= !write_pointer;
+          write_select <= {write_select[1:0], write_select[2]};
         end
         if (behind_pop) begin
-          read_pointer <= !read_pointer;
+          read_select <= {read_select[1:0], read_select[2]};
         end
         waiting <= waiting + {1'b0, stage_valid && !direct} - {1'b0, behind_pop};
         if (head_free) begin
@@ -104,13 +107,13 @@ module stlf_frag_queue #(
       end
     end
 
-    for (genvar k = 0; k < 2; k++) begin : g_behind
+    for (genvar k = 0; k < 3; k++) begin : g_behind
       logic             behind_clk;
       logic [WIDTH-1:0] value;
 
       stlf_icg u_icg_behind (
         .clk     (clk),
-        .enable  (stage_valid && (write_pointer == 1'(k))),
+        .enable  (stage_valid && write_select[k]),
         .scan_en (scan_en),
         .gclk    (behind_clk)
       );
@@ -122,6 +125,13 @@ module stlf_frag_queue #(
       assign behind[k] = value;
     end
 
+    always_comb begin
+      behind_head = '0;
+      for (int k = 0; k < 3; k++) begin
+        behind_head = behind_head | ({WIDTH{read_select[k]}} & behind[k]);
+      end
+    end
+
     stlf_icg u_icg_head (
       .clk     (clk),
       .enable  (head_free && ((waiting != 2'd0) || stage_valid)),
@@ -130,7 +140,7 @@ module stlf_frag_queue #(
     );
 
     always_ff @(posedge head_clk) begin
-      {frag_kind, frag_addr, frag_age, frag_mask, frag_data} <= (waiting != 2'd0) ? behind[read_pointer] : stage_word;
+      {frag_kind, frag_addr, frag_age, frag_mask, frag_data} <= (waiting != 2'd0) ? behind_head : stage_word;
     end
   end else begin : g_direct
     // The head register drives the slice port directly, and the spare catches a word while the
