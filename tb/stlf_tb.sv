@@ -232,6 +232,11 @@ module stlf_tb;
   bit stray_ack_request = 1'b0;
   bit reset_noise = 1'b1;
 
+  // intake timing
+  bit intake_record = 1'b0;
+  longint intake_start;
+  longint intake_accepts[$];
+
   // core and L2 models
 
   store_group directed_groups[$];
@@ -806,6 +811,7 @@ module stlf_tb;
         if (!squash_pending && !(sending.offered == 0 && groups.size() >= MAX_IN_FLIGHT) && !(sending.stop_after > 0 && sending.offered >= sending.stop_after)
             && !chance(beat_gap_percent)) begin
           if (sending.offered == 0) sending.age = next_age;
+          if (intake_record && intake_accepts.size() == 0 && sending.offered == 0) intake_start = cycle;
           offered_beat = sending.beats[sending.offered];
           offered_age = sending.age + offered_beat.age;
           sending.offered++;
@@ -986,6 +992,7 @@ module stlf_tb;
   task automatic accept_beat();
     store_group group;
     group = sending;
+    if (intake_record) intake_accepts.push_back(cycle);
     if (group.accepted == 0) begin
       if (offered_age != group.age) count_protocol++;
       groups.push_back(group);
@@ -2280,6 +2287,78 @@ module stlf_tb;
     if (list[0].total_entries != 5 || list[0].entries[0].size() != 2) bench_bug("worked example gives the wrong entry count");
     drain_all(8000);
     check_counters("onebeat");
+    test_intake();
+  endtask
+
+  // beat b of each intake pattern, in new sectors or coalescing, 8-byte elements
+  function automatic store_beat intake_beat(int pattern, int b);
+    bit [47:0] base;
+    base = window_base + 48'(128 * b);
+    case (pattern)
+      0: return make_beat(base, 32'd0, 8, 1, 4'h3);
+      1: return make_beat(window_base + 48'(128 * (b / 2) + 32 * (b % 2)), 32'd0, 8, 1, 4'h3);
+      2: return make_beat(base, 32'd32, 8, 4, 4'h3);
+      3: return make_beat(base + 48'd64, 32'd0, 8, 1, 4'h3);
+      4: return make_beat(base + 48'd96, 32'd0, 8, 1, 4'h3);
+      default: return make_beat(window_base + 48'(128 * (b % 2) + 8 * ((b / 2) % 4)), 32'd32, 8, 4, 4'h3);
+    endcase
+  endfunction
+
+  task automatic test_intake();
+    string names[6] = '{"S0", "S0 and S1", "all slices", "S2", "S3", "coalescing"};
+    real slowest;
+    default_traffic();
+    window_base = 48'h0000_5a00_0000;
+    beat_gap_percent = 0;
+    slowest = 1.0;
+
+    // one group of 19 beats, offered from the first cycle with the block empty
+    foreach (names[pattern]) begin
+      store_beat beats[$];
+      longint taken;
+      for (int b = 0; b < ENTRIES; b++) beats.push_back(intake_beat(pattern, b));
+      intake_accepts.delete();
+      intake_record = 1'b1;
+      send_groups(groups_of(make_group(beats)));
+      wait_written(2000);
+      intake_record = 1'b0;
+      taken = intake_accepts[$] - intake_start + 1;
+      $display("intake %s: %0d beats in %0d cycles", names[pattern], intake_accepts.size(), taken);
+      if (real'(ENTRIES) / real'(taken) < slowest) slowest = real'(ENTRIES) / real'(taken);
+      foreach (intake_accepts[b]) begin
+        if (intake_accepts[b] != intake_start + b) begin
+          fail($sformatf("intake %s: beat %0d taken in cycle %0d of the group", names[pattern], b, intake_accepts[b] - intake_start));
+          break;
+        end
+      end
+      drain_all(4000);
+    end
+    $display("FIGURE intake_beats_per_cycle %0.3f", slowest);
+
+    // four-beat groups back to back with the drain running, every beat one fragment to each slice
+    begin
+      store_group list[$];
+      real per_group;
+      for (int g = 0; g < 24; g++) begin
+        store_beat beats[$];
+        for (int b = 0; b < 4; b++) beats.push_back(make_beat(window_base + 48'(128 * g + 8 * b), 32'd32, 8, 4, 4'(g)));
+        list.push_back(make_group(beats));
+      end
+      commit_traffic = 1'b1;
+      commit_percent = 100;
+      visible_percent = 100;
+      ack_mode = 0;
+      intake_accepts.delete();
+      intake_record = 1'b1;
+      send_groups(list);
+      wait_written(4000);
+      intake_record = 1'b0;
+      per_group = real'(intake_accepts[4 * 23] - intake_accepts[0]) / 23.0;
+      $display("FIGURE intake_cycles_per_group %0.2f", per_group);
+      if (per_group > 5.0) fail($sformatf("four-beat groups taken every %0.2f cycles", per_group));
+      drain_all(8000);
+    end
+    check_counters("intake");
   endtask
 
   task automatic fill_slice_zero(sector_t keep, output store_group oldest, output store_group waiting);
@@ -2647,6 +2726,7 @@ module stlf_tb;
       "capacity": test_capacity();
       "squash": test_squash();
       "onebeat": test_onebeat();
+      "intake": test_intake();
       "order": begin
         test_order();
         test_acks();
