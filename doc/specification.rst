@@ -81,12 +81,13 @@ register to register.
      - Head of the fragment queue. The queues of S2 and S3, whose builder
        stands up to 150 um from their pins, first register each fragment in a
        stage beside the builder, which passes it on in the next cycle. Beside
-       the slice they hold three fragments, the head and two behind it, which
-       the builder fills against three credits. A credit returns one cycle
-       after its fragment leaves the head, so the slice's ``frag_ready`` only
-       acts on registers beside the slice, and one fragment a cycle is kept.
-       Their fragments reach the slice one cycle later than those of S0 and
-       S1.
+       the slice they hold four fragments, the head and three behind it, which
+       the builder fills against four credits. A credit is registered beside
+       the slice when its fragment leaves the head and reaches the builder's
+       count in the next cycle, so the slice's ``frag_ready`` only acts on
+       registers beside the slice. A credit takes four cycles around the
+       loop, and four credits keep one fragment a cycle. Their fragments
+       reach the slice one cycle later than those of S0 and S1.
    * - ``drd_``
      - For S2 and S3 a landing register, the younger place of the two-answer
        buffer. S0 and S1 have no rows beside their drain pins, so their
@@ -252,7 +253,9 @@ Intake rate
 
 Each slice takes one fragment or mark a cycle. A group of n beats that give at
 most one fragment to each slice therefore takes n + 1 cycles, and a beat that
-gives m fragments to one slice holds that slice for m cycles. The descriptor
+gives m fragments to one slice holds that slice for m cycles. The intake takes
+one beat a cycle, so from an empty block the beats of such a group are taken in
+consecutive cycles with ``st_ready`` high throughout. The descriptor
 memory has one port, and a group costs one write (on completion) and one read
 (by the drain). When both are wanted in one cycle they alternate. A long
 stream of one-beat groups with the drain running is therefore taken at one
@@ -263,6 +266,11 @@ runs at exactly one group every two cycles. When the slices are picked at
 random, runs of groups in one slice meet the two reads outstanding to that
 slice (see Drain), and the rate can fall slightly below one group every two
 cycles.
+
+test=onebeat measures the one-beat rate (figure ``onebeat_groups_per_cycle``,
+limit 0.5), the beats a cycle on groups of 19 beats (figure
+``intake_beats_per_cycle``, limit 1) and the cycles a group on a stream of
+four-beat groups (figure ``intake_cycles_per_group``, limit 5).
 
 Descriptor
 ----------
@@ -1059,10 +1067,15 @@ ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
    * - test=onebeat
      - A stream of one-beat groups of 32 contiguous bytes at random sectors,
        each committed at once, with ``dr_ready`` high and the drain running.
-       The figure counts the groups taken in 800 cycles that start 300
-       cycles into the stream, so neither the start nor the end is in it.
-     - ``onebeat_groups_per_cycle`` (at least 0.5), drain
-       progress
+       The one-beat figure counts the groups taken in 800 cycles that start
+       300 cycles into the stream, so neither the start nor the end is in it.
+       Then groups of 19 beats from an empty block, each beat giving one
+       fragment to S0, to S0 and S1 in turn, to S2, to S3 or to every slice,
+       or coalescing into the sectors of earlier beats, and a stream of
+       four-beat groups with the drain running.
+     - ``onebeat_groups_per_cycle`` (at least 0.5), drain progress, every
+       beat of a 19-beat group taken in the cycle after the one before,
+       ``intake_beats_per_cycle`` (1), ``intake_cycles_per_group`` (at most 5)
    * - test=order
      - A younger load in the cycle after ``st_written``, an acknowledge
        behind a multi-pass load, and L2 reads around an acknowledge. Loads
