@@ -34,9 +34,10 @@ runs.
 |---|---|---|---|
 | Core clock | 1.1 GHz (0.909 ns) at SS 0.63 V 100 C | flows and sign-off set to 0.909 ns | all |
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
-| Load latency, single pass, uncontended | at most 9 cycles | 8 | bench test=workload |
-| One-beat store groups | one group every two cycles | 0.509 groups a cycle | bench test=onebeat |
-| Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (915 lines, 372 branches) | runs/function_closure.rst |
+| Load latency, single pass, uncontended | at most 9 cycles | 8, also behind 2 to 13 acknowledges that ride on one waiting load | bench test=workload, test=order |
+| Store intake | one beat a cycle | 1.000 beats a cycle on 19-beat groups to S0, to S0 and S1, to S2, to S3, to every slice and into earlier sectors; 4.96 cycles a group on a stream of four-beat groups (at most 5) | bench test=onebeat |
+| One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat |
+| Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (921 lines, 374 branches) | runs/function_closure.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
@@ -122,8 +123,20 @@ figures unchanged. A second change gates each load port's sector register with i
 registered ready instead of the port's valid, for the setup report at the gate copies
 (see the specification's clocking section). Sign-off's coverage check reads 100% of
 lines and branches at both levels since the bench commits a group in the cycle of its
-first beat (runs/function_closure.rst); the sixth pass read 371 of 372 branches at
-the top, and earlier versions of this file gave 374 of 375, which no report showed.
+first beat (runs/function_closure.rst).
+
+Three changes of the twelfth pass each come with a test that fails without them
+(runs/twelfth_pass.rst):
+
+- The intake takes one beat a cycle. A beat leaves the skid in the cycle after its
+  transfer, and the staged fragment queues of S2 and S3 hold four words against four
+  credits (bench test=onebeat; before, 19 beats took 28 cycles).
+- The acknowledges that ride on one waiting load free their entries together as it
+  leaves E2, so they no longer hold the next load (bench test=order; before, 2 to 13
+  acknowledges made the next load 1 to 12 cycles late).
+- Each ring node's status capture waits for the 64-cycle settle count after `rst_n`,
+  as the configuration copy does, so the ring side never copies `status_hold` while it
+  changes (`make bench-node`; before, copies came within 8 ps of a change).
 
 ## Open items
 
