@@ -225,8 +225,8 @@ the block's. Flat timing of both levels with their final parasitics gives:
      - 153.9 ps
 
 These are the flat timing runs on the eleventh pass's final layouts (``make
-flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for ``clk``, of
-which at most 300 ps lie inside a slice (251.3 to 252.0 ps measured at SS). The timing models
+flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for every
+clock. Of the ``clk`` insertion at most 300 ps lie inside a slice (251.3 to 252.0 ps measured at SS). The timing models
 refer every arc to the clock pin with this insertion included, so the chip
 times its paths to the block against the pin. The port budgets below are
 measured from the clock edge at a block register of mean insertion, which is
