@@ -52,15 +52,40 @@ slice-route: slice-cts
 slice-final: slice-route
 	TMPDIR=/tmp $(SLICE_FLOW) finish
 
-# timing ECO on the filled layout, in the flow variant eco, whose final database is
-# the one that the views, the reports and sign-off read
+# Timing ECO on the filled layout in two rounds: flavour swaps that keep every wire (flow
+# variant eco1), then sizes and a few buffers on the paths left, with their nets and
+# those beside them routed again (flow variant eco, whose final database the views, the
+# reports and sign-off read). On the twelfth pass the swaps stopped at -30.7 ps with
+# every cell of the worst paths SLVT, from the E2 sector's queue pointer to the input
+# skid's clock gates.
+SLICE_ECO1 := $(SLICE_BUILD)/results/asap7/stlf_slice/eco1
 SLICE_FINAL := $(SLICE_BUILD)/results/asap7/stlf_slice/eco
+SLICE_ECO_SETUP_MARGIN ?= 10
+SLICE_ECO_HOLD_MARGIN ?= 5
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_FINAL)/6_final.gds
 
-$(SLICE_FINAL)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_final.spef flow/slice/eco_timing.tcl
-	env $(SLICE_ENV) STLF_ECO_BASE=$(SLICE_RESULTS) $(SLICE_FLOW) FLOW_VARIANT=eco run \
+$(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_final.spef flow/slice/eco_timing.tcl
+	env $(SLICE_ENV) STLF_ECO_BASE=$(SLICE_RESULTS) $(SLICE_FLOW) FLOW_VARIANT=eco1 run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds
+
+$(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl flow/top/eco_route_detail.tcl
+	mkdir -p $(SLICE_FINAL) $(SLICE_BUILD)/logs/asap7/stlf_slice/eco
+	env $(SLICE_ENV) STLF_ECO_BASE=$(SLICE_ECO1) STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) \
+		STLF_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(SLICE_FLOW) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup
+	rm -f $(SLICE_FINAL)/eco_route_extra_nets.txt
+	for try in 1 2 3 4; do \
+		if env STLF_ECO_EXTRA_NETS=$(SLICE_FINAL)/eco_route_extra_nets.txt \
+			STLF_ECO_ROUTE_LOG=$(SLICE_BUILD)/logs/asap7/stlf_slice/eco/eco_route_detail_$$try.log \
+			TMPDIR=/tmp $(SLICE_ROUTE_FLOW) FLOW_VARIANT=eco run \
+			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_$$try; then \
+			break; \
+		fi; \
+		grep -q "nets added to" $(SLICE_BUILD)/logs/asap7/stlf_slice/eco/eco_route_detail_$$try.log || exit 1; \
+		test $$try -lt 4 || exit 1; \
+	done
 	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # timing views one corner a session, then the abstracts of the final layout: one
