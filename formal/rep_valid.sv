@@ -9,11 +9,11 @@ module rep_valid_proof #(
 ) (
   input logic         clk,
   input logic         free_rst_n,
-  input logic [415:0] free_inputs
+  input logic [366:0] free_inputs
 );
 
   logic         rst_n;
-  logic [415:0] inputs;
+  logic [366:0] inputs;
 
   always_ff @(posedge clk) begin
     rst_n <= free_rst_n;
@@ -112,11 +112,9 @@ module rep_valid_proof #(
     .next_squash        (mark_behind),
     .next_age           (mark_age),
     .pin                (inputs[358:340]),
-    .match_valid        (inputs[359]),
-    .match_addr         (inputs[400:360]),
-    .match_age          (inputs[408:401]),
-    .free_head          (inputs[409]),
-    .free_count         (inputs[415:410]),
+    .match_conflict     (inputs[359]),
+    .free_head          (inputs[360]),
+    .free_count         (inputs[366:361]),
     .entry_valid        (),
     .entry_addr         (),
     .entry_age          (),

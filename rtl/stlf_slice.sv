@@ -115,6 +115,7 @@ module stlf_slice #(
   logic                     overflow_event;
 
   logic         head_valid;
+  logic         head_conflict;
   logic [47:7]  head_addr;
   logic [7:0]   head_age;
   logic [7:0]   head_tag;
@@ -136,9 +137,7 @@ module stlf_slice #(
     .next_squash        (mark_behind),
     .next_age           (mark_age),
     .pin                (pin),
-    .match_valid        (head_valid),
-    .match_addr         (head_addr),
-    .match_age          (head_age),
+    .match_conflict     (head_conflict),
     .free_head          (free_head),
     .free_count         (free_count),
     .entry_valid        (entry_valid),
@@ -165,26 +164,29 @@ module stlf_slice #(
   logic drain_force;
 
   stlf_slice_queue u_queue (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .ld_valid    (ld_valid),
-    .ld_addr     (ld_addr),
-    .ld_age      (ld_age),
-    .ld_tag      (ld_tag),
-    .ld_data     (ld_data),
-    .ld_ack      (ld_ack),
-    .ld_ready    (ld_ready),
-    .pin_stall   (pin_stall),
-    .drain_force (drain_force),
-    .head_valid  (head_valid),
-    .head_addr   (head_addr),
-    .head_age    (head_age),
-    .head_tag    (head_tag),
-    .head_data   (head_data),
-    .head_pop    (head_pop),
-    .free_head   (free_head),
-    .free_count  (free_count)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .ld_valid      (ld_valid),
+    .ld_addr       (ld_addr),
+    .ld_age        (ld_age),
+    .ld_tag        (ld_tag),
+    .ld_data       (ld_data),
+    .ld_ack        (ld_ack),
+    .ld_ready      (ld_ready),
+    .pin_stall     (pin_stall),
+    .drain_force   (drain_force),
+    .head_valid    (head_valid),
+    .head_addr     (head_addr),
+    .head_age      (head_age),
+    .head_tag      (head_tag),
+    .head_data     (head_data),
+    .head_pop      (head_pop),
+    .free_head     (free_head),
+    .free_count    (free_count),
+    .frag_addr     (skid_addr),
+    .frag_age      (skid_age),
+    .head_conflict (head_conflict)
   );
 
   // E2 to E5 control

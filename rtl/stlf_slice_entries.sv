@@ -16,9 +16,7 @@ module stlf_slice_entries #(
   input  logic [7:0]                 next_age,
 
   input  logic [ENTRIES-1:0]         pin,
-  input  logic                       match_valid,
-  input  logic [47:7]                match_addr,
-  input  logic [7:0]                 match_age,
+  input  logic                       match_conflict,
   input  logic                       free_head,
   input  logic [5:0]                 free_count,
 
@@ -82,14 +80,9 @@ module stlf_slice_entries #(
     assign hit_index[position] = |(hit & index_bit(5'(position)));
   end
 
-  // A load that reaches E2 in this cycle is not yet in the registered pins. Its match is
-  // repeated here against the fragment alone, so a coalesce never changes an entry it matches.
-  logic [7:0] match_distance;
-  logic       match_conflict;
-
-  assign match_distance = match_age - frag_age;
-  assign match_conflict = match_valid && (match_addr == frag_addr) && (match_distance != 8'd0) && (match_distance <= 8'd128);
-
+  // A load that reaches E2 in this cycle is not yet in the registered pins. The E1 queue
+  // repeats its match against the fragment alone (match_conflict), so a coalesce never
+  // changes an entry it matches.
   logic hit_any;
   logic hit_pinned;
   logic tail_valid;

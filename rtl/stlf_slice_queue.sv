@@ -21,7 +21,11 @@ module stlf_slice_queue (
   output logic [255:0] head_data,
   input  logic         head_pop,
   output logic         free_head,
-  output logic [5:0]   free_count
+  output logic [5:0]   free_count,
+
+  input  logic [47:7]  frag_addr,
+  input  logic [7:0]   frag_age,
+  output logic         head_conflict
 );
 
   localparam int SLOTW = 41 + 8 + 8 + 256;
@@ -55,6 +59,22 @@ module stlf_slice_queue (
 
   assign head_valid = count != 3'd0;
   assign {head_addr, head_age, head_tag, head_data} = slot[read_pointer];
+
+  // Each slot is compared with the fragment and only the result is selected, so the
+  // read pointer's wide slot select stays off the skid gate's enable path.
+  logic [3:0] slot_conflict;
+
+  for (genvar index = 0; index < 4; index++) begin : g_conflict
+    logic [47:7] addr;
+    logic [7:0]  age;
+    logic [7:0]  distance;
+
+    assign {addr, age} = slot[index][SLOTW-1 -: 49];
+    assign distance = age - frag_age;
+    assign slot_conflict[index] = (addr == frag_addr) && (distance != 8'd0) && (distance <= 8'd128);
+  end
+
+  assign head_conflict = head_valid && slot_conflict[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
