@@ -14,8 +14,11 @@ checkout"), unless they name a later pass: the slice's IR drop and clock figures
 from its eighth pass, and the top's IR drop, clock insertion, slack and open items from
 the eleventh pass's final layout (record "Eleventh pass"), the second ECO round on the
 tenth pass's routed layout, built one stage at a time in the working folder. Both
-levels pass the sign-off command on these layouts; the block is not released, and the
-items that the project's own checks still list are under Open items.
+levels pass the sign-off command on these layouts, which are of the RTL of commit
+7b086e2. The present RTL changes the intake, the slice's acknowledge handling and E1
+conflict compare, and the ring nodes' status crossing, and has not yet been laid out
+and signed off at both levels (see Open items). The ports, pins and budgets below are
+unchanged by it.
 
 Outline
 =======
@@ -457,10 +460,10 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-Both levels pass the sign-off command, the slice on its eighth pass's layout and the
-top on the eleventh pass's final layout (record "Eleventh pass"), and flat timing
-through both passes. The block is not released; the items below are still listed or
-worth the chip team's attention, each with its figure.
+Both levels pass the sign-off command on the RTL of commit 7b086e2, the slice on its
+eighth pass's layout and the top on the eleventh pass's final layout (record "Eleventh
+pass"). The block is not released; the items below are still listed or worth the chip
+team's attention, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +471,14 @@ worth the chip team's attention, each with its figure.
 
    * - Item
      - State
+   * - Layouts of the present RTL
+     - Not yet signed off. The twelfth pass's slice, on the RTL before the E1
+       conflict compare was split by slot, missed setup by 25.8 ps at SS inside the
+       slice (record "Twelfth pass").
+   * - ``ring_clk`` skew
+     - 153.9 ps at SS through the hierarchy (324.5 to 478.4 ps) against 100 ps. The
+       spread is that of the top's own ``ring_clk`` registers; the slices are
+       balanced to their mean.
    * - Setup and hold at the top
      - Met at SS, TT and FF in both modes in the top's sign-off (setup +10.1 ps at SS,
        hold +6.2 ps at FF), so the port budgets below and the ports' minimum delay of
@@ -476,7 +487,8 @@ worth the chip team's attention, each with its figure.
      - Met: no pin over its limit at any corner; the worst is 0.318 ns at SS against
        0.32 ns, inside the block.
    * - Flat timing through both levels
-     - Passes at SS and FF in both modes: setup +0.7 ps at SS, hold +3.2 ps at FF.
+     - Slack passes at SS and FF in both modes: setup +0.7 ps at SS, hold +3.2 ps
+       at FF. The ``ring_clk`` skew above misses.
        The slice's model reads the hold of its outputs up to 13.7 ps better than flat
        timing, so the top gives paths out of a slice 20 ps of hold in its own view.
        These paths lie inside the block and are not in the top's model.

@@ -12,21 +12,26 @@ outline whose north-east third belongs to the core's scalar unit.
 
 ![the block on the final layouts (top after the eleventh pass's second ECO round, slices of the eighth pass): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
-Both levels pass the sign-off command: the slice on the layout of its eighth pass
-(SIGNOFF PASS stlf_slice, 29 passed when run again on commit dece23a; runs/eighth_pass.rst,
-runs/eleventh_pass.rst), the top on the layout of its
-eleventh pass (SIGNOFF PASS stlf, 29 checks, runs/eleventh_pass.rst): the second ECO
-round of the flow of commit 98254ee on the tenth pass's routed layout, built stage by
-stage in the working folder. That round reads the first round's layout on sign-off's own
-extraction, puts repeaters on the nets over their slew limit (40 pins before, none
-after) and hold buffers on paths out of a slice, routes only the nets it touched, and
-swaps flavours for setup (-14.2 ps before, +10.1 ps after). Flat timing through both
-levels passes at SS and FF in both modes. The block is **not released**: two items stay
-listed in signoff/pending with their causes, the trunk reports (895 segments at the top
-and 421 in the slice against zero) and top mutant 11, and no clean `make signoff` has
-run (about 9 h by its stages with the second ECO round, more than a session). Each row
-names the record that gives its figure; [runs/index.rst](runs/index.rst) has the table of
-runs.
+The RTL of this commit carries the twelfth pass's changes (runs/twelfth_pass.rst): the
+intake takes one beat a cycle, acknowledges that ride on one waiting load no longer
+hold E2, each ring node's status capture waits after `rst_n`, and the slice compares
+a waiting fragment with each E1 slot in parallel. Neither level has yet been laid out
+and signed off on this RTL. The slice laid out on the RTL before the last change
+passed every sign-off check but setup (-25.8 ps at SS at the input skid's clock
+gates, the path that the per-slot compare shortens), and the top was laid out on it
+through detailed route. Flat timing now judges every clock, and `ring_clk` misses the
+100 ps skew limit (153.9 ps on the eleventh pass's layouts): the tree builder's tree
+over the top's own `ring_clk` registers spreads them by some 210 ps.
+
+The last layouts that passed the sign-off command at both levels are those of the
+RTL of commit 7b086e2: the slice's eighth pass (SIGNOFF PASS stlf_slice, 29 passed,
+runs/eighth_pass.rst) and the top's eleventh pass (SIGNOFF PASS stlf, 29 passed,
+runs/eleventh_pass.rst). The layout rows of the table below are theirs unless a row
+names the twelfth pass. The block is **not released**: signoff/pending lists the
+slice's setup, `ring_clk` skew, the trunk reports (895 segments at the top and 421 in
+the slice against zero) and top mutant 11, and no clean `make signoff` has run (about
+9 h by its stages, more than a session). Each row names the record that gives its
+figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
 
@@ -39,13 +44,13 @@ runs.
 | One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat |
 | Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (921 lines, 374 branches) | runs/function_closure.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
-| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view) | runs/eighth_pass.rst |
+| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished) (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
 | Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps | runs/eleventh_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open) | runs/eleventh_pass.rst, runs/twelfth_pass.rst |
 | SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 7.0% (eleventh pass, 5,254 of 75,566 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
@@ -53,7 +58,7 @@ runs.
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.557% (VDD) and 0.495% (VSS) with each slice at its own power (eleventh pass, 108.6 mW) | runs/ir_budget.rst, runs/eleventh_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 895 on the eleventh pass's final layout (889 on the ninth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eleventh_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the second ECO round's route of the nets it touched); DRC and LVS pass | runs/eleventh_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (eighth pass's layout; 29 passed in `signoff run signoff/stlf_slice.toml` on commit dece23a); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (eighth pass's layout; 29 passed in `signoff run signoff/stlf_slice.toml` on commit dece23a); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee, both on the RTL of commit 7b086e2; twelfth pass's slice SIGNOFF FAIL (27 passed; setup, record); no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst |
 
 ## Using the repository
 
@@ -140,10 +145,18 @@ Three changes of the twelfth pass each come with a test that fails without them
 
 ## Open items
 
-Each of the first two is a row of signoff/pending, with its figure. The top's figures
-come from the eleventh pass's final layout (runs/eleventh_pass.rst), the slice's from its
-eighth pass. Sign-off and flat timing pass at both levels.
+Each of the first four is a row of signoff/pending, with its figure. The layout
+figures come from the eleventh pass's final layout at the top (runs/eleventh_pass.rst)
+and the eighth pass's in the slice, on the RTL of commit 7b086e2, unless an item
+names the twelfth pass.
 
+- Both levels are to be laid out and signed off on the present RTL. The twelfth
+  pass's slice, on the RTL before the per-slot compare, missed setup by 25.8 ps at SS
+  at the input skid's clock gate enables (runs/twelfth_pass.rst).
+- `ring_clk` skew through the hierarchy: 153.9 ps at SS against 100 ps. The tree
+  builder's tree over the top's own `ring_clk` registers, from the hub to the ring
+  links beside each slice, spreads them by about 210 ps at the tree step; no attempt at
+  the tree has been made yet.
 - Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
