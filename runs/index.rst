@@ -479,6 +479,26 @@ the stage was not reached.
      - SIGNOFF PASS stlf, 29 passed; 0 slew pins (worst 0.318 ns); flat timing passes (SS setup +0.7, FF hold +3.2)
      - 75,566 cells, 7.0% SLVT; 895 trunk segments; IR 0.557% VDD, 0.495% VSS; 108.57 mW
      - eleventh_pass.rst
+   * - slice twelfth pass, RTL of commit 4dea1b0, flavour swaps (eco1)
+     - stlf_slice
+     - routed, 0 violations; 104 flavour swaps; sign-off run
+     - -25.8 (sign-off, SS; -30.7 flow's view, -53.9 before the swaps)
+     - -0.272
+     - +5.3 (FF)
+     - 0
+     - SIGNOFF FAIL stlf_slice, 27 passed (slack, record)
+     - 26,455 cells synthesized; 20.19 mW
+     - twelfth_pass.rst
+   * - slice twelfth pass, sizing round (eco)
+     - stlf_slice
+     - 60 cells resized; route of 519 nets stopped twice by DRT-1231, third start stopped by hand
+     - -15.8 (flow's view before the route)
+     - -0.122
+     - +5.3 (FF)
+     -
+     -
+     -
+     - twelfth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

@@ -39,10 +39,10 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 |---|---|---|---|
 | Core clock | 1.1 GHz (0.909 ns) at SS 0.63 V 100 C | flows and sign-off set to 0.909 ns | all |
 | Load throughput, single pass, drain idle | 4 sectors a cycle | 4.00 | bench test=workload |
-| Load latency, single pass, uncontended | at most 9 cycles | 8, also behind 2 to 13 acknowledges that ride on one waiting load | bench test=workload, test=order |
-| Store intake | one beat a cycle | 1.000 beats a cycle on 19-beat groups to S0, to S0 and S1, to S2, to S3, to every slice and into earlier sectors; 4.96 cycles a group on a stream of four-beat groups (at most 5) | bench test=onebeat |
-| One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat |
-| Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (921 lines, 374 branches) | runs/function_closure.rst |
+| Load latency, single pass, uncontended | at most 9 cycles | 8, also behind 2 to 13 acknowledges that ride on one waiting load | bench test=workload, test=order (runs/twelfth_pass.rst) |
+| Store intake | one beat a cycle | 1.000 beats a cycle on 19-beat groups to S0, to S0 and S1, to S2, to S3, to every slice and into earlier sectors; 4.96 cycles a group on a stream of four-beat groups (at most 5) | bench test=onebeat (runs/twelfth_pass.rst) |
+| One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat (runs/twelfth_pass.rst) |
+| Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (921 lines, 374 branches) | runs/twelfth_pass.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished) (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
