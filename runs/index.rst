@@ -499,6 +499,16 @@ the stage was not reached.
      -
      -
      - twelfth_pass.rst
+   * - top twelfth pass, routed (base), slice views of eco1
+     - stlf
+     - detailed route 0 violations (8 iterations); flat timing at SS
+     - -64.8 (flow's view and flat)
+     - -5.08 (flat)
+     - -10.2 (flow's view, FF); +5.2 flat at SS
+     - 0
+     - 0
+     - 56,859 um2 of cells; flat ring_clk skew 182.9 ps, clk skew 124.1 ps
+     - twelfth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

@@ -68,6 +68,11 @@ Checks of the RTL (commit a20a050, working folder)::
     make mutants       29 of 30 and 18 of 20 caught; survivors 11, 97, 102 as before
     make proofs proofs-fault, make fourstate, make pytest: pass
 
+A clean-clone run of ``.ci/run`` with an empty HOME on commit 294b9c7, which adds the
+slice's per-slot conflict compare below, read lines 337 of 337 and branches 158 of 158
+in the slice, 926 of 926 and 382 of 382 at the top, and 29 of 30 and 18 of 20 mutants
+caught with the same survivors (11, 97, 102).
+
 Slice layout
 ------------
 
@@ -144,7 +149,9 @@ variant eco1 of the slice, before its second round), in an empty build folder:
    * - Global route
      - overflow 0, 1,542,364 um; 288 hold buffers; setup +0.2 ps after repair
    * - Detailed route
-     - TOP_ROUTE
+     - 0 violations after 8 iterations (39,871, 8,184, 6,807, 340, 56, 4, 4, 0)
+   * - Final report (before the ECO)
+     - setup -64.8 ps, hold -10.2 ps; 56,859 um2 of cells
 
 The tree step balanced the slices' ``clk`` pins within -11.1 to +7.1 ps of the top's
 registers (460.6 ps) and their ``ring_clk`` pins within -5.6 to +12.2 ps (403.5 ps),
@@ -180,3 +187,35 @@ No attempt at the tree was made in this pass. The tree should be built as the to
 ``clk`` tree is (flow/top/clock_tree.tcl): regions of registers, each with a tree of
 equal depth, and delay buffers ahead of each region until every region's mean meets
 the latest, with the slice trunks padded to the same arrival.
+
+Flat timing of the routed top (flow variant base, before the ECO) with the slice of
+flow variant eco1, ``make flat-timing FLAT_MODE=func FLAT_CORNER=slow
+FLAT_CLOCK_LIMITS=1``::
+
+    setup WNS -64.8 ps, TNS -5078.2 ps
+    hold WNS 5.2 ps
+    clock ring_clk: 1476 register clock pins, insertion max 495.8 ps
+      (u_ring_hub.u_node.ring_out[35]), min 312.9 ps (ring_link[177]), skew 182.9 ps
+    clock clk: 42952 register clock pins, insertion max 508.6 ps
+      (u_slice3/u_banks.g_bank[3].u_bank.u_macro/rclk), min 384.5 ps
+      (u_slice0/u_banks.stage_data[151]), skew 124.1 ps
+    clock pin slew: worst 161.1 ps, 0 pins over 320 ps
+    FLAT TIMING FAIL
+
+The setup miss is that of the routed layout before the ECO rounds, as in earlier
+passes. The ``ring_clk`` extremes are the registers named in the cause above. The
+``clk`` skew is new: in this slice layout the banks' read clock pins arrive about 110
+ps after most registers (273.9 to 406.4 ps at the slice's tree step, the bank pins
+390.6 to 406.4 ps), where the eighth pass's slice held its skew to 37.6 ps. The slice's
+own sign-off judges port skew and passed. This is the next item for the slice's tree,
+with the setup miss above.
+
+The top's ECO went on in the same run with the slice views of flow variant eco1: its
+first round took setup to -24.7 ps by flavour swaps and read +20.4 ps and hold +10.0
+ps in its own view after sizing and hold buffers; its route stopped once with
+DRT-1231 (``u_group_table.g_info[6].value[68]``'s SE) and was in its second start
+when this record was written. Those rounds rest on views of a slice that is to be
+laid out again, so they are not the final layout.
+
+What was not run in this pass: sign-off of the top, the rules reports, the scan shift
+simulations, flat timing at FF and in shift, and the hand-off views.

@@ -19,9 +19,11 @@ a waiting fragment with each E1 slot in parallel. Neither level has yet been lai
 and signed off on this RTL. The slice laid out on the RTL before the last change
 passed every sign-off check but setup (-25.8 ps at SS at the input skid's clock
 gates, the path that the per-slot compare shortens), and the top was laid out on it
-through detailed route. Flat timing now judges every clock, and `ring_clk` misses the
-100 ps skew limit (153.9 ps on the eleventh pass's layouts): the tree builder's tree
-over the top's own `ring_clk` registers spreads them by some 210 ps.
+through detailed route (setup -64.8 ps before the ECO rounds, as in earlier passes). Flat timing now judges every clock, and `ring_clk` misses the
+100 ps skew limit (153.9 ps on the eleventh pass's layouts, 182.9 ps on the twelfth's
+routed top): the tree builder's tree over the top's own `ring_clk` registers spreads
+them. The twelfth pass's slice also brings `clk` skew to 124.1 ps, its bank read
+clock pins arriving about 110 ps after most of its registers.
 
 The last layouts that passed the sign-off command at both levels are those of the
 RTL of commit 7b086e2: the slice's eighth pass (SIGNOFF PASS stlf_slice, 29 passed,
@@ -42,7 +44,7 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Load latency, single pass, uncontended | at most 9 cycles | 8, also behind 2 to 13 acknowledges that ride on one waiting load | bench test=workload, test=order (runs/twelfth_pass.rst) |
 | Store intake | one beat a cycle | 1.000 beats a cycle on 19-beat groups to S0, to S0 and S1, to S2, to S3, to every slice and into earlier sectors; 4.96 cycles a group on a stream of four-beat groups (at most 5) | bench test=onebeat (runs/twelfth_pass.rst) |
 | One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat (runs/twelfth_pass.rst) |
-| Coverage, lines and branches | 90% | slice 100% and 100% (332 lines, 150 branches); top 100% and 100% (921 lines, 374 branches) | runs/twelfth_pass.rst |
+| Coverage, lines and branches | 90% | slice 100% and 100% (337 lines, 158 branches); top 100% and 100% (926 lines, 382 branches), commit 294b9c7 | runs/twelfth_pass.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished) (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
@@ -155,8 +157,10 @@ names the twelfth pass.
   at the input skid's clock gate enables (runs/twelfth_pass.rst).
 - `ring_clk` skew through the hierarchy: 153.9 ps at SS against 100 ps. The tree
   builder's tree over the top's own `ring_clk` registers, from the hub to the ring
-  links beside each slice, spreads them by about 210 ps at the tree step; no attempt at
-  the tree has been made yet.
+  links beside each slice, spreads them (312.9 to 495.8 ps, 182.9 ps, on the twelfth
+  pass's routed top); no attempt at the tree has been made yet.
+- `clk` skew through the hierarchy on the twelfth pass: 124.1 ps at SS, from the
+  slice's bank read clock pins (77.2 ps on the eleventh pass).
 - Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
