@@ -147,7 +147,7 @@ Three changes of the twelfth pass each come with a test that fails without them
 
 ## Open items
 
-Each of the first four is a row of signoff/pending, with its figure. The layout
+Each of the first five is a row of signoff/pending, with its figure. The layout
 figures come from the eleventh pass's final layout at the top (runs/eleventh_pass.rst)
 and the eighth pass's in the slice, on the RTL of commit 7b086e2, unless an item
 names the twelfth pass.
