@@ -78,12 +78,18 @@ dict for {key iterms} $bank_pins {
 global_connect
 puts "clock: [llength $::bank_clock_pins] bank clock pins on $bank_buffers leaf buffers of the register tree"
 
+# each bank's copy on the level of its branch that clocks it with its registers
+source $::env(STLF_ROOT)/flow/common/bank_clock.tcl
+
 if {[info exists ::env(STLF_SPLIT_CLOCKS)]} {
   source $::env(STLF_ROOT)/flow/common/clock_split.tcl
 }
 
 set_propagated_clock [all_clocks]
 source $::env(STLF_ROOT)/flow/common/clock_balance.tcl
+if {[info exists ::env(STLF_PAD_CLOCKS)]} {
+  source $::env(STLF_ROOT)/flow/common/clock_pad.tcl
+}
 if {[llength $::trunk_clock_pins]} {
   source $::env(STLF_ROOT)/flow/top/slice_trunk.tcl
 }

@@ -111,7 +111,9 @@ export STLF_SCAN_IN_BUFFER = 1
 # slice's mean register arrival meets the latest. The tree builder's H-tree over the
 # L put branch points on the slices and in the notch, and its registers spread from
 # 459 to 733 ps at SS (mean 619 ps); the own tree holds them within 452 to 495 ps. The
-# tree builder still builds ring_clk. The descriptor macros leave the tree and join
+# tree builder still builds ring_clk, and its leaves then get delay buffers until each
+# meets the latest (flow/common/clock_pad.tcl): its tree spread the top's 348 ring
+# registers from 335.5 to 545.7 ps at SS. The descriptor macros leave the tree and join
 # the register tree afterwards, as the banks do in the slice.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
@@ -119,6 +121,7 @@ export PRE_CTS_TCL = $(STLF_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 export STLF_TRUNK_BLOCKS = stlf_slice
 export STLF_SPLIT_CLOCKS = ring_clk
+export STLF_PAD_CLOCKS = ring_clk
 export STLF_SCAN_EN_REPAIR = 1
 # each clock gate's scan enable on a buffer among its 16 nearest gates
 export STLF_SCAN_EN_GROUP = 16
