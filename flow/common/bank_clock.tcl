@@ -74,37 +74,39 @@ if {$bank_buffers} {
   }
   lassign [bank_offsets $buffers] worst offsets
   puts [format "clock: bank pins %.1f ps in all from their registers' mean with every copy beside its leaf" $worst]
-  set fixed {}
+  # each round moves up the latest copy whose move shrinks the sum; none, and it ends
   for {set round 0} {$round < 3 * $bank_buffers} {incr round} {
-    # the latest copy that can still move up
-    set pick ""
+    set order {}
     for {set index 0} {$index < $bank_buffers} {incr index} {
       lassign [lindex $feeds $index] level levels
-      if {$index in $fixed || $level + 1 >= [llength $levels] || [lindex $offsets $index] <= 0} {
-        continue
-      }
-      if {$pick eq "" || [lindex $offsets $index] > [lindex $offsets $pick]} {
-        set pick $index
+      if {$level + 1 < [llength $levels] && [lindex $offsets $index] > 0} {
+        lappend order [list $index [lindex $offsets $index]]
       }
     }
-    if {$pick eq ""} {
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+      set pick [lindex $entry 0]
+      lassign [lindex $feeds $pick] level levels
+      set buffer [lindex $buffers $pick]
+      [$buffer findITerm A] connect [lindex $levels $level+1]
+      lassign [bank_offsets $buffers] moved_worst moved_offsets
+      if {$moved_worst < $worst} {
+        lset feeds $pick 0 [expr {$level + 1}]
+        set worst $moved_worst
+        set offsets $moved_offsets
+        puts [format "clock: %s on %s, bank pins %.1f ps in all from their registers' mean" \
+          [$buffer getName] [[lindex $levels $level+1] getName] $worst]
+        set moved 1
+        break
+      }
+      [$buffer findITerm A] connect [lindex $levels $level]
+    }
+    if {!$moved} {
       break
     }
-    lassign [lindex $feeds $pick] level levels
-    set buffer [lindex $buffers $pick]
-    [$buffer findITerm A] connect [lindex $levels $level+1]
-    lassign [bank_offsets $buffers] moved_worst moved_offsets
-    if {$moved_worst < $worst} {
-      lset feeds $pick 0 [expr {$level + 1}]
-      set worst $moved_worst
-      set offsets $moved_offsets
-      puts [format "clock: %s on %s, bank pins %.1f ps in all from their registers' mean" \
-        [$buffer getName] [[lindex $levels $level+1] getName] $worst]
-    } else {
-      [$buffer findITerm A] connect [lindex $levels $level]
-      lappend fixed $pick
-    }
   }
+  # the last try may have been undone: every offset as it stands
+  lassign [bank_offsets $buffers] worst offsets
   for {set index 0} {$index < $bank_buffers} {incr index} {
     puts [format "clock: %s on %s, %+.1f ps from its registers' mean" [[lindex $buffers $index] getName] \
       [[[[lindex $buffers $index] findITerm A] getNet] getName] [lindex $offsets $index]]
