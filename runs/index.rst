@@ -509,6 +509,26 @@ the stage was not reached.
      - 0
      - 56,859 um2 of cells; flat ring_clk skew 182.9 ps, clk skew 124.1 ps
      - twelfth_pass.rst
+   * - slice thirteenth pass, present RTL, bank clock copies one level up (base)
+     - stlf_slice
+     - global route; detailed route running at the record
+     - -100.9 (flow's view at global route; -39.8 at the tree)
+     - -2.979 (flow's view, global route)
+     - +10.0 (flow's view)
+     - 0
+     -
+     - register clock pins 243.6 to 287.7 ps at the tree (SS)
+     - thirteenth_pass.rst
+   * - top thirteenth pass, ring_clk leaves padded (base), slice views of the twelfth pass's eco1
+     - stlf
+     - clock tree; global route running at the record
+     - +0.017 (flow's view at the tree)
+     -
+     - +10.0 (flow's view)
+     -
+     -
+     - ring_clk leaves 414.3 to 445.1 ps at the tree (SS), 368 delay buffers
+     - thirteenth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

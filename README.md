@@ -22,8 +22,16 @@ gates, the path that the per-slot compare shortens), and the top was laid out on
 through detailed route (setup -64.8 ps before the ECO rounds, as in earlier passes). Flat timing now judges every clock, and `ring_clk` misses the
 100 ps skew limit (153.9 ps on the eleventh pass's layouts, 182.9 ps on the twelfth's
 routed top): the tree builder's tree over the top's own `ring_clk` registers spreads
-them. The twelfth pass's slice also brings `clk` skew to 124.1 ps, its bank read
-clock pins arriving about 110 ps after most of its registers.
+them. The twelfth pass's slice also brings `clk` skew to 124.1 ps, its bank clock
+pins arriving 35 to 60 ps after its registers' mean.
+
+The thirteenth pass (runs/thirteenth_pass.rst) mends both clock faults in the flow:
+each bank's clock copy hangs one tree level higher (slice register clock pins at the
+tree 243.6 to 287.7 ps, was 243.5 to 319.6 ps), and the top's `ring_clk` leaves get
+delay buffers up to the latest leaf (414.3 to 445.1 ps at the tree, was 223.8 to
+431.9 ps). Its layouts of the present RTL were not finished at this commit: the slice
+reads setup -100.9 ps at global route in the flow's view, the per-slot compare having
+put the skid head's address compare on the skid clock gates' enable.
 
 The last layouts that passed the sign-off command at both levels are those of the
 RTL of commit 7b086e2: the slice's eighth pass (SIGNOFF PASS stlf_slice, 29 passed,
@@ -46,13 +54,13 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat (runs/twelfth_pass.rst) |
 | Coverage, lines and branches | 90% | slice 100% and 100% (337 lines, 158 branches); top 100% and 100% (926 lines, 382 branches), commit 294b9c7 | runs/twelfth_pass.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
-| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished) (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst |
+| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished); thirteenth pass, present RTL: -100.9 ps at global route in the flow's view (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
 | Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open) | runs/eleventh_pass.rst, runs/twelfth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open); thirteenth pass at the tree (flow's M5 estimate, SS): slice register clock pins 243.6 to 287.7 ps, top ring_clk leaves 414.3 to 445.1 ps, not yet routed | runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst |
 | SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 7.0% (eleventh pass, 5,254 of 75,566 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
@@ -158,9 +166,16 @@ names the twelfth pass.
 - `ring_clk` skew through the hierarchy: 153.9 ps at SS against 100 ps. The tree
   builder's tree over the top's own `ring_clk` registers, from the hub to the ring
   links beside each slice, spreads them (312.9 to 495.8 ps, 182.9 ps, on the twelfth
-  pass's routed top); no attempt at the tree has been made yet.
+  pass's routed top). First attempt on the thirteenth pass: delay buffers on its
+  leaves (414.3 to 445.1 ps at the tree); not yet read on a routed layout.
 - `clk` skew through the hierarchy on the twelfth pass: 124.1 ps at SS, from the
-  slice's bank read clock pins (77.2 ps on the eleventh pass).
+  slice's bank clock pins (77.2 ps on the eleventh pass). The thirteenth pass's bank
+  clock copies one tree level higher bring the slice's register clock pins to 243.6
+  to 287.7 ps at the tree; not yet read on a routed layout.
+- The slice's setup on the present RTL: -100.9 ps at global route in the flow's view
+  (thirteenth pass), the skid head's 41-bit address compare with each E1 slot lying
+  on the enable of the skid clock gates, which the tree clocks 113 ps before their
+  registers.
 - Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
