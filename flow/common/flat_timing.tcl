@@ -29,6 +29,10 @@ if {[info exists ::env(STLF_ESTIMATE_DB)]} {
   }
   read_db $::env(STLF_ESTIMATE_DB)
   source $platform/setRC.tcl
+  # Both flows build and judge their clock trees with clock wires on M5, where the
+  # platform's value is 51 ohm/um against M5's 19, and their trunks are routed on M5
+  # to M7; the estimate takes the same clock wire values.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $::env(STLF_ESTIMATE_SPEF)
   exit
 }
