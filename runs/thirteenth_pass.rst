@@ -96,35 +96,52 @@ clock tree and later stages run here (``make top-final-grt`` with those views).
 Flat timing at the tree stage
 -----------------------------
 
-``make flat-timing`` at SS in mode func on the two tree-stage databases (the top's
-4_cts with the slice's 4_cts, both netlists, SPEFs written from each placement)::
+``make flat-timing`` at SS in mode func on tree-stage databases of both levels (each
+level's 4_cts, both netlists, SPEFs written from each placement with the clock wires
+on M5, as both flows build and judge their trees; commit of this record). The
+twelfth pass's pair (top and slice of the RTL of commit 4dea1b0 at the tree) was read
+the same way for the comparison:
 
-    setup WNS -97.9 ps, TNS -7152.3 ps
-    hold WNS -21.0 ps, TNS -140.4 ps
-    clock ring_clk: 1476 register clock pins, insertion max 587.6 ps
-      (u_ring_hub.u_node.ring_out[38]), min 400.6 ps (u_slice1/u_ring_node.ring_out[6]),
-      skew 187.0 ps
-    clock clk: 42952 register clock pins, insertion max 558.7 ps
-      (u_slice3/u_lookup.e4_done[12]), min 422.9 ps (u_reset_clk.u_sync.q), skew 135.8 ps
-    u_slice0..3: clk at the first clock cell 222.2, 231.4, 227.2, 275.3 ps
-    clock pin slew: worst 289.2 ps, 0 pins over 320 ps
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-These clock figures do not agree with the flow's own reading of the same trees
-(``ring_clk`` leaves 414.3 to 445.1 ps, slice 3's ``clk`` trunk +0.5 ps from the top
-registers' mean), because the SPEF that flat timing writes from a placement uses the
-platform's clock wire values (51 ohm/um), where the flow's tree is built and judged on
-M5 (19 ohm/um): the long wires to the hub's registers and to slice 3 read slower.
-On the twelfth pass the routed figures came out below the tree stage's M5 estimate
-(``ring_clk`` 312.9 to 495.8 ps routed, 335.5 to 545.7 ps at the tree). Neither clock's
-skew can therefore be judged met or missed before the routed layouts; the setup miss
-is the slice's skid gate path of the table above.
+   * - Figure (SS, func)
+     - Twelfth pass at the tree
+     - Thirteenth pass at the tree
+   * - ``ring_clk`` insertion, skew
+     - 314.2 to 511.6 ps (``ring_link[177]``, ``u_ring_hub.u_node.ring_out[38]``),
+       197.4 ps
+     - 387.0 to 432.2 ps (``u_slice1/u_ring_node.ring_out[6]``,
+       ``u_slice3/u_ring_node.config0[1]``), 45.3 ps
+   * - ``clk`` insertion, skew
+     - 406.3 to 506.3 ps (max at ``u_slice1`` bank 3 ``rclk``), 99.9 ps
+     - 401.2 to 468.0 ps (max ``u_slice1/u_skid.next_valid``, min the top's
+       descriptor memory), 66.7 ps
+   * - clock pin slew
+     - 136.6 ps at most
+     - 136.6 ps at most
+   * - setup WNS, TNS
+     - -36.2 ps, -2.013 ns (skid gate enables)
+     - -79.8 ps, -3.422 ns (skid gate enables, present RTL)
+   * - hold WNS
+     - +13.8 ps
+     - +12.3 ps
+
+The same run with the platform's clock wire values (51 ohm/um, the estimate before
+this commit) read ``ring_clk`` 400.6 to 587.6 ps and ``clk`` 422.9 to 558.7 ps on the
+thirteenth pass's pair: the long wires to the hub's registers and to slice 3 read
+slower there than the flow's trees are built for. On the twelfth pass the routed
+figures came out below the tree stage's (``ring_clk`` 312.9 to 495.8 ps routed). Both
+clocks now meet both limits at the tree stage; they are judged met only on the
+routed layouts.
 
 Open
 ----
 
 - Both levels still have to be routed, given their ECO rounds and signed off; the
   slice's setup miss at the skid gate enables stands (above).
-- ``ring_clk`` and ``clk`` skew are judged here on the tree stage only; the routed
-  figures of flat timing come with the finished layouts.
+- ``ring_clk`` and ``clk`` skew meet the limits at the tree stage only (45.3 and 66.7
+  ps); the routed figures of flat timing come with the finished layouts.
 - The top was placed and its tree built against the twelfth pass's slice views, not
   the views of the slice laid out here.

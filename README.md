@@ -29,7 +29,8 @@ The thirteenth pass (runs/thirteenth_pass.rst) mends both clock faults in the fl
 each bank's clock copy hangs one tree level higher (slice register clock pins at the
 tree 243.6 to 287.7 ps, was 243.5 to 319.6 ps), and the top's `ring_clk` leaves get
 delay buffers up to the latest leaf (414.3 to 445.1 ps at the tree, was 223.8 to
-431.9 ps). Its layouts of the present RTL were not finished at this commit: the slice
+431.9 ps). Flat timing of both levels at the tree stage reads `ring_clk` skew 45.3 ps
+(197.4 ps on the twelfth pass's tree stage) and `clk` skew 66.7 ps (99.9 ps). Its layouts of the present RTL were not finished at this commit: the slice
 reads setup -100.9 ps at global route in the flow's view, the per-slot compare having
 put the skid head's address compare on the skid clock gates' enable.
 
@@ -60,7 +61,7 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open); thirteenth pass at the tree (flow's M5 estimate, SS): slice register clock pins 243.6 to 287.7 ps, top ring_clk leaves 414.3 to 445.1 ps, not yet routed | runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open); thirteenth pass at the tree (flow's M5 estimate, SS): slice register clock pins 243.6 to 287.7 ps, top ring_clk leaves 414.3 to 445.1 ps; flat at the tree stage clk 401.2 to 468.0 ps (66.7 ps), ring_clk 387.0 to 432.2 ps (45.3 ps); not yet routed | runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst |
 | SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 7.0% (eleventh pass, 5,254 of 75,566 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
@@ -167,7 +168,8 @@ names the twelfth pass.
   builder's tree over the top's own `ring_clk` registers, from the hub to the ring
   links beside each slice, spreads them (312.9 to 495.8 ps, 182.9 ps, on the twelfth
   pass's routed top). First attempt on the thirteenth pass: delay buffers on its
-  leaves (414.3 to 445.1 ps at the tree); not yet read on a routed layout.
+  leaves (414.3 to 445.1 ps at the tree; flat skew 45.3 ps at the tree stage); not
+  yet read on a routed layout.
 - `clk` skew through the hierarchy on the twelfth pass: 124.1 ps at SS, from the
   slice's bank clock pins (77.2 ps on the eleventh pass). The thirteenth pass's bank
   clock copies one tree level higher bring the slice's register clock pins to 243.6
