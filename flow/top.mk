@@ -8,12 +8,13 @@ TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(
 	WORK_HOME=$(TOP_BUILD) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
-# detailed routing takes fourteen threads, always the same number so that it repeats
-TOP_ROUTE_CPUS ?= 0-13
+# detailed routing takes seven threads, always the same number so that it repeats, beside
+# the slice's eight
+TOP_ROUTE_CPUS ?= 8-14
 TOP_ROUTE_FLOW = TMPDIR=/tmp taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_BUILD) \
-	NUM_CORES=14 \
+	NUM_CORES=7 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 # The ECO's detailed route of the touched nets takes eight threads: on fourteen, the
 # seventh pass's grew from 31 to 45 GB and was killed.

@@ -87,6 +87,9 @@ if {[info exists ::env(STLF_SPLIT_CLOCKS)]} {
 
 set_propagated_clock [all_clocks]
 source $::env(STLF_ROOT)/flow/common/clock_balance.tcl
+if {[info exists ::env(STLF_DIRECT_GATES)]} {
+  source $::env(STLF_ROOT)/flow/common/gate_direct.tcl
+}
 if {[info exists ::env(STLF_PAD_CLOCKS)]} {
   source $::env(STLF_ROOT)/flow/common/clock_pad.tcl
 }

@@ -84,6 +84,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(STLF_ROOT)/flow/common/cts_before.tcl
 export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
+# Every clock gate drives its registers itself once the tree stands, as an SLVT ICGx5
+# with delay buffers ahead of its clock pin, so that its enable is captured as late as
+# its registers allow (flow/common/gate_direct.tcl). The builder's gated branches
+# (ICGx1 and two BUFx24 levels) clocked the gates 113 ps before their registers.
+export STLF_DIRECT_GATES = *
+export STLF_DIRECT_MASTER = ICGx5_ASAP7_75t_SL
 
 # routing
 # Trunks are routed on M5 and M6 first and their guides kept, then every net with the
