@@ -293,18 +293,36 @@ module stlf_intake (
   logic       cmd_load;
   logic       cmd_clk;
 
+  // A first beat takes a place in the group table's list, which only a group's completion
+  // frees. Groups that an accepted squash covers never complete, so from the accepted squash
+  // a first beat in the squashed range leaves the skid without a place (its fragments are cut
+  // at the fragment queues), and neither the squash nor an ignored squash waits for a place.
+  // The range test reads only registers: a beat whose side word is not yet written waits a cycle.
+  logic [1:0] side_squashed;
+  logic       head_squashed;
+
+  for (genvar k = 0; k < 2; k++) begin : g_side_squash
+    logic [7:0] distance;
+
+    assign distance = side[k][11:4] - squash_held_age;
+    assign side_squashed[k] = !distance[7];
+  end
+
+  assign head_squashed = squash_pending && squash_valid && (side_count != 2'd0)
+                         && side_squashed[skid_read_pointer];
+
   // the returned credit is used in the cycle it lands, so the hub register adds no cycle to the four-beat loop
   assign cmd_free = (!cmd_west_valid || cmd_west_ready) && ((spine_credit != 3'd0) || spine_credit_back);
-  assign beat_go = ((side_count != 2'd0) || track_beat) && cmd_free && (!head_first || info_room);
-  assign squash_go = squash_pending && !track_squash && (skid_count == 2'd0) && !track_beat
-                     && cmd_free && info_room;
+  assign beat_go = ((side_count != 2'd0) || track_beat) && cmd_free && (!head_first || info_room || head_squashed);
+  assign squash_go = squash_pending && !track_squash && (skid_count == 2'd0) && !track_beat && cmd_free;
   assign squash_start = squash_go && squash_valid;
-  assign squash_skip = squash_go && !squash_valid;
+  // an ignored squash sends nothing, so it ends without waiting for the beats ahead of it
+  assign squash_skip = squash_pending && !track_squash && !squash_valid;
   assign squash_age = squash_held_age;
   assign cmd_load = beat_go || squash_start;
   assign skid_pop = beat_go;
 
-  assign info_push = beat_go && head_first;
+  assign info_push = beat_go && head_first && !head_squashed;
   assign info_data = {head_attr, head_count, head_size, head_stride, head_addr};
 
   always_ff @(posedge clk) begin

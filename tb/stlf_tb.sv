@@ -2219,6 +2219,63 @@ module stlf_tb;
       drain_all(4000);
     end
 
+    // A squash of the eight groups that hold the group table's eight places must end. An
+    // uncommitted group H fills every entry of slice 3, eight one-beat groups for slice 3 then
+    // wait for an entry, and the squash covers those eight. In the second round H is committed
+    // in the squash cycle, and the first two beats of a ninth group wait in the intake for a
+    // place when the squash comes.
+    for (int round = 0; round < 2; round++) begin
+      store_group filler;
+      store_group waiting[$];
+      store_beat beats[$];
+      store_group ninth;
+      int waited;
+      for (int i = 0; i < ENTRIES; i++)
+        beats.push_back(make_beat(window_base + 48'h60 + 48'(128 * i), 32'd8, 8, 4, 4'h5));
+      filler = make_group(beats);
+      send_groups(groups_of(filler));
+      while (filler.accepted < ENTRIES) wait_cycles(1);
+      waited = 0;
+      while (!filler.written && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!filler.written) fail("group filling slice 3 not reported written");
+      for (int j = 1; j <= 8; j++) begin
+        beats.delete();
+        beats.push_back(make_beat(window_base + 48'h60 + 48'(128 * (ENTRIES + j)), 32'd8, 8, 4, 4'h5));
+        waiting.push_back(make_group(beats));
+        send_groups(groups_of(waiting[j - 1]));
+      end
+      beats.delete();
+      for (int k = 0; k < 3; k++)
+        beats.push_back(make_beat(window_base + 48'h60 + 48'(128 * (ENTRIES + 9 + k)), 32'd8, 8, 4, 4'h5));
+      ninth = make_group(beats);
+      ninth.stop_after = 2;
+      if (round == 1) send_groups(groups_of(ninth));
+      waited = 0;
+      while (waited < 100 && (waiting[7].accepted == 0 || (round == 1 && ninth.accepted < 2))) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waiting[7].accepted == 0) fail("eight groups for the full slice 3 not taken");
+      if (round == 1 && ninth.accepted < 2) fail("first two beats of the ninth group not taken");
+      wait_cycles(40);
+      foreach (waiting[j]) if (waiting[j].written) fail("group written into the full slice 3");
+      @(posedge clk);
+      squash_target = waiting[0];
+      commit_force = round == 1;
+      wait_cycles(1);
+      commit_force = 1'b0;
+      waited = 0;
+      while (squash_pending && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (squash_pending) fail($sformatf("squash of the groups holding every group table place did not finish (round %0d)", round));
+      drain_all(4000);
+    end
+
     // random traffic with frequent squashes
     random_traffic();
     squash_percent = 4;
