@@ -346,6 +346,15 @@ status6) are not exact around a squash. A two-word skid that holds two
 waiting words of squashed groups while the mark is not yet on the port is
 not covered by the second cut (see Open items).
 
+The group table keeps each group's first-beat fields in one of eight places
+until the group is reported written, and a first beat takes its place when it
+leaves the intake's skid. Squashed groups are never reported, so from the
+accepted squash a first beat of the squashed range leaves the skid without a
+place, the squash mark waits for no place, and an ignored squash pulses
+``st_squash_done`` without waiting for the beats ahead of it. No step from a
+squash to ``st_squash_done`` then waits for a place that only the squashed
+groups or a later commit could free.
+
 A group whose last written report arrives in the cycle of ``st_squash``, with
 an age at or younger than ``st_squash_age``, is held for one cycle. If the
 squash covers it the group is dropped, and otherwise it is reported one cycle
@@ -1062,7 +1071,10 @@ ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
      - Squashes with fragments, reports and loads in flight. Squashes of a
        fragment that waits for the tail of a full slice 0, and of a group
        whose fragments fill the input skid of a full slice 0 or 3 and its
-       fragment queue ahead of the squash mark.
+       fragment queue ahead of the squash mark. A squash of the eight groups
+       that hold the group table's eight places, waiting on a full slice 3,
+       once with the filling group uncommitted and once with it committed in
+       the squash cycle and a ninth group's first beats waiting for a place.
      - ``st_written_age`` and ``st_squash_done`` order, no hang
    * - test=onebeat
      - A stream of one-beat groups of 32 contiguous bytes at random sectors,
