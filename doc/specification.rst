@@ -1072,9 +1072,10 @@ ports by ``tb/stlf_slice_tb.sv`` for requests that the top never makes.
        fragment that waits for the tail of a full slice 0, and of a group
        whose fragments fill the input skid of a full slice 0 or 3 and its
        fragment queue ahead of the squash mark. A squash of the eight groups
-       that hold the group table's eight places, waiting on a full slice 3,
-       once with the filling group uncommitted and once with it committed in
-       the squash cycle and a ninth group's first beats waiting for a place.
+       that hold the group table's eight places, waiting on a full slice 3:
+       with the filling group uncommitted; with a ninth group's first beats
+       waiting for a place and the filling group committed in the squash
+       cycle; and with the ninth group waiting and no commit.
      - ``st_written_age`` and ``st_squash_done`` order, no hang
    * - test=onebeat
      - A stream of one-beat groups of 32 contiguous bytes at random sectors,

@@ -2221,10 +2221,12 @@ module stlf_tb;
 
     // A squash of the eight groups that hold the group table's eight places must end. An
     // uncommitted group H fills every entry of slice 3, eight one-beat groups for slice 3 then
-    // wait for an entry, and the squash covers those eight. In the second round H is committed
-    // in the squash cycle, and the first two beats of a ninth group wait in the intake for a
-    // place when the squash comes.
-    for (int round = 0; round < 2; round++) begin
+    // wait for an entry, and the squash covers those eight. In the second and third rounds the
+    // first two beats of a ninth group wait in the intake for a place when the squash comes; in
+    // the second H is committed in the squash cycle, so that its drain lets slice 3 write the
+    // first squashed group's fragment that is already inside it, and in the third nothing frees
+    // a place.
+    for (int round = 0; round < 3; round++) begin
       store_group filler;
       store_group waiting[$];
       store_beat beats[$];
@@ -2252,14 +2254,14 @@ module stlf_tb;
         beats.push_back(make_beat(window_base + 48'h60 + 48'(128 * (ENTRIES + 9 + k)), 32'd8, 8, 4, 4'h5));
       ninth = make_group(beats);
       ninth.stop_after = 2;
-      if (round == 1) send_groups(groups_of(ninth));
+      if (round > 0) send_groups(groups_of(ninth));
       waited = 0;
-      while (waited < 100 && (waiting[7].accepted == 0 || (round == 1 && ninth.accepted < 2))) begin
+      while (waited < 100 && (waiting[7].accepted == 0 || (round > 0 && ninth.accepted < 2))) begin
         wait_cycles(1);
         waited++;
       end
       if (waiting[7].accepted == 0) fail("eight groups for the full slice 3 not taken");
-      if (round == 1 && ninth.accepted < 2) fail("first two beats of the ninth group not taken");
+      if (round > 0 && ninth.accepted < 2) fail("first two beats of the ninth group not taken");
       wait_cycles(40);
       foreach (waiting[j]) if (waiting[j].written) fail("group written into the full slice 3");
       @(posedge clk);
