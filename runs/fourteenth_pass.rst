@@ -1,0 +1,58 @@
+Fourteenth pass: squash without a place, clock gates that drive their registers
+================================================================================
+
+This pass lays out both levels again on the present RTL, which adds one change at the
+top (the squash no longer waits for a place in the group table's list), and mends the
+slice's setup miss at the clock gate enables in the flow.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Cause and change
+     - Test or figure
+   * - A squash never ends when the group table's eight places are held by the
+       groups that it squashes (top RTL).
+     - The group table keeps each group's first-beat fields in one of eight places
+       until the group is reported written. A first beat needed a place to leave the
+       intake's skid, and the squash needed a place and an empty skid to start. The
+       squashed groups' fragments and end marks are cut at the fragment queues, so
+       they are never reported and never free their places. An ignored squash waited
+       the same way on older groups. From the accepted squash, a first beat of the
+       squashed range now leaves the skid without a place (the side word's age read
+       against the held squash age, from registers), the squash start waits for no
+       place, and an ignored squash ends without waiting for the beats ahead of it
+       (``rtl/stlf_intake.sv``).
+     - bench test=squash, three new rounds: a group filling all 19 entries of slice
+       3 and eight one-beat groups for slice 3 squashed (uncommitted filler); the
+       same with a ninth group's first two beats waiting for a place and the filler
+       committed in the squash cycle; the same with the ninth group and no commit.
+       Before the change the first round does not end its squash in 2,000 cycles
+       (BENCH FAIL). With only the squash start freed from the place, rounds one and
+       two pass and round three fails (the second round's commit lets slice 3 write
+       a squashed fragment that is already inside it, which frees a place). After
+       the change the squash test passes at seeds 1 to 9, the random test at seeds 1
+       to 9, and the other eleven tests at seed 1 (local Verilator runs);
+       ``make bench-top`` passes with 100% of lines (926) and branches (382).
+   * - Slice setup at the clock gate enables: -100.9 ps at global route on the
+       thirteenth pass, at the input skid's gate copies.
+     - A gate's enable is captured at its own clock pin, which the tree builder puts
+       as far ahead of its registers as the gated branch is deep: an ICGx1, a BUFx24
+       and a second BUFx24 level below each gate copy (about 21 registers each), 113
+       ps at SS. After the tree, each gate now drives its registers itself: the
+       branch's buffers (and the builder's dummy loads) go, the gate becomes an SLVT
+       ICGx5, and BUFx4 delay buffers ahead of its clock pin bring its registers back
+       to their mean arrival before the change (``flow/common/gate_direct.tcl``,
+       ``STLF_DIRECT_GATES`` and ``STLF_DIRECT_MASTER`` in the slice's
+       configuration). The SLVT gate also needs 40 ps of enable setup against 62 to
+       82 ps for the RVT ICGx1.
+     - Read first on the thirteenth pass's tree-stage database: skid head gate
+       enables -41.9 ps to +35.7 ps (SS, M5 estimate, before any repair); with every
+       gate, worst setup -41.9 to +5.5 ps and total 0.80 ns to 0, hold +9.7 ps. In
+       the flow: 287 gates, 6,342 registers, 1,320 branch buffers removed, 614 delay
+       buffers; registers -12.7 to +12.7 ps off their arrival before; gate clock pins
+       up to 80.6 ps later.
