@@ -87,8 +87,8 @@ slice and the synthesized top.
 command on each, then the project's own checks (rules reports, scan shift
 simulation, flat timing). The slice's sign-off runs beside the top's flow. It took
 4 h 57 min on 15 cores and 47 GB for the sixth pass and runs outside CI; detailed routing takes
-ten threads in the slice and fourteen at the top (about 35 GB) for the route step, and
-eight for the ECO's route of the nets that it touched (about 32 GB). The stages can be run one at
+eight threads in the slice and seven at the top for the route step, so that both run side
+by side, and eight for the ECO's route of the nets that it touched (about 32 GB). The stages can be run one at
 a time:
 
 | Target | What it does |
@@ -153,6 +153,15 @@ Three changes of the twelfth pass each come with a test that fails without them
 - Each ring node's status capture waits for the 64-cycle settle count after `rst_n`,
   as the configuration copy does, so the ring side never copies `status_hold` while it
   changes (`make bench-node`; before, copies came within 8 ps of a change).
+
+A fourth change, of the fourteenth pass, comes with its test (runs/fourteenth_pass.rst):
+
+- A squash no longer waits for a place in the group table's list of eight, which only
+  the squashed groups' completion or a later commit could free: from the accepted
+  squash a first beat of the squashed range leaves the intake's skid without a place,
+  the squash start waits for no place, and an ignored squash ends without waiting for
+  the beats ahead of it (bench test=squash, three rounds with the eight places held by
+  the squashed groups; before, the squash did not end in 2,000 cycles).
 
 ## Open items
 
