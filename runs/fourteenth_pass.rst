@@ -56,3 +56,38 @@ Changes
        the flow: 287 gates, 6,342 registers, 1,320 branch buffers removed, 614 delay
        buffers; registers -12.7 to +12.7 ps off their arrival before; gate clock pins
        up to 80.6 ps later.
+
+Runs
+----
+
+Slice: RTL unchanged since commit 294b9c7; synthesis, floorplan and placement of the
+thirteenth pass's build; the tree and later stages run on the flow of commit a4d217d.
+
+- Tree (4_1_cts): setup -11.9 ps, hold +9.8 ps in the flow's view after the hook's
+  repair (thirteenth pass: -39.8 ps). Bank copies stay on the level above their leaf.
+- Global route: overflow 0; setup -113.7 ps before the stage's repair and -30.3 ps
+  after it (22 endpoints, the skid head gate copies' enables), hold +10.0 ps (334
+  hold buffers), all with global-route parasitics in the flow's view; thirteenth pass
+  -100.9 ps. The same database on placement estimates with M5 clock wires reads +7.9 ps.
+
+Top: RTL of commit d1d49ec (the squash change), laid out from synthesis with the
+twelfth pass's slice views (the slice's new views are written from its routed layout
+later in the pass, and sign-off reads those).
+
+- Tree: ``ring_clk`` leaves 350.0 to 534.5 ps before the pads and 517.9 to 547.6 ps
+  after, on 338 delay buffers (35.3 ps each); ``clk`` free registers at 460.8 ps and
+  gated ones at 466.3 ps (SS, M5 estimate). Setup -0.6 ps, hold +6.9 ps in the flow's
+  view after repair.
+- Global route: overflow 0; setup -53.2 ps at one endpoint (``u_slice0/frag_age[1]``,
+  against the slice view's setup at that pin), hold +10.0 ps after repair.
+
+Flat timing at the tree stage (``make flat-timing`` at SS, mode func, both levels'
+4_cts, SPEFs from each placement with M5 clock wires):
+
+- setup -45.5 ps (total -0.67 ns), all at slice 0's skid gate enables, reached from
+  the top's west fragment queue (``frag_age``) through a 147 ps hold buffer at the
+  slice's input: the gates' clock pins now come up to 80 ps later, so the input's
+  minimum delay (15 ps) needs more hold delay on the way to them;
+- hold +11.7 ps;
+- ``ring_clk`` 484.5 to 535.6 ps, skew 51.1 ps; ``clk`` 404.2 to 480.3 ps, skew 76.1
+  ps; clock pin slew at most 181.2 ps.
