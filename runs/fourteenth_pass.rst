@@ -86,8 +86,9 @@ Flat timing at the tree stage (``make flat-timing`` at SS, mode func, both level
 
 - setup -45.5 ps (total -0.67 ns), all at slice 0's skid gate enables, reached from
   the top's west fragment queue (``frag_age``) through a 147 ps hold buffer at the
-  slice's input: the gates' clock pins now come up to 80 ps later, so the input's
-  minimum delay (15 ps) needs more hold delay on the way to them;
+  slice's input. Such hold buffers stand behind most fragment and load inputs in
+  both passes (594 delay cells within four buffer stages of the 655 inputs on this
+  pass's tree, 612 on the thirteenth's), for the inputs' 15 ps minimum delay;
 - hold +11.7 ps;
 - ``ring_clk`` 484.5 to 535.6 ps, skew 51.1 ps; ``clk`` 404.2 to 480.3 ps, skew 76.1
   ps; clock pin slew at most 181.2 ps.
