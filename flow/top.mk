@@ -8,13 +8,15 @@ TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(
 	WORK_HOME=$(TOP_BUILD) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
-# detailed routing takes seven threads, always the same number so that it repeats, beside
-# the slice's eight
-TOP_ROUTE_CPUS ?= 8-14
+# Detailed routing takes fourteen threads, always the same number so that it repeats, and
+# never runs beside the slice's: on the fourteenth pass the top's on seven threads held 31
+# GB from its first iteration on, the slice's grew from 14 to 27 GB in a stubborn-tile
+# iteration, and the top's was killed for memory.
+TOP_ROUTE_CPUS ?= 0-13
 TOP_ROUTE_FLOW = TMPDIR=/tmp taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_BUILD) \
-	NUM_CORES=7 \
+	NUM_CORES=14 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 # The ECO's detailed route of the touched nets takes eight threads: on fourteen, the
 # seventh pass's grew from 31 to 45 GB and was killed.

@@ -87,8 +87,8 @@ slice and the synthesized top.
 command on each, then the project's own checks (rules reports, scan shift
 simulation, flat timing). The slice's sign-off runs beside the top's flow. It took
 4 h 57 min on 15 cores and 47 GB for the sixth pass and runs outside CI; detailed routing takes
-eight threads in the slice and seven at the top for the route step, so that both run side
-by side, and eight for the ECO's route of the nets that it touched (about 32 GB). The stages can be run one at
+eight threads in the slice and fourteen at the top (about 33 GB) for the route step, never
+side by side, and eight for the ECO's route of the nets that it touched (about 32 GB). The stages can be run one at
 a time:
 
 | Target | What it does |
