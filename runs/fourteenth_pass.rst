@@ -70,6 +70,20 @@ thirteenth pass's build; the tree and later stages run on the flow of commit a4d
   hold buffers), all with global-route parasitics in the flow's view; thirteenth pass
   -100.9 ps. The same database on placement estimates with M5 clock wires reads +7.9 ps.
 
+- Detailed route (eight threads, beside the top's on seven): violations after each
+  iteration 32,751, 6,933, 6,650, 1,058, 179, 72, 43, 40 and 40 (the last three
+  "guides tiles" iterations: 31 metal spacing, 3 shorts and 3 end-of-line keep-outs on
+  M2, one spacing on M3, two on M6), each of the last ones two to five minutes at
+  11 to 14 GB. The ninth iteration, the router's first on stubborn tiles, grew from
+  14 GB to 44 GB in 30 minutes while still at 40 violations, and was stopped before
+  it ran the machine out of memory; no routed database was written. The twelfth
+  pass's slice, with the builder's gated branches, went 17,606, 3,130, 2,660, 120,
+  10, 6, 6 and 0. Where the 40 violations lie was not read (the router writes its
+  report only at its end); pin access analysis on the global-route database finds
+  every standard-cell and macro pin reachable (0 of 111,159 pins without an access
+  point). This pass therefore has no routed slice, no ECO, no new slice views and no
+  slice sign-off.
+
 Top: RTL of commit d1d49ec (the squash change), laid out from synthesis with the
 twelfth pass's slice views (the slice's new views are written from its routed layout
 later in the pass, and sign-off reads those).
@@ -80,6 +94,11 @@ later in the pass, and sign-off reads those).
   view after repair.
 - Global route: overflow 0; setup -53.2 ps at one endpoint (``u_slice0/frag_age[1]``,
   against the slice view's setup at that pin), hold +10.0 ps after repair.
+- Detailed route, first start (seven threads beside the slice's eight): 41,504, 8,166
+  and 6,594 violations after the first three iterations, 31 GB resident (32.2 GB
+  peak); killed for memory in the fourth when the slice's stubborn-tile iteration
+  grew. Started again alone on fourteen threads (flow/top.mk now keeps the two
+  apart); see the run table for how far it came.
 
 Flat timing at the tree stage (``make flat-timing`` at SS, mode func, both levels'
 4_cts, SPEFs from each placement with M5 clock wires):

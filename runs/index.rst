@@ -529,6 +529,36 @@ the stage was not reached.
      -
      - ring_clk leaves 414.3 to 445.1 ps at the tree (SS), 368 delay buffers
      - thirteenth_pass.rst
+   * - slice fourteenth pass, clock gates driving their registers (base)
+     - stlf_slice
+     - detailed route stopped at 40 violations (stubborn-tile iteration at 44 GB)
+     - -30.3 (flow's view at global route; -11.9 at the tree)
+     - -0.246 (flow's view, global route, endpoints)
+     - +10.0 (flow's view)
+     - 0
+     - 40 router markers, no database written
+     - 287 gates, 614 delay buffers, 1,320 branch buffers removed
+     - fourteenth_pass.rst
+   * - top fourteenth pass, squash RTL (base), slice views of the twelfth pass's eco1
+     - stlf
+     - global route; detailed route on seven threads killed for memory, started again on fourteen
+     - -53.2 (flow's view at global route; -0.6 at the tree)
+     -
+     - +10.0 (flow's view)
+     - 0
+     - 6,594 router markers after the third iteration when killed
+     - ring_clk leaves 517.9 to 547.6 ps at the tree (SS), 338 delay buffers
+     - fourteenth_pass.rst
+   * - flat timing at the tree stage, fourteenth pass
+     - both
+     - tree stage of both levels
+     - -45.5 (flat, slice 0's skid gate enables)
+     - -0.674 (flat)
+     - +11.7 (flat)
+     -
+     -
+     - ring_clk skew 51.1 ps, clk skew 76.1 ps, clock pin slew at most 181.2 ps
+     - fourteenth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

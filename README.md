@@ -12,27 +12,26 @@ outline whose north-east third belongs to the core's scalar unit.
 
 ![the block on the final layouts (top after the eleventh pass's second ECO round, slices of the eighth pass): standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
-The RTL of this commit carries the twelfth pass's changes (runs/twelfth_pass.rst): the
-intake takes one beat a cycle, acknowledges that ride on one waiting load no longer
-hold E2, each ring node's status capture waits after `rst_n`, and the slice compares
-a waiting fragment with each E1 slot in parallel. Neither level has yet been laid out
-and signed off on this RTL. The slice laid out on the RTL before the last change
-passed every sign-off check but setup (-25.8 ps at SS at the input skid's clock
-gates, the path that the per-slot compare shortens), and the top was laid out on it
-through detailed route (setup -64.8 ps before the ECO rounds, as in earlier passes). Flat timing now judges every clock, and `ring_clk` misses the
-100 ps skew limit (153.9 ps on the eleventh pass's layouts, 182.9 ps on the twelfth's
-routed top): the tree builder's tree over the top's own `ring_clk` registers spreads
-them. The twelfth pass's slice also brings `clk` skew to 124.1 ps, its bank clock
-pins arriving 35 to 60 ps after its registers' mean.
+The RTL of this commit carries every change of the open repair: the intake takes one
+beat a cycle, acknowledges that ride on one waiting load no longer hold E2, each ring
+node's status capture waits after `rst_n`, the slice compares a waiting fragment with
+each E1 slot in parallel (runs/twelfth_pass.rst), and a squash no longer waits for a
+place in the group table's list (runs/fourteenth_pass.rst). Neither level has been
+laid out to the end and signed off on this RTL.
 
-The thirteenth pass (runs/thirteenth_pass.rst) mends both clock faults in the flow:
-each bank's clock copy hangs one tree level higher (slice register clock pins at the
-tree 243.6 to 287.7 ps, was 243.5 to 319.6 ps), and the top's `ring_clk` leaves get
-delay buffers up to the latest leaf (414.3 to 445.1 ps at the tree, was 223.8 to
-431.9 ps). Flat timing of both levels at the tree stage reads `ring_clk` skew 45.3 ps
-(197.4 ps on the twelfth pass's tree stage) and `clk` skew 66.7 ps (99.9 ps). Its layouts of the present RTL were not finished at this commit: the slice
-reads setup -100.9 ps at global route in the flow's view, the per-slot compare having
-put the skid head's address compare on the skid clock gates' enable.
+The flow now hangs each of the slice's bank clock copies on the tree level nearest
+its registers' mean, pads the top's `ring_clk` leaves to the latest leaf
+(runs/thirteenth_pass.rst), and lets every slice clock gate drive its registers
+itself as an SLVT ICGx5, with delay buffers ahead of its clock pin
+(runs/fourteenth_pass.rst). On the fourteenth pass the slice's setup in the flow's
+view is -11.9 ps after the tree and -30.3 ps at global route (-39.8 and -100.9 ps on
+the thirteenth); its detailed route stalled at 40 violations on M2 to M6 and its
+stubborn-tile iteration outgrew the machine's memory, so there is no routed slice on
+the present RTL. The top of the present RTL is laid out through global route
+(overflow 0, setup -53.2 ps at one slice input in the flow's view); its detailed
+route was started again on its own at this commit. Flat timing of both levels at the
+tree stage reads `ring_clk` skew 51.1 ps, `clk` skew 76.1 ps and setup -45.5 ps at
+slice 0's skid gate enables, reached from the top's fragment queue.
 
 The last layouts that passed the sign-off command at both levels are those of the
 RTL of commit 7b086e2: the slice's eighth pass (SIGNOFF PASS stlf_slice, 29 passed,
@@ -55,13 +54,13 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat (runs/twelfth_pass.rst) |
 | Coverage, lines and branches | 90% | slice 100% and 100% (337 lines, 158 branches); top 100% and 100% (926 lines, 382 branches), commit 294b9c7 | runs/twelfth_pass.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
-| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished); thirteenth pass, present RTL: -100.9 ps at global route in the flow's view (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst |
+| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished); thirteenth pass, present slice RTL: -100.9 ps at global route in the flow's view; fourteenth pass, gates driving their registers: -11.9 ps after the tree, -30.3 ps at global route (22 endpoints), not routed (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
 | Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
-| Global route overflow | none | slice 0 (eighth pass); top 0 (seventh pass, and the eighth pass's third try) | runs/eighth_pass.rst, runs/seventh_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open); thirteenth pass at the tree (flow's M5 estimate, SS): slice register clock pins 243.6 to 287.7 ps, top ring_clk leaves 414.3 to 445.1 ps; flat at the tree stage clk 401.2 to 468.0 ps (66.7 ps), ring_clk 387.0 to 432.2 ps (45.3 ps); not yet routed | runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst |
+| Global route overflow | none | slice 0 (eighth pass; fourteenth pass); top 0 (seventh pass, and the eighth pass's third try; fourteenth pass) | runs/eighth_pass.rst, runs/seventh_pass.rst, runs/fourteenth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open); thirteenth pass at the tree (flow's M5 estimate, SS): slice register clock pins 243.6 to 287.7 ps, top ring_clk leaves 414.3 to 445.1 ps; flat at the tree stage clk 401.2 to 468.0 ps (66.7 ps), ring_clk 387.0 to 432.2 ps (45.3 ps); fourteenth pass, flat at the tree stage: clk 404.2 to 480.3 ps (76.1 ps), ring_clk 484.5 to 535.6 ps (51.1 ps), clock pin slew at most 181.2 ps; not yet routed | runs/eleventh_pass.rst, runs/thirteenth_pass.rst, runs/fourteenth_pass.rst |
 | SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 7.0% (eleventh pass, 5,254 of 75,566 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.3% of the rows on the final layout | runs/entries.rst, runs/eighth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,027 synthesized with ENTRIES 19 | runs/entries.rst |
@@ -168,25 +167,26 @@ A fourth change, of the fourteenth pass, comes with its test (runs/fourteenth_pa
 Each of the first five is a row of signoff/pending, with its figure. The layout
 figures come from the eleventh pass's final layout at the top (runs/eleventh_pass.rst)
 and the eighth pass's in the slice, on the RTL of commit 7b086e2, unless an item
-names the twelfth pass.
+names a later pass.
 
-- Both levels are to be laid out and signed off on the present RTL. The twelfth
-  pass's slice, on the RTL before the per-slot compare, missed setup by 25.8 ps at SS
-  at the input skid's clock gate enables (runs/twelfth_pass.rst).
-- `ring_clk` skew through the hierarchy: 153.9 ps at SS against 100 ps. The tree
-  builder's tree over the top's own `ring_clk` registers, from the hub to the ring
-  links beside each slice, spreads them (312.9 to 495.8 ps, 182.9 ps, on the twelfth
-  pass's routed top). First attempt on the thirteenth pass: delay buffers on its
-  leaves (414.3 to 445.1 ps at the tree; flat skew 45.3 ps at the tree stage); not
-  yet read on a routed layout.
-- `clk` skew through the hierarchy on the twelfth pass: 124.1 ps at SS, from the
-  slice's bank clock pins (77.2 ps on the eleventh pass). The thirteenth pass's bank
-  clock copies one tree level higher bring the slice's register clock pins to 243.6
-  to 287.7 ps at the tree; not yet read on a routed layout.
-- The slice's setup on the present RTL: -100.9 ps at global route in the flow's view
-  (thirteenth pass), the skid head's 41-bit address compare with each E1 slot lying
-  on the enable of the skid clock gates, which the tree clocks 113 ps before their
-  registers.
+- Both levels are to be laid out and signed off on the present RTL. The slice's
+  detailed route of the fourteenth pass stalled at 40 violations (31 metal spacing on
+  M2) and its stubborn-tile iteration grew to 44 GB; where the violations lie is to be
+  read first (runs/fourteenth_pass.rst). The twelfth pass's slice, on the RTL before
+  the per-slot compare, routed clean and missed setup by 25.8 ps at SS.
+- `ring_clk` skew through the hierarchy: 153.9 ps at SS against 100 ps on the
+  eleventh pass's layouts (182.9 ps on the twelfth pass's routed top), from the tree
+  builder's tree over the top's own `ring_clk` registers. With the leaves padded to
+  the latest (thirteenth pass) flat timing reads 51.1 ps at the tree stage on the
+  fourteenth pass; not yet read on a routed layout.
+- `clk` skew through the hierarchy: 124.1 ps at SS on the twelfth pass, from the
+  slice's bank clock pins; 76.1 ps at the tree stage on the fourteenth pass; not yet
+  read on a routed layout.
+- The slice's setup on the present RTL: -30.3 ps at global route in the flow's view
+  on the fourteenth pass (-100.9 ps on the thirteenth, before the clock gates drove
+  their registers), at the skid head gate copies' enables. Flat timing at the tree
+  stage misses by 45.5 ps at slice 0's skid gate enables from the top's fragment
+  queue, through a 147 ps hold buffer at the slice's input.
 - Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
