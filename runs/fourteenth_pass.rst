@@ -98,7 +98,10 @@ later in the pass, and sign-off reads those).
   and 6,594 violations after the first three iterations, 31 GB resident (32.2 GB
   peak); killed for memory in the fourth when the slice's stubborn-tile iteration
   grew. Started again alone on fourteen threads (flow/top.mk now keeps the two
-  apart); see the run table for how far it came.
+  apart): 41,504, 8,166, 6,594, 249, 14, 4, 4, 2 and 0 violations in 58 minutes,
+  34.6 GB peak. This routed top is of the present RTL but was placed, its tree built
+  and routed against the twelfth pass's slice views; its ECO rounds, its final
+  report with the new slice views and its sign-off wait for the slice.
 
 Flat timing at the tree stage (``make flat-timing`` at SS, mode func, both levels'
 4_cts, SPEFs from each placement with M5 clock wires):

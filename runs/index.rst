@@ -541,12 +541,12 @@ the stage was not reached.
      - fourteenth_pass.rst
    * - top fourteenth pass, squash RTL (base), slice views of the twelfth pass's eco1
      - stlf
-     - global route; detailed route on seven threads killed for memory, started again on fourteen
+     - detailed route: on seven threads killed for memory (6,594 markers), on fourteen threads alone clean
      - -53.2 (flow's view at global route; -0.6 at the tree)
      -
      - +10.0 (flow's view)
      - 0
-     - 6,594 router markers after the third iteration when killed
+     - 0 router markers (fourteen threads, 58 min, 34.6 GB)
      - ring_clk leaves 517.9 to 547.6 ps at the tree (SS), 338 delay buffers
      - fourteenth_pass.rst
    * - flat timing at the tree stage, fourteenth pass
