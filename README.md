@@ -27,9 +27,10 @@ itself as an SLVT ICGx5, with delay buffers ahead of its clock pin
 view is -11.9 ps after the tree and -30.3 ps at global route (-39.8 and -100.9 ps on
 the thirteenth); its detailed route stalled at 40 violations on M2 to M6 and its
 stubborn-tile iteration outgrew the machine's memory, so there is no routed slice on
-the present RTL. The top of the present RTL is laid out through global route
-(overflow 0, setup -53.2 ps at one slice input in the flow's view); its detailed
-route was started again on its own at this commit. Flat timing of both levels at the
+the present RTL. The top of the present RTL is routed in detail with no router
+marker (overflow 0 and setup -53.2 ps at one slice input in the flow's view at global
+route), placed and routed against the twelfth pass's slice views; its ECO rounds and
+sign-off wait for the slice. Flat timing of both levels at the
 tree stage reads `ring_clk` skew 51.1 ps, `clk` skew 76.1 ps and setup -45.5 ps at
 slice 0's skid gate enables, reached from the top's fragment queue.
 
