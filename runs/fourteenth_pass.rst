@@ -102,6 +102,11 @@ later in the pass, and sign-off reads those).
   34.6 GB peak. This routed top is of the present RTL but was placed, its tree built
   and routed against the twelfth pass's slice views; its ECO rounds, its final
   report with the new slice views and its sign-off wait for the slice.
+- Routed, before any ECO (filled layout, the flow's extraction, slow and fast
+  corners loaded, the twelfth pass's slice views): setup -65.8 ps (total -3.49 ns),
+  worst at the west builder's queue 0 fragment data registers; hold -7.9 ps at load
+  port 3's data registers and -0.5 ps at one ``ring_clk`` reset register's scan
+  input. The eleventh pass's routed top read -72.6 ps before its ECO rounds.
 
 Flat timing at the tree stage (``make flat-timing`` at SS, mode func, both levels'
 4_cts, SPEFs from each placement with M5 clock wires):
@@ -114,3 +119,14 @@ Flat timing at the tree stage (``make flat-timing`` at SS, mode func, both level
 - hold +11.7 ps;
 - ``ring_clk`` 484.5 to 535.6 ps, skew 51.1 ps; ``clk`` 404.2 to 480.3 ps, skew 76.1
   ps; clock pin slew at most 181.2 ps.
+
+Open
+----
+
+- The slice's detailed route: where its 40 violations lie is to be read first (a
+  route capped before the stubborn-tile iterations writes its report), then the
+  cause mended; then its ECO rounds, views and sign-off.
+- The top's ECO rounds and sign-off on the new slice views, and flat timing of the
+  routed pair in both modes at SS and FF, with ``ring_clk`` and ``clk`` skew.
+- Flat setup at the tree stage misses by 45.5 ps at slice 0's skid gate enables,
+  reached from the top's fragment queue through a hold buffer at the slice input.

@@ -542,9 +542,9 @@ the stage was not reached.
    * - top fourteenth pass, squash RTL (base), slice views of the twelfth pass's eco1
      - stlf
      - detailed route: on seven threads killed for memory (6,594 markers), on fourteen threads alone clean
-     - -53.2 (flow's view at global route; -0.6 at the tree)
-     -
-     - +10.0 (flow's view)
+     - -65.8 routed before the ECO (flow's extraction); -53.2 at global route; -0.6 at the tree
+     - -3.49 (routed)
+     - -7.9 routed before the ECO; +10.0 at global route (flow's view)
      - 0
      - 0 router markers (fourteen threads, 58 min, 34.6 GB)
      - ring_clk leaves 517.9 to 547.6 ps at the tree (SS), 338 delay buffers
