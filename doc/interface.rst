@@ -624,7 +624,8 @@ R4
   ``st_done``. ``st_attr`` is constant within a group. A group needs at most
   ``ENTRIES`` entries in any one slice. Because a young group can wait for
   entries that only the drain of older groups frees, the core must be able to
-  commit older groups while a beat waits on ``st_ready``.
+  commit older groups while a beat waits on ``st_ready`` or a squash waits for
+  ``st_squash_done``.
 
 R5
   After ``st_squash`` the core presents no beat and no further squash before

@@ -353,7 +353,9 @@ accepted squash a first beat of the squashed range leaves the skid without a
 place, the squash mark waits for no place, and an ignored squash pulses
 ``st_squash_done`` without waiting for the beats ahead of it. No step from a
 squash to ``st_squash_done`` then waits for a place that only the squashed
-groups or a later commit could free.
+groups could free. The mark still follows the fragments of older groups, so
+``st_squash_done`` can wait for commits that free entries for them (interface
+specification, rule R4).
 
 A group whose last written report arrives in the cycle of ``st_squash``, with
 an age at or younger than ``st_squash_age``, is held for one cycle. If the

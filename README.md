@@ -157,7 +157,7 @@ Three changes of the twelfth pass each come with a test that fails without them
 A fourth change, of the fourteenth pass, comes with its test (runs/fourteenth_pass.rst):
 
 - A squash no longer waits for a place in the group table's list of eight, which only
-  the squashed groups' completion or a later commit could free: from the accepted
+  the squashed groups' completion could free: from the accepted
   squash a first beat of the squashed range leaves the intake's skid without a place,
   the squash start waits for no place, and an ignored squash ends without waiting for
   the beats ahead of it (bench test=squash, three rounds with the eight places held by
