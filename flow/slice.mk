@@ -7,13 +7,13 @@ SLICE_FLOW = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOM
 	WORK_HOME=$(SLICE_BUILD) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
-# detailed routing takes eight threads, always the same number so that it repeats; the
+# detailed routing takes fourteen threads, always the same number so that it repeats; the
 # other steps keep six. The top's detailed route does not run beside it (flow/top.mk).
-SLICE_ROUTE_CPUS ?= 0-7
+SLICE_ROUTE_CPUS ?= 0-13
 SLICE_ROUTE_FLOW = taskset -c $(SLICE_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_BUILD) \
-	NUM_CORES=8 \
+	NUM_CORES=14 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 	STLF_REPORTS=$(SLICE_BUILD)/checks TMPDIR=/tmp

@@ -107,6 +107,11 @@ foreach gate $gates {
     $sink disconnect
     $sink connect $gated_net
   }
+  # The builder gave the gate's output net, a trunk until now, its double-spacing rule.
+  # A net with that rule into the registers' clock pins left 40 spacing and short
+  # markers on M2 beside the registers that the detailed router never cleared
+  # (fourteenth pass); the builder's own leaf nets carry no rule.
+  $gated_net setNonDefaultRule NULL
   foreach buffer $buffers {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
