@@ -52,9 +52,10 @@ slice-route: slice-cts
 slice-final: slice-route
 	TMPDIR=/tmp $(SLICE_FLOW) finish
 
-# Timing ECO on the filled layout in two rounds: flavour swaps that keep every wire (flow
-# variant eco1), then sizes and a few buffers on the paths left, with their nets and
-# those beside them routed again (flow variant eco, whose final database the views, the
+# Timing ECO on the filled layout in three rounds: flavour swaps that keep every wire
+# (flow variant eco1), then sizes and a few buffers on the paths left, with their nets
+# and those beside them routed again, then flavour swaps once more on sign-off's
+# extraction of that route (flow variant eco, whose final database the views, the
 # reports and sign-off read). On the twelfth pass the swaps stopped at -30.7 ps with
 # every cell of the worst paths SLVT, from the E2 sector's queue pointer to the input
 # skid's clock gates.
@@ -62,6 +63,15 @@ SLICE_ECO1 := $(SLICE_BUILD)/results/asap7/stlf_slice/eco1
 SLICE_FINAL := $(SLICE_BUILD)/results/asap7/stlf_slice/eco
 SLICE_ECO_SETUP_MARGIN ?= 10
 SLICE_ECO_HOLD_MARGIN ?= 5
+# A third round on sign-off's extraction of the routed ECO: faster flavours of the same
+# footprint on paths under SLICE_ECO_VT_SETUP_MARGIN ps at SS, keeping
+# SLICE_ECO_VT_HOLD_GUARD ps of hold at FF (flow/top/eco_setup_vt.tcl), which need a
+# new GDS only. On the fifteenth pass the sizing round read +5.6 ps and its route -6.3.
+# Then slower flavours of the same footprint on the delay buffers ahead of clock gates
+# whose enables are under the same margin, which clock the gate later
+# (flow/slice/eco_gate_skew.tcl).
+SLICE_ECO_VT_SETUP_MARGIN ?= 10
+SLICE_ECO_VT_HOLD_GUARD ?= 5
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_FINAL)/6_final.gds
 
@@ -70,7 +80,8 @@ $(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_fina
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds
 
-$(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl flow/top/eco_route_detail.tcl
+$(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl flow/top/eco_route_detail.tcl \
+		flow/top/eco_setup_vt.tcl flow/slice/eco_gate_skew.tcl
 	mkdir -p $(SLICE_FINAL) $(SLICE_BUILD)/logs/asap7/stlf_slice/eco
 	env $(SLICE_ENV) STLF_ECO_BASE=$(SLICE_ECO1) STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) \
 		STLF_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(SLICE_FLOW) FLOW_VARIANT=eco run \
@@ -86,6 +97,17 @@ $(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl f
 		grep -q "nets added to" $(SLICE_BUILD)/logs/asap7/stlf_slice/eco/eco_route_detail_$$try.log || exit 1; \
 		test $$try -lt 4 || exit 1; \
 	done
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	signoff run signoff/stlf_slice.toml --only parasitics --out build/signoff/stlf_slice_eco_rc
+	env $(SLICE_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_slice_eco_rc/parasitics \
+		STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(SLICE_ECO_VT_HOLD_GUARD) \
+		$(SLICE_FLOW) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_setup_vt.tcl RUN_LOG_NAME_STEM=eco_setup_vt
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	env $(SLICE_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_slice_eco_rc/parasitics \
+		STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(SLICE_ECO_VT_HOLD_GUARD) \
+		$(SLICE_FLOW) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_gate_skew.tcl RUN_LOG_NAME_STEM=eco_gate_skew
 	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # timing views one corner a session, then the abstracts of the final layout: one

@@ -47,6 +47,45 @@ proc direct_branch {gate} {
   return [list $buffers $sinks]
 }
 
+# A gate's registers in groups of at most STLF_DIRECT_FANOUT clock pins within a box
+# whose half perimeter is at most STLF_DIRECT_SPAN um, each group under a gate of its
+# own: halved along the longer side until each group fits. One ICGx5 on 32 pins across
+# 70 to 93 um read 87 to 121 ps of clock pin slew at TT on the routed slice, against
+# sign-off's 60 ps; 21 pins within 25 um read about 40 ps (fifteenth pass).
+proc direct_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc direct_groups {sinks} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [direct_box $sinks] x0 y0 x1 y1
+  set span [expr {double(($x1 - $x0) + ($y1 - $y0)) / $units}]
+  if {[llength $sinks] <= $::env(STLF_DIRECT_FANOUT) && $span <= $::env(STLF_DIRECT_SPAN)} {
+    return [list $sinks]
+  }
+  set keyed {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      lappend keyed [list [expr {[$box xMin] + [$box xMax]}] $sink]
+    } else {
+      lappend keyed [list [expr {[$box yMin] + [$box yMax]}] $sink]
+    }
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [direct_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [direct_groups [lrange $sorted $half end]]]
+}
+
 proc direct_mean {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -76,13 +115,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::direct_targets {}
 set removed 0
+set clones 0
 foreach gate $gates {
   lassign [direct_branch $gate] buffers sinks
-  set names [lmap iterm $sinks {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-  set pins [lmap name $names {get_pins $name}]
   set clock_pin [get_pins "[$gate getName]/CLK"]
-  set target [direct_mean $pins]
   set before [get_property $clock_pin arrival_max_rise]
+  # each group's mean arrival before the change, which its gate's delay buffers restore
+  set groups [direct_groups $sinks]
+  set group_names {}
+  set group_targets {}
+  foreach group $groups {
+    set names [lmap iterm $group {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    lappend group_names $names
+    lappend group_targets [direct_mean [lmap name $names {get_pins $name}]]
+  }
   foreach sink $sinks {
     set inverted 0
     set net [$sink getNet]
@@ -112,6 +158,29 @@ foreach gate $gates {
   # markers on M2 beside the registers that the detailed router never cleared
   # (fourteenth pass); the builder's own leaf nets carry no rule.
   $gated_net setNonDefaultRule NULL
+  # groups after the first: a gate of their own on the same clock, enable and scan
+  # enable nets, at the group's centre, which detailed placement legalizes
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set name "[$gate getName]_split_$index"
+    set clone [odb::dbInst_create $block $::direct_master $name]
+    foreach term {CLK ENA SE} {
+      [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_split_$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    lassign [direct_box $group] x0 y0 x1 y1
+    $clone setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $clone setPlacementStatus PLACED
+    dict set ::direct_targets $name [dict create target [lindex $group_targets $index] \
+      pins [lindex $group_names $index] pads 0 before $before]
+    incr clones
+  }
   foreach buffer $buffers {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -121,9 +190,10 @@ foreach gate $gates {
     incr removed
   }
   $gate swapMaster $::direct_master
-  dict set ::direct_targets [$gate getName] [dict create target $target pins $names pads 0 before $before]
+  dict set ::direct_targets [$gate getName] [dict create target [lindex $group_targets 0] \
+    pins [lindex $group_names 0] pads 0 before $before]
 }
-puts "direct gates: [llength $gates] gates drive their [tcl::mathop::+ {*}[lmap {g e} $::direct_targets {llength [dict get $e pins]}]] registers directly, $removed branch buffers removed"
+puts "direct gates: [llength $gates] gates and $clones gates for their further groups drive their [tcl::mathop::+ {*}[lmap {g e} $::direct_targets {llength [dict get $e pins]}]] registers directly, $removed branch buffers removed"
 
 # delay buffers in series ahead of the gate's clock pin: add (count > 0) or remove
 proc direct_pad {gate_name count} {

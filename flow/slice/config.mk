@@ -90,6 +90,10 @@ export POST_CTS_TCL = $(STLF_ROOT)/flow/common/cts_after.tcl
 # (ICGx1 and two BUFx24 levels) clocked the gates 113 ps before their registers.
 export STLF_DIRECT_GATES = *
 export STLF_DIRECT_MASTER = ICGx5_ASAP7_75t_SL
+# A gate takes at most 24 register clock pins within a box of 35 um half perimeter, and
+# a copy of the gate takes each further group, for sign-off's clock pin slew at TT.
+export STLF_DIRECT_FANOUT = 24
+export STLF_DIRECT_SPAN = 35
 
 # routing
 # Trunks are routed on M5 and M6 first and their guides kept, then every net with the
