@@ -15,6 +15,14 @@ SLICE_ROUTE_FLOW = taskset -c $(SLICE_ROUTE_CPUS) $(MAKE) --no-print-directory -
 	WORK_HOME=$(SLICE_BUILD) \
 	NUM_CORES=14 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+# The gate split's route of a few hundred nets takes four threads, always the same, so
+# that it can run beside the top's ECO route for memory (about 13 GB against 31).
+SLICE_SPLIT_ROUTE_CPUS ?= 8-11
+SLICE_SPLIT_ROUTE_FLOW = taskset -c $(SLICE_SPLIT_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	WORK_HOME=$(SLICE_BUILD) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_ENV = STLF_ROOT=$(CURDIR) STLF_LEVEL=slice STLF_RESULTS=$(SLICE_RESULTS) \
 	STLF_REPORTS=$(SLICE_BUILD)/checks TMPDIR=/tmp
 SLICE_OPENROAD = env $(SLICE_ENV) taskset -c $(SLICE_CPUS) openroad -threads 6 -no_init -exit
@@ -72,6 +80,12 @@ SLICE_ECO_HOLD_MARGIN ?= 5
 # (flow/slice/eco_gate_skew.tcl).
 SLICE_ECO_VT_SETUP_MARGIN ?= 10
 SLICE_ECO_VT_HOLD_GUARD ?= 5
+# Then a copy of each clock gate whose registers' clock pins read more than
+# SLICE_ECO_CLOCK_SLEW ps at TT on the same extraction, for sign-off's 60 ps, routed with
+# the nets beside it, with the next drive strength on the driver of its enable net
+# (flow/slice/eco_gate_split.tcl); then the delay buffer flavours once more on
+# sign-off's extraction of that route.
+SLICE_ECO_CLOCK_SLEW ?= 50
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_FINAL)/6_final.gds
 
@@ -81,7 +95,8 @@ $(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_fina
 	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds
 
 $(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl flow/top/eco_route_detail.tcl \
-		flow/top/eco_setup_vt.tcl flow/slice/eco_gate_skew.tcl
+		flow/top/eco_setup_vt.tcl flow/slice/eco_gate_skew.tcl flow/slice/eco_gate_split.tcl \
+		flow/common/gate_direct_groups.tcl
 	mkdir -p $(SLICE_FINAL) $(SLICE_BUILD)/logs/asap7/stlf_slice/eco
 	env $(SLICE_ENV) STLF_ECO_BASE=$(SLICE_ECO1) STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) \
 		STLF_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(SLICE_FLOW) FLOW_VARIANT=eco run \
@@ -108,6 +123,27 @@ $(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl f
 		STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(SLICE_ECO_VT_HOLD_GUARD) \
 		$(SLICE_FLOW) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_gate_skew.tcl RUN_LOG_NAME_STEM=eco_gate_skew
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	env $(SLICE_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_slice_eco_rc/parasitics \
+		STLF_ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) $(SLICE_FLOW) FLOW_VARIANT=eco CORNERS=typical run \
+		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_gate_split.tcl RUN_LOG_NAME_STEM=eco_gate_split
+	rm -f $(SLICE_FINAL)/eco_split_extra_nets.txt
+	for try in 1 2 3 4; do \
+		if env STLF_ECO_EXTRA_NETS=$(SLICE_FINAL)/eco_split_extra_nets.txt \
+			STLF_ECO_ROUTE_LOG=$(SLICE_BUILD)/logs/asap7/stlf_slice/eco/eco_split_route_$$try.log \
+			TMPDIR=/tmp $(SLICE_SPLIT_ROUTE_FLOW) FLOW_VARIANT=eco run \
+			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_split_route_$$try; then \
+			break; \
+		fi; \
+		grep -q "nets added to" $(SLICE_BUILD)/logs/asap7/stlf_slice/eco/eco_split_route_$$try.log || exit 1; \
+		test $$try -lt 4 || exit 1; \
+	done
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	signoff run signoff/stlf_slice.toml --only parasitics --out build/signoff/stlf_slice_split_rc
+	env $(SLICE_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_slice_split_rc/parasitics \
+		STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(SLICE_ECO_VT_HOLD_GUARD) \
+		$(SLICE_FLOW) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_gate_skew.tcl RUN_LOG_NAME_STEM=eco_gate_skew_2
 	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # timing views one corner a session, then the abstracts of the final layout: one
