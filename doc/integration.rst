@@ -216,20 +216,24 @@ the block's. Flat timing of both levels with their final parasitics gives:
      - Skew
    * - ``clk``
      - SS
-     - 397.8 to 474.9 ps (42,284 pins)
-     - 77.2 ps
+     - 405.1 to 487.7 ps (42,952 pins)
+     - 82.6 ps
    * - ``clk``
      - FF
-     - 256.0 to 331.0 ps
-     - 74.9 ps
+     - 253.6 to 330.1 ps
+     - 76.5 ps
    * - ``ring_clk``
      - SS
-     - 324.5 to 478.4 ps (1,476 pins)
-     - 153.9 ps
+     - 445.9 to 545.9 ps (1,476 pins)
+     - 100.1 ps
+   * - ``ring_clk``
+     - FF
+     - 272.2 to 348.2 ps
+     - 76.0 ps
 
-These are the flat timing runs on the eleventh pass's final layouts (``make
-flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for every
-clock. Of the ``clk`` insertion at most 300 ps lie inside a slice (251.3 to 252.0 ps measured at SS). The timing models
+These are the flat timing runs on the fifteenth pass's final layouts of both levels
+(``make flat-timing``, record "Fifteenth pass"). The limits are 595 ps of insertion
+and 100 ps of skew for every clock; ``ring_clk`` at SS is 0.1 ps over. Of the ``clk`` insertion at most 300 ps lie inside a slice (264.1 to 264.8 ps measured at SS). The timing models
 refer every arc to the clock pin with this insertion included, so the chip
 times its paths to the block against the pin. The port budgets below are
 measured from the clock edge at a block register of mean insertion, which is
@@ -460,10 +464,11 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-Both levels pass the sign-off command on the RTL of commit 7b086e2, the slice on its
+Both levels passed the sign-off command on the RTL of commit 7b086e2, the slice on its
 eighth pass's layout and the top on the eleventh pass's final layout (record "Eleventh
-pass"). The block is not released; the items below are still listed or worth the chip
-team's attention, each with its figure.
+pass"). The present RTL is laid out to the end at both levels on the fifteenth pass
+(record "Fifteenth pass") and does not yet pass. The block is not released; the items
+below are still listed or worth the chip team's attention, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -472,29 +477,22 @@ team's attention, each with its figure.
    * - Item
      - State
    * - Layouts of the present RTL
-     - Not yet signed off. The twelfth pass's slice, on the RTL before the E1
-       conflict compare was split by slot, missed setup by 25.8 ps at SS inside the
-       slice (record "Twelfth pass").
+     - The fifteenth pass's slice misses setup by 2.0 ps at SS at two clock gate
+       enables inside it and passes every other check; the top has one pin 10.3 ps
+       over its 320 ps slew limit at SS, inside the block.
    * - ``ring_clk`` skew
-     - 153.9 ps at SS through the hierarchy (324.5 to 478.4 ps) against 100 ps. The
-       spread is that of the top's own ``ring_clk`` registers; the slices are
-       balanced to their mean.
+     - 100.1 ps at SS through the hierarchy (445.9 to 545.9 ps) against 100 ps, 76.0
+       ps at FF.
    * - Setup and hold at the top
-     - Met at SS, TT and FF in both modes in the top's sign-off (setup +10.1 ps at SS,
-       hold +6.2 ps at FF), so the port budgets below and the ports' minimum delay of
-       0 hold.
-   * - Slew at the top
-     - Met: no pin over its limit at any corner; the worst is 0.318 ns at SS against
-       0.32 ns, inside the block.
+     - Met at SS, TT and FF in both modes in the top's sign-off of the fifteenth pass,
+       so the port budgets below and the ports' minimum delay of 0 hold.
    * - Flat timing through both levels
-     - Slack passes at SS and FF in both modes: setup +0.7 ps at SS, hold +3.2 ps
-       at FF. The ``ring_clk`` skew above misses.
-       The slice's model reads the hold of its outputs up to 13.7 ps better than flat
-       timing, so the top gives paths out of a slice 20 ps of hold in its own view.
-       These paths lie inside the block and are not in the top's model.
+     - func SS: setup -2.1 ps (inside slice 0 to 3 at the same gate enables as the
+       slice's own miss), hold +1.6 ps; func FF: setup +118.9 ps, hold +3.5 ps;
+       shift passes at both corners but for the ``ring_clk`` skew at SS.
    * - Trunk reports
-     - 895 clock trunk segments below M6 at the top and 421 below M5 in the
-       slice, against zero.
+     - 1,181 clock trunk segments below M6 at the top and 243 below M5 in the
+       slice on the fifteenth pass's layouts, against zero.
    * - Views
      - ``make views`` and ``make views-fault`` ran on the eleventh pass's final
        layout of the top and the eighth pass's slice in the working folder (the top's

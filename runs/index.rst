@@ -559,6 +559,36 @@ the stage was not reached.
      -
      - ring_clk skew 51.1 ps, clk skew 76.1 ps, clock pin slew at most 181.2 ps
      - fourteenth_pass.rst
+   * - slice fifteenth pass, final (eco, after the gate split)
+     - stlf_slice
+     - sign-off: every check but setup passes; routing clean (0 router markers)
+     - -2.0 (sign-off, 2 endpoints, entry 5's split mask gate enables)
+     - -0.004 (sign-off)
+     - met (sign-off); +6.0 at FF (sign-off's extraction)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - clock pin slew at TT within 60 ps; 458 gates and copies, six split in the ECO
+     - fifteenth_pass.rst
+   * - top fifteenth pass, ECO rounds on the fifteenth pass's slice views (eco)
+     - stlf
+     - sign-off: see fifteenth_pass.rst
+     - +10.2 (ECO session, sign-off's extraction)
+     - 0
+     - +6.4 (ECO session, sign-off's extraction)
+     - 0
+     - 0 router markers after each ECO route
+     - one pin over its slew limit in sign-off (wire31820/A, 330.3 ps at SS)
+     - fifteenth_pass.rst
+   * - flat timing of the fifteenth pass's final layouts
+     - both
+     - final layouts of both levels
+     - -2.1 (flat, func SS)
+     - -0.016 (flat)
+     - +1.6 (flat, SS), +3.5 (FF)
+     -
+     -
+     - ring_clk skew 100.1 ps, clk skew 82.6 ps at SS; 76.0 and 76.5 ps at FF
+     - fifteenth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

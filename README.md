@@ -16,32 +16,32 @@ The RTL of this commit carries every change of the open repair: the intake takes
 beat a cycle, acknowledges that ride on one waiting load no longer hold E2, each ring
 node's status capture waits after `rst_n`, the slice compares a waiting fragment with
 each E1 slot in parallel (runs/twelfth_pass.rst), and a squash no longer waits for a
-place in the group table's list (runs/fourteenth_pass.rst). Neither level has been
-laid out to the end and signed off on this RTL.
+place in the group table's list (runs/fourteenth_pass.rst). Both levels are laid out
+to the end on this RTL (runs/fifteenth_pass.rst); neither passes the sign-off command
+yet.
 
 The flow now hangs each of the slice's bank clock copies on the tree level nearest
 its registers' mean, pads the top's `ring_clk` leaves to the latest leaf
 (runs/thirteenth_pass.rst), and lets every slice clock gate drive its registers
-itself as an SLVT ICGx5, with delay buffers ahead of its clock pin
-(runs/fourteenth_pass.rst). On the fourteenth pass the slice's setup in the flow's
-view is -11.9 ps after the tree and -30.3 ps at global route (-39.8 and -100.9 ps on
-the thirteenth); its detailed route stalled at 40 violations on M2 to M6 and its
-stubborn-tile iteration outgrew the machine's memory, so there is no routed slice on
-the present RTL. The top of the present RTL is routed in detail with no router
-marker (overflow 0 and setup -53.2 ps at one slice input in the flow's view at global
-route), placed and routed against the twelfth pass's slice views; its ECO rounds and
-sign-off wait for the slice. Flat timing of both levels at the
-tree stage reads `ring_clk` skew 51.1 ps, `clk` skew 76.1 ps and setup -45.5 ps at
-slice 0's skid gate enables, reached from the top's fragment queue.
+itself as an SLVT ICGx5, in groups of at most 24 registers within 35 um, with delay
+buffers ahead of its clock pin and without the tree's double-spacing rule on its
+output net (runs/fourteenth_pass.rst, runs/fifteenth_pass.rst). On the fifteenth pass
+both levels of the present RTL are laid out to the end (flow of the commit that adds
+runs/fifteenth_pass.rst): the slice's detailed route is clean in 22 minutes, and its
+final layout passes every sign-off check except setup, -2.0 ps at SS at two clock gate
+enables of one entry (`signoff run signoff/stlf_slice.toml`). The top's ECO rounds ran
+on those slice views; its sign-off is in the table below. Flat timing of the two final
+layouts reads `ring_clk` skew 100.1 ps at SS (153.9 ps on the eleventh pass), `clk`
+skew 82.6 ps, setup -2.1 ps and hold +1.6 ps (func, SS).
 
 The last layouts that passed the sign-off command at both levels are those of the
 RTL of commit 7b086e2: the slice's eighth pass (SIGNOFF PASS stlf_slice, 29 passed,
 runs/eighth_pass.rst) and the top's eleventh pass (SIGNOFF PASS stlf, 29 passed,
 runs/eleventh_pass.rst). The layout rows of the table below are theirs unless a row
-names the twelfth pass. The block is **not released**: signoff/pending lists the
-slice's setup, `ring_clk` skew, the trunk reports (895 segments at the top and 421 in
-the slice against zero) and top mutant 11, and no clean `make signoff` has run (about
-9 h by its stages, more than a session). Each row names the record that gives its
+names a later pass. The block is **not released**: signoff/pending lists the slice's
+setup (-2.0 ps), one slew pin at the top, `ring_clk` skew (100.1 ps), the trunk reports
+(1,181 segments at the top and 243 in the slice against zero) and top mutant 11, and
+no clean `make signoff` has run (about 9 h by its stages, more than a session). Each row names the record that gives its
 figure; [runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
@@ -55,9 +55,9 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | One-beat store groups | one group every two cycles | 0.514 groups a cycle, counted over 800 cycles from cycle 300 of a stream of one-beat groups at random sectors with the drain running | bench test=onebeat (runs/twelfth_pass.rst) |
 | Coverage, lines and branches | 90% | slice 100% and 100% (337 lines, 158 branches); top 100% and 100% (926 lines, 382 branches), commit 294b9c7 | runs/twelfth_pass.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20 (97 and 102 proved to change no output by `make proofs`); slice 30 of 30, 20 of 20 | runs/function_closure.rst |
-| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished); thirteenth pass, present slice RTL: -100.9 ps at global route in the flow's view; fourteenth pass, gates driving their registers: -11.9 ps after the tree, -30.3 ps at global route (22 endpoints), not routed (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst |
-| Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed | runs/eighth_pass.rst |
-| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass | runs/eighth_pass.rst |
+| Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished); thirteenth pass, present slice RTL: -100.9 ps at global route in the flow's view; fourteenth pass, gates driving their registers: -11.9 ps after the tree, -30.3 ps at global route (22 endpoints), not routed; fifteenth pass, present RTL, final layout: -2.0 ps in sign-off at 2 endpoints, the enables of entry 5's split mask gate (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst, runs/fifteenth_pass.rst |
+| Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed (eighth pass); fifteenth pass: met in sign-off, +6.0 ps at FF in sign-off's extraction | runs/eighth_pass.rst, runs/fifteenth_pass.rst |
+| Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass (eighth pass; fifteenth pass: 0 router markers in 22 minutes, DRC, LVS and routing pass in sign-off) | runs/eighth_pass.rst, runs/fifteenth_pass.rst |
 | Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass; fourteenth pass); top 0 (seventh pass, and the eighth pass's third try; fourteenth pass) | runs/eighth_pass.rst, runs/seventh_pass.rst, runs/fourteenth_pass.rst |
@@ -165,37 +165,30 @@ A fourth change, of the fourteenth pass, comes with its test (runs/fourteenth_pa
 
 ## Open items
 
-Each of the first five is a row of signoff/pending, with its figure. The layout
-figures come from the eleventh pass's final layout at the top (runs/eleventh_pass.rst)
-and the eighth pass's in the slice, on the RTL of commit 7b086e2, unless an item
-names a later pass.
+Each of the first six is a row of signoff/pending, with its figure, or a fail of the
+sign-off command. The layout figures come from the fifteenth pass's final layouts of
+the present RTL (runs/fifteenth_pass.rst) unless an item names another pass.
 
-- Both levels are to be laid out and signed off on the present RTL. The slice's
-  detailed route of the fourteenth pass stalled at 40 violations (31 metal spacing on
-  M2) and its stubborn-tile iteration grew to 44 GB; where the violations lie is to be
-  read first (runs/fourteenth_pass.rst). The twelfth pass's slice, on the RTL before
-  the per-slot compare, routed clean and missed setup by 25.8 ps at SS.
-- `ring_clk` skew through the hierarchy: 153.9 ps at SS against 100 ps on the
-  eleventh pass's layouts (182.9 ps on the twelfth pass's routed top), from the tree
-  builder's tree over the top's own `ring_clk` registers. With the leaves padded to
-  the latest (thirteenth pass) flat timing reads 51.1 ps at the tree stage on the
-  fourteenth pass; not yet read on a routed layout.
-- `clk` skew through the hierarchy: 124.1 ps at SS on the twelfth pass, from the
-  slice's bank clock pins; 76.1 ps at the tree stage on the fourteenth pass; not yet
-  read on a routed layout.
-- The slice's setup on the present RTL: -30.3 ps at global route in the flow's view
-  on the fourteenth pass (-100.9 ps on the thirteenth, before the clock gates drove
-  their registers), at the skid head gate copies' enables. Flat timing at the tree
-  stage misses by 45.5 ps at slice 0's skid gate enables from the top's fragment
-  queue, through a 147 ps hold buffer at the slice's input.
-- Trunk reports: 895 segments below M6 at the top and 421 below M5 in the slice.
+- The slice's setup on the present RTL: -2.0 ps at SS in sign-off at the two enables of
+  entry 5's mask clock gate and its copy, on the fifteenth pass's final layout, after
+  the ECO's gate split lengthened their enable net (runs/fifteenth_pass.rst). Every
+  other sign-off check of that slice passes.
+- The top's sign-off on the fifteenth pass's final layout: one pin over its slew limit
+  (`wire31820/A`, 330.3 ps at SS against 320 ps), behind a BUFx12f across 99 um;
+  flavour swaps brought it to 320.9 ps and were not kept (runs/fifteenth_pass.rst).
+- `ring_clk` skew through the hierarchy: 100.1 ps at SS against 100 ps on the
+  fifteenth pass's final layouts (153.9 ps on the eleventh pass's), with the top's
+  leaves padded to the latest; 76.0 ps at FF.
+- Flat setup -2.1 ps at SS (func) on the fifteenth pass's final layouts, flat hold
+  +1.6 ps at SS and +3.5 ps at FF; `clk` skew 82.6 ps at SS.
+- Trunk reports: 1,181 segments below M6 at the top and 243 below M5 in the slice on
+  the fifteenth pass's final layouts.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
   reaches `dr_err` through the descriptor. Top 97 and 102 are proved to change no
   output (`make proofs`), which sign-off does not read.
-- Thin margins where the checks pass: slew 0.318 ns at SS against 0.32 ns at
-  `u_drain.g_slice[0].g_direct.g_entry[0].value[41]`'s D pin, flat setup +0.7 ps at SS
-  (`ld2_addr[43]`), flat hold +3.2 ps at FF.
+- Thin margins where the checks pass (fifteenth pass): slice hold +6.0 ps at FF in
+  sign-off's extraction, flat hold +1.6 ps at SS and +3.5 ps at FF.
 - The route of the touched nets stops with DRT-1231 at an untouched register pin
   (`spare_word[195]`'s SE, three minutes in, in every start of the eleventh pass); the
   Makefile starts it again with that net cleared, which converged.
