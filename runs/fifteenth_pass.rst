@@ -174,3 +174,29 @@ pending rows of this record):
   759 pins) with setup +8.4 ps and hold +7.1 ps; the second failed clocks (71.0 ps, 19
   pins) with setup and hold met; the first form of the split failed setup (-9.6 ps,
   8 endpoints) with clocks met.
+
+Top, final layout with the final slice GDS merged (``signoff run signoff/stlf.toml``):
+
+- SIGNOFF FAIL stlf (not signed off): 27 passed; failed: electrical, levels.
+- Setup +11.1 ps, hold +7.6 ps (every corner and mode met); clocks, DRC, LVS,
+  routing, IR, equivalence, bench and gate simulation pass.
+- electrical: ``wire31820/A`` 330.3 ps at SS, 322 ps at TT, 320 ps at FF against 320
+  ps (one pin).
+- levels: the slice's own run is open (its setup), so no passing run of its own has
+  judged its GDS.
+- The run was started with ``--record``; it wrote its figures to runs/signoff.csv,
+  which was restored, since the run did not pass. Figures: 58,312 synthesized cells,
+  cell area 13,268 um2, 28.8 mW.
+
+Project checks: ``make scan-shift-slice``, ``make scan-shift-top`` (104 chains, 29,708
+bits compared) and ``make scan-shift-fault`` (each broken netlist fails) pass.
+
+Open
+----
+
+- Slice setup -2.0 ps at SS at entry 5's split mask gate enables.
+- One slew pin at the top (``wire31820/A``); a stronger or added repeater needs a
+  routed ECO round.
+- ``ring_clk`` skew 100.1 ps at SS, 0.1 ps over.
+- Trunk reports; top mutant 11; no new ``make views`` for the chip team's views; no
+  clean ``make signoff``.

@@ -30,7 +30,9 @@ both levels of the present RTL are laid out to the end (flow of the commit that 
 runs/fifteenth_pass.rst): the slice's detailed route is clean in 22 minutes, and its
 final layout passes every sign-off check except setup, -2.0 ps at SS at two clock gate
 enables of one entry (`signoff run signoff/stlf_slice.toml`). The top's ECO rounds ran
-on those slice views; its sign-off is in the table below. Flat timing of the two final
+on those slice views; its sign-off meets setup (+11.1 ps) and hold (+7.6 ps) and fails
+on one pin's slew (330.3 ps against 320 ps at SS) and on levels, since the slice's own
+run is open. Flat timing of the two final
 layouts reads `ring_clk` skew 100.1 ps at SS (153.9 ps on the eleventh pass), `clk`
 skew 82.6 ps, setup -2.1 ps and hold +1.6 ps (func, SS).
 
@@ -58,8 +60,8 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Slice setup slack, func, SS | not negative | +0.7 ps routed, after the ECO (-38.9 ps before it in the flow's view); twelfth pass, before the per-slot compare: -25.8 ps in sign-off after the flavour swaps, -15.8 ps in the flow's view after the sizing round (not finished); thirteenth pass, present slice RTL: -100.9 ps at global route in the flow's view; fourteenth pass, gates driving their registers: -11.9 ps after the tree, -30.3 ps at global route (22 endpoints), not routed; fifteenth pass, present RTL, final layout: -2.0 ps in sign-off at 2 endpoints, the enables of entry 5's split mask gate (open) | runs/eighth_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst, runs/fifteenth_pass.rst |
 | Slice hold slack | not negative | +4.2 ps at FF, +10.2 ps at TT, +14.4 ps at SS, routed (eighth pass); fifteenth pass: met in sign-off, +6.0 ps at FF in sign-off's extraction | runs/eighth_pass.rst, runs/fifteenth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, DRC and LVS pass (eighth pass; fifteenth pass: 0 router markers in 22 minutes, DRC, LVS and routing pass in sign-off) | runs/eighth_pass.rst, runs/fifteenth_pass.rst |
-| Top setup slack, func, SS | not negative | +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
-| Top hold slack | not negative | met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
+| Top setup slack, func, SS | not negative | fifteenth pass, present RTL: +11.1 ps in sign-off on the final layout; +10.1 ps on the eleventh pass's final layout, +105.5 ps at TT, +134.4 ps at FF; shift +5.71 ns at SS; -14.2 ps at 4 endpoints on the tenth pass's layout before the second ECO round, -8.8 ps on the ninth's, -72.6 ps at 311 endpoints on the routed layout before any ECO | runs/eleventh_pass.rst, runs/tenth_pass.rst |
+| Top hold slack | not negative | fifteenth pass: +7.6 ps in sign-off, met at every corner in both modes; met at SS, TT and FF in both modes on the eleventh pass's final layout (+16.3 ps at SS, +15.6 ps at TT, +6.2 ps at FF); -16.2 ps at FF at 101 endpoints before any ECO | runs/eleventh_pass.rst |
 | Global route overflow | none | slice 0 (eighth pass; fourteenth pass); top 0 (seventh pass, and the eighth pass's third try; fourteenth pass) | runs/eighth_pass.rst, runs/seventh_pass.rst, runs/fourteenth_pass.rst |
 | Clock insertion, skew | at most 595 ps, 100 ps | slice 262 ps latency, port skew 22.6 ps, skew 37.6 ps (eighth pass); top mean register arrival 431.4 ps at SS, port skew 39.9 ps (sign-off, eleventh pass); flat through the top's final layout of the eleventh pass: clk 397.8 to 474.9 ps, skew 77.2 ps at SS (256.0 to 331.0 ps, 74.9 ps at FF), clock pin slew at most 184.1 ps; ring_clk 324.5 to 478.4 ps, skew 153.9 ps at SS (open); thirteenth pass at the tree (flow's M5 estimate, SS): slice register clock pins 243.6 to 287.7 ps, top ring_clk leaves 414.3 to 445.1 ps; flat at the tree stage clk 401.2 to 468.0 ps (66.7 ps), ring_clk 387.0 to 432.2 ps (45.3 ps); fourteenth pass, flat at the tree stage: clk 404.2 to 480.3 ps (76.1 ps), ring_clk 484.5 to 535.6 ps (51.1 ps), clock pin slew at most 181.2 ps; not yet routed | runs/eleventh_pass.rst, runs/thirteenth_pass.rst, runs/fourteenth_pass.rst |
 | SLVT share | at most 28% of cells | slice 7.2% (eighth pass), top 7.0% (eleventh pass, 5,254 of 75,566 cells) of the final layouts | `make slice-rules`, `make top-rules`, runs/eleventh_pass.rst |
@@ -69,7 +71,7 @@ figure; [runs/index.rst](runs/index.rst) has the table of runs.
 | Static IR drop | 1.2% slice, 0.8% top | slice 1.11% (VDD) and 1.06% (VSS) at 20.1 mW (eighth pass), fed only where the top's M9 straps cross its M8 pins; top 0.557% (VDD) and 0.495% (VSS) with each slice at its own power (eleventh pass, 108.6 mW) | runs/ir_budget.rst, runs/eleventh_pass.rst |
 | Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 421 (eighth pass, routed with the cut trunk guides; 476 before), top 895 on the eleventh pass's final layout (889 on the ninth, 944 on the seventh) (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst, runs/eleventh_pass.rst |
 | Top routing, DRC, LVS | no marker, no class beyond a stock block's | routing check clean (0 router markers after the second ECO round's route of the nets it touched); DRC and LVS pass | runs/eleventh_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (eighth pass's layout; 29 passed in `signoff run signoff/stlf_slice.toml` on commit dece23a); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee, both on the RTL of commit 7b086e2; twelfth pass's slice SIGNOFF FAIL (27 passed; setup, record); no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (eighth pass's layout; 29 passed in `signoff run signoff/stlf_slice.toml` on commit dece23a); top SIGNOFF PASS (29 passed) on the eleventh pass's final layout, `signoff run signoff/stlf.toml -D variant=eco12 --record`, flow of commit 98254ee, both on the RTL of commit 7b086e2; twelfth pass's slice SIGNOFF FAIL (27 passed; setup, record); fifteenth pass, present RTL: slice SIGNOFF OPEN (27 passed; open: slack, record), top SIGNOFF FAIL (27 passed; failed: electrical, one slew pin, and levels, since the slice's run is open), `signoff run signoff/stlf_slice.toml` and `signoff run signoff/stlf.toml` on the flow of commit 30be7cb; no clean `make signoff` yet | runs/eighth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/fifteenth_pass.rst |
 
 ## Using the repository
 
