@@ -25,7 +25,7 @@ Changes
        on the gate's output net, which the tree builder had built as a trunk and given
        its double-spacing rule: 285 nets into 6,340 register clock pins carried the
        rule, against none on the twelfth pass's layout. The rule is now dropped from
-       that net (commit afe8e1c).
+       that net (commit 539e934).
      - Global route after its repair: setup -1.6 ps (-30.3 ps before), overflow 0.
        Detailed route on fourteen threads: 14,911, 2,364, 2,001, 90, 13, 12, 12 and 0
        markers in 17 minutes, 18.4 GB peak (fourteenth pass: 32,751, 6,933, 6,650,
@@ -62,7 +62,7 @@ Runs
 Slice (RTL of commit 294b9c7 for the slice; synthesis, floorplan and placement of the
 thirteenth pass's build):
 
-- First layout (flow of commit afe8e1c): tree setup -11.9 ps, hold +9.8 ps; global
+- First layout (flow of commit 539e934): tree setup -11.9 ps, hold +9.8 ps; global
   route overflow 0, setup -1.6 ps, hold +10.0 ps; detailed route clean as above; routed
   -26.8 ps, after the swap round -19.1 ps, after the sizing round +10.2 ps, routed again
   +8.5 ps (flow's extraction). Sign-off (``signoff run signoff/stlf_slice.toml``): setup
