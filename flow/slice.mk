@@ -84,7 +84,9 @@ SLICE_ECO_VT_HOLD_GUARD ?= 5
 # SLICE_ECO_CLOCK_SLEW ps at TT on the same extraction, for sign-off's 60 ps, routed with
 # the nets beside it, with the next drive strength on the driver of its enable net
 # (flow/slice/eco_gate_split.tcl); then the delay buffer flavours once more on
-# sign-off's extraction of that route.
+# sign-off's extraction of that route, and the flavour swaps for setup once more, since
+# the split's longer enable nets left the enable drivers slow (on the fifteenth pass
+# entry 5's mask gate enables read -2.0 ps behind an RVT driver with 271 ps of slew).
 SLICE_ECO_CLOCK_SLEW ?= 50
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_FINAL)/6_final.gds
@@ -144,6 +146,11 @@ $(SLICE_FINAL)/6_final.gds: $(SLICE_ECO1)/6_final.gds flow/slice/eco_setup.tcl f
 		STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(SLICE_ECO_VT_HOLD_GUARD) \
 		$(SLICE_FLOW) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/slice/eco_gate_skew.tcl RUN_LOG_NAME_STEM=eco_gate_skew_2
+	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	env $(SLICE_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_slice_split_rc/parasitics \
+		STLF_ECO_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(SLICE_ECO_VT_HOLD_GUARD) \
+		$(SLICE_FLOW) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_setup_vt.tcl RUN_LOG_NAME_STEM=eco_setup_vt_2
 	TMPDIR=/tmp $(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # timing views one corner a session, then the abstracts of the final layout: one

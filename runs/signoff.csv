@@ -17,20 +17,22 @@ stlf,setup_slack_ns,0.010108
 stlf,synth_cells,57545
 stlf,timed_endpoints,79018
 stlf,wire_length_um,1.38402e+06
-stlf_slice,bench_cycles,4943
+stlf_slice,bench_cycles,4932
+stlf_slice,bench_intake_beats_per_cycle,1
+stlf_slice,bench_intake_cycles_per_group,4.96
 stlf_slice,bench_load_latency_cycles,8
 stlf_slice,bench_load_sectors_per_cycle,4
-stlf_slice,bench_onebeat_groups_per_cycle,0.509
-stlf_slice,cell_area_um2,5352.76
+stlf_slice,bench_onebeat_groups_per_cycle,0.514
+stlf_slice,cell_area_um2,5100.87
 stlf_slice,core_area_um2,10241.1
 stlf_slice,die_area_um2,10714.7
-stlf_slice,excepted_endpoints,1290
+stlf_slice,excepted_endpoints,1294
 stlf_slice,exceptions,9
-stlf_slice,hold_slack_ns,0.004175
+stlf_slice,hold_slack_ns,0.006022
 stlf_slice,max_delays_ns,10.909
 stlf_slice,period_ns,0.909
-stlf_slice,power_mw,20.1072
-stlf_slice,setup_slack_ns,0.000706
-stlf_slice,synth_cells,26027
-stlf_slice,timed_endpoints,37083
-stlf_slice,wire_length_um,293000
+stlf_slice,power_mw,21.4853
+stlf_slice,setup_slack_ns,0.004233
+stlf_slice,synth_cells,26943
+stlf_slice,timed_endpoints,37589
+stlf_slice,wire_length_um,297373
