@@ -140,28 +140,29 @@ TOP_ECO_SLICE_OUT_HOLD_MARGIN ?= 20
 TOP_ECO_VT_SETUP_MARGIN ?= 10
 TOP_ECO_VT_HOLD_GUARD ?= 5
 
-# The ECO's detailed route in flow variant $(1): the nets that it touched first, started
-# again with the nets at which the router stopped with DRT-1231 cleared as well, up to
-# four starts while each stop comes within 20 minutes, then every net from its guides.
+# The ECO's detailed route in flow variant $(1), its logs named from $(2): the nets that
+# it touched first, started again with the nets at which the router stopped with
+# DRT-1231 cleared as well, up to four starts while each stop comes within 20 minutes,
+# then every net from its guides.
 # The stops of the tenth pass came 50 minutes in, those of the eleventh 3 minutes in.
 define top_eco_detail
 	rm -f $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_extra_nets.txt $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_done
 	for try in 1 2 3 4; do \
 		start=$$(date +%s); \
 		if STLF_ECO_EXTRA_NETS=$(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_extra_nets.txt \
-			STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/$(1)/eco_route_detail_$$try.log \
+			STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/$(1)/$(or $(2),eco_route_detail)_$$try.log \
 			$(TOP_ECO_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=$(1) run \
-			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_$$try; then \
+			RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=$(or $(2),eco_route_detail)_$$try; then \
 			touch $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_done; break; \
 		fi; \
-		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/$(1)/eco_route_detail_$$try.log || exit 1; \
+		grep -q "nets added to" $(TOP_BUILD)/logs/asap7/stlf/$(1)/$(or $(2),eco_route_detail)_$$try.log || exit 1; \
 		test $$(( $$(date +%s) - start )) -lt 1200 || break; \
 	done; \
 	test -f $(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_done || \
 		STLF_ECO_EXTRA_NETS=$(TOP_BUILD)/results/asap7/stlf/$(1)/eco_route_extra_nets.txt STLF_ECO_ROUTE_ALL=1 \
-		STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/$(1)/eco_route_detail_all.log \
+		STLF_ECO_ROUTE_LOG=$(TOP_BUILD)/logs/asap7/stlf/$(1)/$(or $(2),eco_route_detail)_all.log \
 		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=$(1) run \
-		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=eco_route_detail_all
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_detail.tcl RUN_LOG_NAME_STEM=$(or $(2),eco_route_detail)_all
 endef
 
 $(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef flow/slice/eco_timing.tcl \
@@ -184,9 +185,16 @@ $(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
 # over their slew limit and buffers beside slice inputs over theirs, routed with the
 # nets beside them (flow/top/eco_slew.tcl); then, on sign-off's extraction of that
 # routed layout, faster flavours of the same footprint on paths under the setup margin
-# (flow/top/eco_setup_vt.tcl), which need a new GDS only.
+# (flow/top/eco_setup_vt.tcl), which need a new GDS only. A last round repeats the
+# repeaters alone on sign-off's extraction of the result: on the fifteenth pass one
+# repeater input, behind 99 um of wire, was still over its limit (330.3 ps at SS).
+# Last, ring_clk leaf buffers more than TOP_RING_LEAF_SPREAD ps before the median leaf
+# take a slower flavour (flow/top/eco_ring_leaf.tcl): the top's earliest ring_clk
+# register set the skew through the hierarchy at 100.1 ps on the fifteenth pass.
+TOP_RING_LEAF_SPREAD ?= 10
 $(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds flow/top/eco_slew.tcl flow/top/eco_setup_vt.tcl \
-		flow/top/hold_delay.tcl flow/top/slew_size.tcl flow/top/eco_route_detail.tcl
+		flow/top/hold_delay.tcl flow/top/slew_size.tcl flow/top/eco_route_detail.tcl \
+		flow/top/eco_ring_leaf.tcl
 	signoff run signoff/stlf.toml -D variant=eco1 --only parasitics --out build/signoff/stlf_eco1_rc
 	mkdir -p $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/stlf/eco
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_ECO1) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_eco1_rc/parasitics \
@@ -200,6 +208,19 @@ $(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds flow/top/eco_slew.tcl flow/top
 		STLF_ECO_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) STLF_ECO_HOLD_GUARD=$(TOP_ECO_VT_HOLD_GUARD) \
 		$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_setup_vt.tcl RUN_LOG_NAME_STEM=eco_setup_vt
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
+	signoff run signoff/stlf.toml -D variant=eco --only parasitics --out build/signoff/stlf_final_rc
+	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_FINAL) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_final_rc/parasitics \
+		STLF_ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) STLF_ECO_SLICE_OUT_HOLD_MARGIN=0 STLF_ECO_NONE_OK=1 \
+		$(TOP_ROUTE_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_final
+	$(call top_eco_detail,eco,eco_final_route)
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
+	signoff run signoff/stlf.toml -D variant=eco --only parasitics --out build/signoff/stlf_leaf_rc
+	env $(TOP_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_leaf_rc/parasitics \
+		STLF_RING_LEAF_SPREAD=$(TOP_RING_LEAF_SPREAD) STLF_ECO_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) \
+		STLF_ECO_HOLD_GUARD=$(TOP_ECO_VT_HOLD_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_ring_leaf.tcl RUN_LOG_NAME_STEM=eco_ring_leaf
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 
 # picture of the final layout with its wires

@@ -1,22 +1,24 @@
 name,figure,value
-stlf,bench_cycles,4943
+stlf,bench_cycles,4932
+stlf,bench_intake_beats_per_cycle,1
+stlf,bench_intake_cycles_per_group,4.96
 stlf,bench_load_latency_cycles,8
 stlf,bench_load_sectors_per_cycle,4
-stlf,bench_onebeat_groups_per_cycle,0.509
-stlf,cell_area_um2,12742.8
+stlf,bench_onebeat_groups_per_cycle,0.514
+stlf,cell_area_um2,13268.3
 stlf,core_area_um2,132915
 stlf,die_area_um2,134568
 stlf,excepted_endpoints,1200
 stlf,exceptions,16
-stlf,hold_slack_ns,0.006187
+stlf,hold_slack_ns,0.007569
 stlf,max_delays_ns,10.909
 stlf,multicycles,3
 stlf,period_ns,0.909
-stlf,power_mw,108.575
-stlf,setup_slack_ns,0.010108
-stlf,synth_cells,57545
-stlf,timed_endpoints,79018
-stlf,wire_length_um,1.38402e+06
+stlf,power_mw,114.769
+stlf,setup_slack_ns,0.011152
+stlf,synth_cells,58312
+stlf,timed_endpoints,81966
+stlf,wire_length_um,1.42703e+06
 stlf_slice,bench_cycles,4932
 stlf_slice,bench_intake_beats_per_cycle,1
 stlf_slice,bench_intake_cycles_per_group,4.96

@@ -227,7 +227,10 @@ foreach entry $found {
   puts [format "eco slew: %s from %s, hold %.1f ps, setup %.1f ps: %s" $name $slice $hold $setup $choice]
 }
 puts "eco slew: [llength $found] endpoints of paths out of a slice under $out_margin ps of hold at FF, $out_buffers hold buffers"
-if {![llength $made]} {
+# The third round on the second's final layout finds few pins or none: with
+# STLF_ECO_NONE_OK = 1 the layout then goes on unchanged.
+set none_ok [expr {[info exists ::env(STLF_ECO_NONE_OK)] && $::env(STLF_ECO_NONE_OK)}]
+if {![llength $made] && !$none_ok} {
   error "eco slew: nothing to repair"
 }
 
