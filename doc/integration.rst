@@ -8,17 +8,10 @@ copies of the hardened slice ``stlf_slice``. The ports and their behaviour are
 given in the interface specification, and the sizes are derived in the
 specification, Floorplan.
 
-Figures come from the sixth pass, the latest complete build of both levels from a
-clean checkout (its run record is titled "Sixth pass: both levels rebuilt from a clean
-checkout"), unless they name a later pass: the slice's IR drop and clock figures come
-from its eighth pass, and the top's IR drop, clock insertion, slack and open items from
-the eleventh pass's final layout (record "Eleventh pass"), the second ECO round on the
-tenth pass's routed layout, built one stage at a time in the working folder. Both
-levels pass the sign-off command on these layouts, which are of the RTL of commit
-7b086e2. The present RTL changes the intake, the slice's acknowledge handling and E1
-conflict compare, and the ring nodes' status crossing, and has not yet been laid out
-and signed off at both levels (see Open items). The ports, pins and budgets below are
-unchanged by it.
+Figures come from the sixteenth pass's final layouts of both levels (record
+"Sixteenth pass"), on the RTL of commit d1d49ec, built one stage at a time in the
+working folder, unless they name an earlier pass. Both levels pass the sign-off command
+on these layouts, and the hand-off views below were built from them.
 
 Outline
 =======
@@ -179,18 +172,19 @@ analysis is fed only where the top's M9 straps cross its M8 pins, as the record
      - Power assumed
    * - ``stlf_slice``, fed at the M9 crossings (5.4 um pitch)
      - 1.2%
-     - VDD 1.11%, VSS 1.07%
-     - 20.1 mW at TT (0.7 V)
+     - VDD 1.12%, VSS 1.01%
+     - 21.5 mW at TT (0.7 V)
    * - ``stlf``
      - 0.8%
-     - VDD 0.557%, VSS 0.495%
-     - 108.6 mW at TT (0.7 V), each slice at its own 20.1 mW
+     - VDD 0.52%, VSS 0.55%
+     - 114.8 mW at TT (0.7 V), each slice at its own 21.5 mW
 
 The power is that of the testbench's run test=workload in mode ``func`` at
 1.1 GHz, with 1.2 mW for each fakeregfile_32x46 and 2.5 mW for each
 fakeram7_128x64 in place of the macros' own figures (see Estimates). The slice's
-figures come from its sign-off run with ``--record`` on the eighth pass's layout, the
-top's from the sign-off run with ``--record`` on the eleventh pass's final layout (runs/eleventh_pass.rst). At the earlier M9 pitch of
+figures come from its sign-off run with ``--record`` on the sixteenth pass's layout, the
+top's from the sign-off run with ``--record`` on the same pass's final layout. At the
+earlier M9 pitch of
 10.8 um the slice read up to 1.68% on VDD, because the straps crossed only one of
 its two bank columns (runs/ir_budget.rst).
 
@@ -224,24 +218,25 @@ the block's. Flat timing of both levels with their final parasitics gives:
      - 76.5 ps
    * - ``ring_clk``
      - SS
-     - 445.9 to 545.9 ps (1,476 pins)
-     - 100.1 ps
+     - 461.3 to 546.3 ps (1,476 pins)
+     - 85.0 ps
    * - ``ring_clk``
      - FF
-     - 272.2 to 348.2 ps
-     - 76.0 ps
+     - 272.2 to 348.3 ps
+     - 76.1 ps
 
-These are the flat timing runs on the fifteenth pass's final layouts of both levels
-(``make flat-timing``, record "Fifteenth pass"). The limits are 595 ps of insertion
-and 100 ps of skew for every clock; ``ring_clk`` at SS is 0.1 ps over. Of the ``clk`` insertion at most 300 ps lie inside a slice (264.1 to 264.8 ps measured at SS). The timing models
-refer every arc to the clock pin with this insertion included, so the chip
-times its paths to the block against the pin. The port budgets below are
-measured from the clock edge at a block register of mean insertion, which is
-where the chip's registers on these paths must be balanced to. The top's own
-registers see ``clk`` at a mean of 411.8 ps at SS, 319.3 ps at TT and 267.7 ps
-at FF, and ``ring_clk`` at 328.3, 246.4 and 200.5 ps, as the timing model
-runs of ``make views`` on the sixth pass's layout report. The worst
-register clock pin slew at TT is 57.1 ps (limit 60 ps).
+These are the flat timing runs on the sixteenth pass's final layouts of both levels
+(``make flat-timing``). The limits are 595 ps of insertion and 100 ps of skew for
+every clock, and both clocks meet them. Of the ``clk`` insertion at most 300 ps
+lie inside a slice (264.1 to 264.8 ps measured at SS). The timing models refer
+every arc to the clock pin with this insertion included, so the chip times its
+paths to the block against the pin. The port budgets below are measured from
+the clock edge at a block register of mean insertion, which is where the chip's
+registers on these paths must be balanced to. The top's own registers see
+``clk`` at a mean of 407.2 ps at SS, 315.7 ps at TT and 264.9 ps at FF, and
+``ring_clk`` at 417.1, 319.7 and 262.6 ps, as the timing model runs of ``make
+views`` on the sixteenth pass's layout report. The worst register clock pin
+slew at TT is 47.6 ps in the slice and 40.4 ps at the top (limit 60 ps).
 
 Port budgets
 ============
@@ -334,9 +329,9 @@ Scan
 
 Every register is a scan flop, and the block has 104 chains of at most 500
 flops. Both clocks run at 10 ns in ``shift`` with ``scan_en`` high, and every
-clock gate is open. A chain shifts on the rising edge of its clock. The sixth
-pass shifted a pattern through every chain of the final netlists in gate
-simulation.
+clock gate is open. A chain shifts on the rising edge of its clock. On the
+sixteenth pass's final netlists a pattern was shifted through every chain in
+gate simulation (``make scan-shift-top``, 29,708 bits compared).
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +459,10 @@ abstract. The following figures rest on them and are estimates:
 Open items
 ==========
 
-Both levels passed the sign-off command on the RTL of commit 7b086e2, the slice on its
-eighth pass's layout and the top on the eleventh pass's final layout (record "Eleventh
-pass"). The present RTL is laid out to the end at both levels on the fifteenth pass
-(record "Fifteenth pass") and does not yet pass. The block is not released; the items
-below are still listed or worth the chip team's attention, each with its figure.
+Both levels pass the sign-off command on the sixteenth pass's final layouts of the
+present RTL (record "Sixteenth pass"). The block is not released, since no clean
+``make signoff`` has run and two items are still listed. The items below are those
+and the ones worth the chip team's attention, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -476,29 +470,22 @@ below are still listed or worth the chip team's attention, each with its figure.
 
    * - Item
      - State
-   * - Layouts of the present RTL
-     - The fifteenth pass's slice misses setup by 2.0 ps at SS at two clock gate
-       enables inside it and passes every other check; the top has one pin 10.3 ps
-       over its 320 ps slew limit at SS, inside the block.
-   * - ``ring_clk`` skew
-     - 100.1 ps at SS through the hierarchy (445.9 to 545.9 ps) against 100 ps, 76.0
-       ps at FF.
    * - Setup and hold at the top
-     - Met at SS, TT and FF in both modes in the top's sign-off of the fifteenth pass,
-       so the port budgets below and the ports' minimum delay of 0 hold.
+     - Met at SS, TT and FF in both modes in the top's sign-off (setup +11.2 ps,
+       hold +7.6 ps at FF), so the port budgets below and the ports' minimum delay
+       of 0 hold.
    * - Flat timing through both levels
-     - func SS: setup -2.1 ps (inside slice 0 to 3 at the same gate enables as the
-       slice's own miss), hold +1.6 ps; func FF: setup +118.9 ps, hold +3.5 ps;
-       shift passes at both corners but for the ``ring_clk`` skew at SS.
+     - Passes in both modes at SS and FF. func SS: setup +4.2 ps, hold +1.6 ps; func
+       FF: setup +120.2 ps, hold +3.5 ps.
    * - Trunk reports
      - 1,181 clock trunk segments below M6 at the top and 243 below M5 in the
-       slice on the fifteenth pass's layouts, against zero.
+       slice, against zero.
    * - Views
-     - ``make views`` and ``make views-fault`` ran on the eleventh pass's final
-       layout of the top and the eighth pass's slice in the working folder (the top's
-       database named by ``VIEWS_TOP_DB``, with the flow of commit 98254ee): every
-       Liberty file, SDC and abstract check passed at both levels, and every fault run
-       failed as it must. The port budgets, mean register arrivals and pin positions
-       in this document still name the views runs that they come from.
+     - ``make views`` and ``make views-fault`` ran on the sixteenth pass's final
+       layouts in the working folder: every Liberty file, SDC and abstract check
+       passed at both levels, and every fault run failed as it must.
+   * - Release
+     - No clean ``make signoff`` of the present commit has run. It takes about 9 h
+       by its stages, and the signed layouts were built one stage at a time.
    * - Footprint
      - The abstract's SIZE is the whole box (see Outline).

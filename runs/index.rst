@@ -589,6 +589,36 @@ the stage was not reached.
      -
      - ring_clk skew 100.1 ps, clk skew 82.6 ps at SS; 76.0 and 76.5 ps at FF
      - fifteenth_pass.rst
+   * - slice sixteenth pass, final (eco, flavour swaps after the gate split)
+     - stlf_slice
+     - SIGNOFF PASS (28 passed)
+     - +4.2 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - one enable driver RVT to LVT; clock pin slew at TT 47.6 ps
+     - sixteenth_pass.rst
+   * - top sixteenth pass, final (eco, repeater round and ring_clk leaf flavours)
+     - stlf
+     - SIGNOFF PASS (29 passed)
+     - +11.2 (sign-off)
+     - 0
+     - +7.6 at FF (sign-off)
+     - 0
+     - 0 router markers (3 nets routed again); DRC and LVS pass
+     - no slew pin over its limit (worst 319.9 ps against 320 ps); 24 ring_clk leaf buffers L to R
+     - sixteenth_pass.rst
+   * - flat timing of the sixteenth pass's final layouts
+     - both
+     - final layouts of both levels
+     - +4.2 (flat, func SS)
+     - 0
+     - +1.6 (flat, SS), +3.5 (FF)
+     -
+     -
+     - ring_clk skew 85.0 ps, clk skew 82.6 ps at SS; 76.1 and 76.5 ps at FF
+     - sixteenth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)
