@@ -109,6 +109,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with
 pytest, and rumur (Debian package) for `make model`.
 
+One ECO script stays in the tree outside the build and CI, since the final layout
+no longer needs it: flow/top/eco_slew_vt.tcl, faster flavours on the driver and load
+of a pin over its slew limit, which ran on the fifteenth pass's top at commit 887f737
+(runs/fifteenth_pass.rst).
+
 ## Layout of the repository
 
 | Folder | Content |
