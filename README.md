@@ -12,7 +12,8 @@ outline whose north-east third belongs to the core's scalar unit.
 
 ![the block on the sixteenth pass's final layouts of the present RTL: standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
-The RTL of this commit carries every change of the open repair: the intake takes one
+The present RTL (commit d1d49ec) has five changes since the layouts signed off before
+it, each with a test that fails without it (see RTL freeze): the intake takes one
 beat a cycle, acknowledges that ride on one waiting load no longer hold E2, each ring
 node's status capture waits after `rst_n`, the slice compares a waiting fragment with
 each E1 slot in parallel (runs/twelfth_pass.rst), and a squash no longer waits for a
