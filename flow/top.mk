@@ -33,7 +33,7 @@ TOP_SLICE_LEF ?= $(CURDIR)/build/slice/abstract/stlf_slice_route.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/views/stlf_slice.lib
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-timing check-floorplan-top \
-	check-floorplan-top-fault top-image top-final top-eco top-rules block-image \
+	check-floorplan-top-fault top-image top-final top-eco top-rules block-image top-port-skew \
 	top-final-synth top-final-place top-final-cts top-final-grt
 
 # boundary model of the slice from its abstract, until the slice writes timing views
@@ -192,9 +192,25 @@ $(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
 # take a slower flavour (flow/top/eco_ring_leaf.tcl): the top's earliest ring_clk
 # register set the skew through the hierarchy at 100.1 ps on the fifteenth pass.
 TOP_RING_LEAF_SPREAD ?= 10
+# Last, the clock cells ahead of `clk` port registers more than TOP_PORT_SKEW_TARGET ps
+# from the port registers' mean arrival at SS take another flavour of the same
+# footprint, up to TOP_PORT_SKEW_LEVELS cells back from the register
+# (flow/top/eco_port_skew.tcl), on the same extraction, for the specification's 5% of
+# the period (45.45 ps): a clean build of commit d601004 read one register
+# 50.4 ps after the mean in sign-off.
+TOP_PORT_SKEW_TARGET ?= 35
+TOP_PORT_SKEW_LEVELS ?= 3
+define TOP_PORT_SKEW_STAGE
+env $(TOP_ENV) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_leaf_rc/parasitics \
+		STLF_PORT_SKEW_CLOCK=clk STLF_PORT_SKEW_TARGET=$(TOP_PORT_SKEW_TARGET) \
+		STLF_PORT_SKEW_LEVELS=$(TOP_PORT_SKEW_LEVELS) STLF_ECO_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) \
+		STLF_ECO_HOLD_GUARD=$(TOP_ECO_VT_HOLD_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/top/eco_port_skew.tcl RUN_LOG_NAME_STEM=eco_port_skew
+	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
+endef
 $(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds flow/top/eco_slew.tcl flow/top/eco_setup_vt.tcl \
 		flow/top/hold_delay.tcl flow/top/slew_size.tcl flow/top/eco_route_detail.tcl \
-		flow/top/eco_ring_leaf.tcl
+		flow/top/eco_ring_leaf.tcl flow/top/eco_port_skew.tcl
 	signoff run signoff/stlf.toml -D variant=eco1 --only parasitics --out build/signoff/stlf_eco1_rc
 	mkdir -p $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/stlf/eco
 	env $(TOP_ENV) STLF_ECO_BASE=$(TOP_ECO1) STLF_ECO_RC=$(CURDIR)/build/signoff/stlf_eco1_rc/parasitics \
@@ -222,6 +238,11 @@ $(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds flow/top/eco_slew.tcl flow/top
 		STLF_ECO_HOLD_GUARD=$(TOP_ECO_VT_HOLD_GUARD) $(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/top/eco_ring_leaf.tcl RUN_LOG_NAME_STEM=eco_ring_leaf
 	$(TOP_FLOW) $(TOP_VIEWS_ARGS) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_PORT_SKEW_STAGE)
+
+# the last stage alone, on a final layout whose earlier stages have run
+top-port-skew:
+	$(TOP_PORT_SKEW_STAGE)
 
 # picture of the final layout with its wires
 top-route-image:
