@@ -11,7 +11,12 @@ specification, Floorplan.
 Figures come from the sixteenth pass's final layouts of both levels (record
 "Sixteenth pass"), on the RTL of commit d1d49ec, built one stage at a time in the
 working folder, unless they name an earlier pass. Both levels pass the sign-off command
-on these layouts, and the hand-off views below were built from them.
+on these layouts, and the hand-off views below were built from them. A clean build of
+both levels from an empty build folder (record "Seventeenth pass", flow of commit
+d0f17f3) gives the same slice layout and another top layout: both pass the sign-off
+command, but flat timing through both levels of that build fails on ``clk`` skew
+(104.1 ps at SS against 100 ps), and no hand-off views were built from it (see Open
+items).
 
 Outline
 =======
@@ -460,8 +465,9 @@ Open items
 ==========
 
 Both levels pass the sign-off command on the sixteenth pass's final layouts of the
-present RTL (record "Sixteenth pass"). The block is not released, since no clean
-``make signoff`` has run and two items are still listed. The items below are those
+present RTL (record "Sixteenth pass") and on the clean build of the seventeenth pass
+(record "Seventeenth pass"). The block is not released: two items are still listed,
+and flat timing of the clean build fails on ``clk`` skew. The items below are those
 and the ones worth the chip team's attention, each with its figure.
 
 .. list-table::
@@ -485,7 +491,17 @@ and the ones worth the chip team's attention, each with its figure.
        layouts in the working folder: every Liberty file, SDC and abstract check
        passed at both levels, and every fault run failed as it must.
    * - Release
-     - No clean ``make signoff`` of the present commit has run. It takes about 9 h
-       by its stages, and the signed layouts were built one stage at a time.
+     - A clean ``make signoff`` of commit d0f17f3 passes the sign-off command at both
+       levels (stlf_slice 29 passed, stlf 30 passed) and fails flat timing, so no
+       release was made.
+   * - Flat timing of the clean build
+     - ``clk`` skew through both levels 104.1 ps at SS against 100 ps, from
+       ``u_drain.g_slice[2].g_landing.landing[209]`` (387.1 ps) to
+       ``u_slice3/u_entries.g_entry[7].mask_q[14]`` (491.2 ps); setup +1.1 ps and
+       hold +18.3 ps at SS; at FF setup +127.7 ps, hold +4.4 ps. Open.
+   * - Port-register skew at the top
+     - Met on the clean build: ``clk`` 37.0 ps at SS, 34.4 ps at TT and 33.3 ps at
+       FF against 45.45 ps (3,697 port registers), after the top's last ECO stage
+       (``flow/top/eco_port_skew.tcl``) swapped two clock cells to faster flavours.
    * - Footprint
      - The abstract's SIZE is the whole box (see Outline).

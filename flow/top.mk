@@ -196,8 +196,7 @@ TOP_RING_LEAF_SPREAD ?= 10
 # from the port registers' mean arrival at SS take another flavour of the same
 # footprint, up to TOP_PORT_SKEW_LEVELS cells back from the register
 # (flow/top/eco_port_skew.tcl), on the same extraction, for the specification's 5% of
-# the period (45.45 ps): a clean build of commit d601004 read one register
-# 50.4 ps after the mean in sign-off.
+# the period (45.45 ps) at every corner.
 TOP_PORT_SKEW_TARGET ?= 35
 TOP_PORT_SKEW_LEVELS ?= 3
 define TOP_PORT_SKEW_STAGE

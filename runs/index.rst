@@ -619,6 +619,16 @@ the stage was not reached.
      -
      - ring_clk skew 85.0 ps, clk skew 82.6 ps at SS; 76.1 and 76.5 ps at FF
      - sixteenth_pass.rst
+   * - seventeenth pass, clean build of both levels (flow of commit d0f17f3)
+     - both
+     - final layouts; SIGNOFF PASS stlf_slice (29 passed), stlf (30 passed)
+     - +6.9 (top, sign-off); +1.1 (flat, func SS)
+     - 0
+     - +6.7 at FF (top, sign-off); +18.3 (flat, SS), +4.4 (flat, FF)
+     -
+     - DRC and LVS pass
+     - top clk port skew 37.0 ps at SS (2 clock cells swapped); flat clk skew 104.1 ps at SS (over 100 ps), 96.4 ps at FF
+     - seventeenth_pass.rst
    * - top hold stage on the seventh pass's layout
      - stlf
      - ECO route: 47 hold buffers, 220 nets; router killed at 45 GB (14 threads)

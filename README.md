@@ -10,18 +10,19 @@ drain to L2. The block is built in ASAP7 for 1.1 GHz with 34 SRAM macros (two
 fakeram7_128x64 at the top, eight fakeregfile_32x46 in each slice), on an L-shaped
 outline whose north-east third belongs to the core's scalar unit.
 
-![the block on the sixteenth pass's final layouts of the present RTL: standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
+![the block on the seventeenth pass's final layouts of the present RTL, from a clean build: standard cells in gray, the 34 memories in orange, the four slices S0 and S1 in the west column and S2 and S3 in the south arm, the hub with its two descriptor memories at the south-west corner and the spine under S2 and S3 (make block-image)](runs/block.png)
 
 The present RTL (commit d1d49ec) has five changes since the layouts signed off before
 it, each with a test that fails without it (see RTL freeze): the intake takes one
 beat a cycle, acknowledges that ride on one waiting load no longer hold E2, each ring
 node's status capture waits after `rst_n`, the slice compares a waiting fragment with
 each E1 slot in parallel (runs/twelfth_pass.rst), and a squash no longer waits for a
-place in the group table's list (runs/fourteenth_pass.rst). Both levels of this RTL
-are laid out to the end and pass the sign-off command on the sixteenth pass's final
-layouts: SIGNOFF PASS stlf_slice (28 passed) and SIGNOFF PASS stlf (29 passed), with
-flat timing through both levels passing in both modes at SS and FF
-(runs/sixteenth_pass.rst).
+place in the group table's list (runs/fourteenth_pass.rst). A clean `make signoff`
+of commit d0f17f3, both levels built from an empty build folder, gives SIGNOFF PASS
+stlf_slice (29 passed) and SIGNOFF PASS stlf (30 passed), with the top's `clk`
+port-register skew at 37.0 ps at SS against 45.45 ps; flat timing through both levels
+of those layouts fails on `clk` skew, 104.1 ps against 100 ps at SS
+(runs/seventeenth_pass.rst).
 
 The flow hangs each of the slice's bank clock copies on the tree level nearest its
 registers' mean, pads the top's `ring_clk` leaves to the latest leaf
@@ -32,14 +33,16 @@ output net (runs/fourteenth_pass.rst, runs/fifteenth_pass.rst). The last ECO sta
 swap flavours for setup once more after the slice's gate split, put a repeater on
 the top's one net over its slew limit, and take the top's early `ring_clk` leaves to
 a slower flavour, which brings `ring_clk` skew through the hierarchy from 100.1 to
-85.0 ps at SS (runs/sixteenth_pass.rst).
+85.0 ps at SS (runs/sixteenth_pass.rst). Last of all, the clock cells ahead of `clk`
+port registers more than 35 ps from their mean at SS take another flavour of the same
+footprint (flow/top/eco_port_skew.tcl, runs/seventeenth_pass.rst).
 
-The block is **not released**: signoff/pending lists the trunk reports (1,181
-segments at the top and 243 in the slice, against zero) and top mutant 11, and no
-clean `make signoff` of this commit has run (about 9 h by its stages, more than a
-session). The layout rows of the table below come from the sixteenth pass's final
-layouts (flow of commit e58e5ec, RTL of commit d1d49ec) unless a row names another
-pass. [runs/index.rst](runs/index.rst) has the table of runs.
+The block is **not released**: signoff/pending lists the trunk reports (1,053
+segments at the top and 243 in the slice, against zero) and top mutant 11, and flat
+timing of the clean build's layouts fails on `clk` skew. The layout rows of the table
+below come from the seventeenth pass's clean build (flow of commit d0f17f3, RTL of
+commit d1d49ec) unless a row names another pass; its slice figures equal the sixteenth
+pass's. [runs/index.rst](runs/index.rst) has the table of runs.
 
 ## Targets and results
 
@@ -55,18 +58,19 @@ pass. [runs/index.rst](runs/index.rst) has the table of runs.
 | Slice setup slack, func, SS | not negative | +4.2 ps in sign-off, at the enable of a copy of the input skid's head clock gate; +179.0 ps at TT, +250.6 ps at FF | runs/sixteenth_pass.rst |
 | Slice hold slack | not negative | +6.0 ps at FF, +12.2 ps at TT, +19.1 ps at SS in sign-off | runs/sixteenth_pass.rst |
 | Slice routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers; DRC, LVS and routing pass in sign-off | runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
-| Top setup slack, func, SS | not negative | +11.2 ps in sign-off; +93.0 ps at TT, +129.7 ps at FF; shift +5.63 ns at SS | runs/sixteenth_pass.rst |
-| Top hold slack | not negative | +7.6 ps at FF, +16.9 ps at TT, +18.2 ps at SS in sign-off, both modes | runs/sixteenth_pass.rst |
+| Top setup slack, func, SS | not negative | +6.9 ps in sign-off; +110.9 ps at TT, +137.8 ps at FF; shift +5.67 ns at SS | runs/seventeenth_pass.rst |
+| Top hold slack | not negative | +6.7 ps at FF, +14.2 ps at TT, +10.3 ps at SS in sign-off, both modes | runs/seventeenth_pass.rst |
+| Port-register skew | within 5% of the period (45.45 ps) of the mean, every corner | top `clk` 37.0 ps at SS, 34.4 ps at TT, 33.3 ps at FF (3,697 registers); `ring_clk` at most 25.4 ps; slice `clk` 36.7 ps at SS, in sign-off | runs/seventeenth_pass.rst |
 | Global route overflow | none | slice 0, top 0 (fourteenth pass, the layouts' global routes) | runs/fourteenth_pass.rst |
-| Clock insertion, skew | at most 595 ps, 100 ps | flat through both levels at SS: `clk` 405.1 to 487.7 ps (skew 82.6 ps), `ring_clk` 461.3 to 546.3 ps (85.0 ps); at FF 76.5 and 76.1 ps; at most 264.8 ps of `clk` inside a slice; register clock pin slew at TT 47.6 ps in the slice and 40.4 ps at the top (limit 60 ps) in sign-off | `make flat-timing`, runs/sixteenth_pass.rst |
-| SLVT share | at most 28% of cells | slice 9.6% (3,102 of 32,212 cells), top 6.7% (5,180 of 77,533) | `make slice-rules`, `make top-rules`, runs/sixteenth_pass.rst |
+| Clock insertion, skew | at most 595 ps, 100 ps | **miss**: flat through both levels at SS, `clk` 387.1 to 491.2 ps (skew 104.1 ps, from `u_drain` landing[209] to a register in S3), `ring_clk` 361.5 to 418.4 ps (56.9 ps); at most 264.7 ps of `clk` inside a slice; register clock pin slew at TT 47.6 ps in the slice and 36.6 ps at the top (limit 60 ps) in sign-off | `make flat-timing`, runs/seventeenth_pass.rst |
+| SLVT share | at most 28% of cells | slice 9.6% (3,102 of 32,212 cells), top 6.3% (4,866 of 77,228) | `make slice-rules`, `make top-rules`, runs/seventeenth_pass.rst |
 | Slice starting utilization | 52% | 52% at placement (296-row core, 130.3 x 82.2 um); 58.1% in sign-off's count on the final layout | runs/entries.rst, runs/sixteenth_pass.rst |
 | Cells, slice | about 26,000 (ceiling 52,000) | 26,943 synthesized with ENTRIES 19 (sign-off's count) | runs/sixteenth_pass.rst |
 | Cells, top | about 55,000 (ceiling 110,000) | 54,192 logic cells in sign-off's count, 155,508 over both levels | runs/sixteenth_pass.rst |
-| Static IR drop | 1.2% slice, 0.8% top | slice 1.12% (VDD) and 1.01% (VSS) at 21.5 mW, fed only where the top's M9 straps cross its M8 pins; top 0.52% (VDD) and 0.55% (VSS) with each slice at its own power (114.8 mW in all) | runs/ir_budget.rst, runs/sixteenth_pass.rst |
-| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 243, top 1,181 (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst |
-| Top routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers after each ECO route; DRC, LVS and routing pass in sign-off | runs/sixteenth_pass.rst |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS stlf_slice, 28 passed (`signoff run signoff/stlf_slice.toml --record`); SIGNOFF PASS stlf, 29 passed (`signoff run signoff/stlf.toml --record`); flow of commit e58e5ec; no clean `make signoff` yet | runs/sixteenth_pass.rst |
+| Static IR drop | 1.2% slice, 0.8% top | slice 1.12% (VDD) and 1.01% (VSS) at 21.5 mW, fed only where the top's M9 straps cross its M8 pins; top 0.55% (VDD) and 0.72% (VSS) with each slice at its own power | runs/ir_budget.rst, runs/seventeenth_pass.rst |
+| Rules reports (trunks, padding, reserved tracks) | zero at each level | padding and reserved tracks clean at both levels; trunk segments below the trunk layers: slice 243, top 1,053 (open) | `make slice-rules`, `make top-rules`, runs/trunk_access.rst |
+| Top routing, DRC, LVS | no marker, no class beyond a stock block's | DRC, LVS and routing pass in sign-off | runs/seventeenth_pass.rst |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS stlf_slice, 29 passed; SIGNOFF PASS stlf, 30 passed; clean `make signoff` of commit d0f17f3 without `--record` (runs/signoff.csv holds the sixteenth pass's run with `--record`) | runs/seventeenth_pass.rst |
 
 ## Using the repository
 
@@ -168,22 +172,27 @@ A fourth change, of the fourteenth pass, comes with its test (runs/fourteenth_pa
 ## Open items
 
 The first two are rows of signoff/pending, with their figures. The layout figures come
-from the sixteenth pass's final layouts (runs/sixteenth_pass.rst).
+from the seventeenth pass's clean build (runs/seventeenth_pass.rst).
 
-- Trunk reports: 1,181 segments below M6 at the top and 243 below M5 in the slice,
+- Trunk reports: 1,053 segments below M6 at the top and 243 below M5 in the slice,
   against zero (`make top-rules` and `make slice-rules` fail on them). Three attempts
   are recorded in runs/trunk_access.rst.
 - Top mutant 11 (slice 3's drain read error stuck at 0 for the capacity flag) has
   neither a test that kills it nor a proof: the capacity flag that the same drop sets
   reaches `dr_err` through the descriptor. Top 97 and 102 are proved to change no
   output (`make proofs`), which sign-off does not read.
-- No clean `make signoff` of the present commit and no release: the full run takes
-  about 9 h by its stages with the ECO rounds, longer than a session. The signed
-  layouts were built one stage at a time in the working folder (runs/fifteenth_pass.rst,
-  runs/sixteenth_pass.rst), not by one run from a clean checkout.
+- Flat timing through both levels of the clean build's layouts fails on `clk` skew:
+  104.1 ps against 100 ps at SS, from `u_drain.g_slice[2].g_landing.landing[209]`
+  (387.1 ps) to `u_slice3/u_entries.g_entry[7].mask_q[14]` (491.2 ps); setup +1.1 ps
+  and hold +18.3 ps in that run. The sixteenth pass's layouts read 82.6 ps; a clean
+  build places and routes the top against the present slice views and gives another
+  top layout (runs/seventeenth_pass.rst). No release.
+- The hand-off views and the figures of doc/integration.rst come from the sixteenth
+  pass's layouts; no views were built from the clean build's.
+- The top's port-register skew stage reads 3,698 port registers and a mean 32 ps
+  later than sign-off's 3,697 (runs/seventeenth_pass.rst); the cause is not traced.
 - Thin margins where the checks pass: slice setup +4.2 ps and hold +6.0 ps at FF in
-  sign-off; the top's worst slew 319.9 ps against 320 ps at SS
-  (`u_fw_port3.pin_hit[11]/D`); flat hold +1.6 ps at SS and +3.5 ps at FF.
+  sign-off; top setup +6.9 ps at SS and hold +6.7 ps at FF; flat setup +1.1 ps at SS.
 - The route of the touched nets stops with DRT-1231 at an untouched register pin
   (`spare_word[195]`'s SE, three minutes in, in every start of the eleventh pass); the
   Makefile starts it again with that net cleared, which converged.
