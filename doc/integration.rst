@@ -498,7 +498,8 @@ and the ones worth the chip team's attention, each with its figure.
      - ``clk`` skew through both levels 104.1 ps at SS against 100 ps, from
        ``u_drain.g_slice[2].g_landing.landing[209]`` (387.1 ps) to
        ``u_slice3/u_entries.g_entry[7].mask_q[14]`` (491.2 ps); setup +1.1 ps and
-       hold +18.3 ps at SS; at FF setup +127.7 ps, hold +4.4 ps. Open.
+       hold +18.3 ps at SS in mode func, the same skew in mode shift; at FF setup
+       +127.7 ps, hold +4.4 ps, skew 96.4 ps. Open.
    * - Port-register skew at the top
      - Met on the clean build: ``clk`` 37.0 ps at SS, 34.4 ps at TT and 33.3 ps at
        FF against 45.45 ps (3,697 port registers), after the top's last ECO stage

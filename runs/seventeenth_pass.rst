@@ -109,6 +109,13 @@ signoff``::
       FLAT FAIL clk skew 104.1 ps over 100 ps
     func FF: setup WNS 127.7 ps, hold WNS 4.4 ps; ring_clk skew 71.9 ps, clk skew 96.4 ps
       FLAT TIMING PASS
+    shift SS: setup WNS 5669.0 ps, hold WNS 22.5 ps; clk skew 104.1 ps
+      FLAT FAIL clk skew 104.1 ps over 100 ps
+    shift FF: setup WNS 5796.8 ps, hold WNS 4.4 ps
+      FLAT TIMING PASS
+
+``make signoff`` ended with exit status 1, on the trunk reports of ``make slice-rules``
+and ``make top-rules`` and on flat timing at SS in both modes.
 
 The sixteenth pass's layouts read 82.6 ps of ``clk`` skew at SS. The late end is inside
 slice 3 (264.7 ps of insertion inside the slice), the early end a landing register of

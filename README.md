@@ -184,7 +184,7 @@ from the seventeenth pass's clean build (runs/seventeenth_pass.rst).
 - Flat timing through both levels of the clean build's layouts fails on `clk` skew:
   104.1 ps against 100 ps at SS, from `u_drain.g_slice[2].g_landing.landing[209]`
   (387.1 ps) to `u_slice3/u_entries.g_entry[7].mask_q[14]` (491.2 ps); setup +1.1 ps
-  and hold +18.3 ps in that run. The sixteenth pass's layouts read 82.6 ps; a clean
+  and hold +18.3 ps in mode func, the same skew in mode shift; FF passes (96.4 ps). The sixteenth pass's layouts read 82.6 ps; a clean
   build places and routes the top against the present slice views and gives another
   top layout (runs/seventeenth_pass.rst). No release.
 - The hand-off views and the figures of doc/integration.rst come from the sixteenth
